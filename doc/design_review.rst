@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was read against the requirements before the RTL was written,
+by working concrete cases through it and recomputing its budgets. Each
+row below is a fault that could be shown with a failing case, with the
+fix taken into the specification and the test or run that covers it.
+Rows R14 to R18 come from a second reading of the plan, and R19 from
+deriving the adaptation arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Returns matched to windows by count alone. With adaptation at
+       16,384 clk_quarter cycles and a period of 8,192, windows are
+       skipped, and the return of a skipped window lands in the next
+       waiting buffer, so the residual pairs two different windows.
+     - serious
+     - Numbered windows, returned in order, 512 beats each. Returns of
+       skipped windows are accepted, discarded and counted. Buffer
+       states, timeout, pairing error and hold.
+     - bench run ``adapt`` (period 8,192, decoder 2.5 periods late; a
+       dropped return with timeout and hold)
+   * - R2
+     - An out-of-phase alignment pulse restarts the divider in
+       mid-period, so a clk_quarter period shrinks to three clk_core
+       cycles, which static timing cannot see.
+     - serious
+     - A restart sets the phase counter as if a common edge had just
+       passed, so periods only stretch. Ports stay idle until the first
+       pulse after ``rst_n``.
+     - bench run ``align`` (pulse in each phase, period assertions)
+   * - R3
+     - Divider flops on the first clock buffer sit about 235 ps ahead
+       of the other clk_core leaves, which breaks crossing skew.
+     - serious
+     - Division by two integrated clock gates at the roots of the
+       divided trees, enabled from a phase counter on ordinary leaves.
+     - clock-tree database, own latency and crossing-skew scripts
+   * - R4
+     - A unit behind a clock gate whose enable resets to off never sees
+       a reset edge, so its state stays unknown after reset.
+     - serious
+     - Unit-enable gates are forced on during their domain's reset. The
+       phase counter runs through ``rst_n``. Minimum reset lengths are
+       stated.
+     - four-state Icarus reset run; bench run ``resets``
+   * - R5
+     - A reset of one side alone breaks configuration: ``rst_n``
+       returns the datapath to defaults while the AHB image keeps the
+       programmed values, and a read of a side held in reset hangs the
+       bus.
+     - serious
+     - One register per transfer. The image is sent again when the
+       datapath leaves reset and reloaded after ``hresetn`` alone. An
+       access to a side in reset ends with ERROR.
+     - bench runs ``ahb`` and ``resets``
+   * - R6
+     - ``hresetn`` through a synchronizer ends the internal reset one
+       cycle late, so a write in the first cycle after release is lost.
+     - moderate
+     - ``hresetn`` resets the hclk flops directly, under the AHB input
+       budget.
+     - bench run ``ahb`` (access in the first cycle after release)
+   * - R7
+     - A through-bus reset with the datapath cuts the downlink of the
+       other antenna group during a local reset.
+     - moderate
+     - The through-bus has no reset.
+     - bench run ``datapath`` (two-cycle check through ``rst_n``)
+   * - R8
+     - Writing the residual back to the macro that is read for the next
+       beat needs two accesses per beat, so the return link runs at
+       half rate.
+     - moderate
+     - Even and odd indices in separate macros, write-back one cycle
+       after the read.
+     - bench run ``decode`` (one beat per cycle) and an RTL assertion
+       that no macro is read and written in one cycle
+   * - R9
+     - Shadows loaded only after an update, so a preload with
+       adaptation off never reaches the FIR.
+     - moderate
+     - Shadows also load after each preload write. The coefficient
+       store is never clock-gated.
+     - bench run ``datapath`` (preloaded coefficients against the model)
+   * - R10
+     - Memory taps need basis samples from before the window, which no
+       buffer holds.
+     - moderate
+     - The correlator sums from index *m* and idles over the first *m*
+       samples.
+     - model case and bench run ``adapt`` (basis only at 511, residual
+       only at 0, *g* = 0 for *m* = 1)
+   * - R11
+     - Each gradient is applied one update late, which halves the
+       stable step.
+     - moderate
+     - The specification states the stable range and the best step,
+       and the model includes the delay.
+     - model stability test; bench run ``adapt`` (step near 1/4 and 1)
+   * - R12
+     - A cell ceiling of 104,000 lets synthesis reach 156,000 cells
+       before the size check fails.
+     - moderate
+     - None. The requirements give the size as an estimate, and the
+       ceiling is twice the estimate. ``MEM_TAPS`` is set at the first
+       synthesis to come nearest 52,000 placed cells.
+     - cell counts in the run records
+   * - R13
+     - Insertion delay, skew at crossing pairs, the SLVT share and the
+       two-cycle through-bus are bound by no sign-off item.
+     - moderate
+     - None to the sign-off limits. Own scripts measure the first three
+       on the final layout, and the testbench checks the through-bus.
+     - own scripts in every full run; bench run ``datapath``
+   * - R14
+     - A flush, or ``rst_n`` with returns outstanding, lets the rest of
+       an old window's return count as the start of the new window 0,
+       and every later window is offset.
+     - serious
+     - Hold state, entered by ``RUN`` = 0 and by ``rst_n``: no window is
+       scheduled and every return beat is discarded until ``RUN`` is
+       written 1.
+     - bench run ``decode`` (hold with returns in flight)
+   * - R15
+     - The offset from ``align_pulse`` to the common edge is undefined,
+       and no port carries the phase, so the block and the DFE can
+       sample on different edges while both pass their own tests.
+     - serious
+     - The common edge is the fifth clk_core edge after the one that
+       first samples the pulse high. The phase is output on
+       ``clk_phase``.
+     - bench run ``align`` (edge count from the pulse)
+   * - R16
+     - Forcing every clock gate on during reset runs the divided clocks
+       at clk_core rate, and the release can fall one cycle early.
+     - serious
+     - Only unit-enable gates are forced on. The divider gates follow
+       the phase counter throughout.
+     - bench period assertions, active during reset
+   * - R17
+     - ``hresetn`` during a configuration transfer clears the held data
+       while the synchronized request is still high, so the datapath
+       loads zero and the image is then reloaded from it.
+     - serious
+     - The held address and data are not reset by ``hresetn``. The
+       reload waits for the old request and acknowledge to clear.
+     - bench run ``ahb`` (``hresetn`` in each cycle of a transfer)
+   * - R18
+     - A repeated alignment pulse has two readings for the window
+       schedule, so the decoder and the block can use windows a period
+       apart without a pairing error.
+     - moderate
+     - Only the first pulse after ``RUN`` is written 1 sets the schedule
+       origin. Later pulses restart the clock phase and the NCO only.
+     - bench run ``align`` (repeated pulse, schedule unchanged)
+   * - R19
+     - The plan takes the difference as y minus r and adds the gradient,
+       which moves the coefficients away from the PIM channel, so
+       adaptation diverges at any step.
+     - serious
+     - The residual is r minus y, the PIM left after cancellation, and
+       the update adds its correlation with the conjugate basis.
+     - model stability test; bench run ``adapt``

@@ -1,0 +1,370 @@
+Curlew-PIMC interface
+=====================
+
+This is what you see at the ports and registers of ``curlew_pimc``. The
+arithmetic, the clocking and the window protocol are in the
+specification (Curlew-PIMC specification), and each rule is given once,
+in one of the two documents.
+
+Ports
+-----
+
+All sample words use the packing of the specification (Number formats).
+Port budgets are for the functional mode and count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     -
+     - 1.0625 GHz main clock
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - 250 MHz AHB clock, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - datapath reset, active low
+   * - ``align_pulse``
+     - in
+     - 1
+     - clk_core
+     - south
+     - 0.47 ns
+     - alignment pulse, one or more cycles high
+   * - ``clk_phase``
+     - out
+     - 2
+     - clk_core
+     - south
+     - 0.47 ns
+     - divider phase counter (3 in the cycle before a common edge)
+   * - ``dl_in``
+     - in
+     - 264
+     - clk_core
+     - west
+     - 0.47 ns
+     - through-bus input
+   * - ``dl_out``
+     - out
+     - 264
+     - clk_core
+     - east
+     - 0.47 ns
+     - ``dl_in`` exactly two cycles later
+   * - ``tx_tdata``
+     - in
+     - 64
+     - clk_half
+     - west
+     - 0.85 ns
+     - Tx tap samples
+   * - ``tx_tvalid``
+     - in
+     - 1
+     - clk_half
+     - west
+     - 0.85 ns
+     - Tx beat valid
+   * - ``tx_tready``
+     - out
+     - 1
+     - clk_half
+     - west
+     - 0.85 ns
+     - high when aligned and out of reset
+   * - ``rx_in_data``
+     - in
+     - 64
+     - clk_quarter
+     - north (west half)
+     - 1.5 ns
+     - Rx samples
+   * - ``rx_in_valid``
+     - in
+     - 1
+     - clk_quarter
+     - north (west half)
+     - 1.5 ns
+     - Rx beat valid
+   * - ``rx_out_data``
+     - out
+     - 64
+     - clk_quarter
+     - north (east half)
+     - 1.5 ns
+     - cancelled Rx samples
+   * - ``rx_out_valid``
+     - out
+     - 1
+     - clk_quarter
+     - north (east half)
+     - 1.5 ns
+     - cancelled beat valid
+   * - ``dec_data``
+     - in
+     - 64
+     - clk_quarter
+     - south
+     - 2.0 ns
+     - re-modulated uplink from the decoder
+   * - ``dec_valid``
+     - in
+     - 1
+     - clk_quarter
+     - south
+     - 2.0 ns
+     - decode beat valid
+   * - ``dec_ready``
+     - out
+     - 1
+     - clk_quarter
+     - south
+     - 1.9 ns
+     - decode beat accepted when high with ``dec_valid``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - south
+     - 2.0 ns
+     - AHB-Lite slave inputs
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - 2.0 ns
+     - AHB reset, active low, released synchronously to hclk
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - south
+     - 1.8 ns
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     -
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core
+     - south
+     - 3.0 ns (shift)
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - clk_core
+     - south
+     - 3.0 ns (shift)
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk_core
+     - south
+     - 3.0 ns (shift)
+     - chain outputs, low while ``test_mode`` is low
+
+Tx tap
+~~~~~~
+
+``tx_tready`` is high in every clk_half cycle once the block is aligned
+and out of reset, and low otherwise. A beat is taken at each clk_half
+edge with ``tx_tvalid`` and ``tx_tready`` high. A cycle without a beat
+enters zero samples.
+
+Rx stream
+~~~~~~~~~
+
+``rx_in_data`` is sampled at every clk_quarter edge *n*. At the same
+edge the estimate for that beat is registered at the subtractor, and
+the cancelled beat is driven on ``rx_out_data`` from the register loaded
+at edge *n* + 1, with ``rx_out_valid`` equal to the ``rx_in_valid`` it
+was sampled with. Before alignment and during ``rst_n``, ``rx_out_valid``
+is low and ``rx_in_valid`` is ignored.
+
+Decode return
+~~~~~~~~~~~~~
+
+A beat is taken at each clk_quarter edge with ``dec_valid`` and
+``dec_ready`` high. ``dec_ready`` follows the rules of the
+specification (Windows, Decode return). You may hold ``dec_valid`` high
+and the link then takes one beat per cycle whenever a window is due.
+
+Through-bus
+~~~~~~~~~~~
+
+``dl_out`` equals ``dl_in`` two clk_core cycles later, in every cycle,
+through ``rst_n`` too. It has no reset, so its first two output words
+after power-up are unknown.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit word accesses (``hsize`` = 2) to aligned
+addresses. Any other size, an unaligned or unmapped address, or a write
+to a read-only register ends with a two-cycle ERROR response and
+changes nothing. ``hburst`` and ``hprot`` are ignored, and bursts are
+taken as a sequence of single transfers.
+
+Configuration registers (the AHB image) are read from the hclk side
+with no wait state. A write to one of them, and every access to a
+datapath register, crosses to clk_quarter through the handshake and
+holds ``hreadyout`` low until it is acknowledged, typically 6 to 12
+hclk cycles. A write is also stalled until the previous one has been
+acknowledged.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5049_4D43
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW, image
+     - 0
+     - 0: ``ADAPT``, adaptation enabled
+   * - 0x008
+     - ``NCO_WORD``
+     - RW, image
+     - 0
+     - 31:0 phase increment per Tx sample
+   * - 0x00C
+     - ``STEP``
+     - RW, image
+     - 16
+     - 4:0 step exponent
+   * - 0x010
+     - ``WIN_START``
+     - RW, image
+     - 0
+     - 23:0 first window start, clk_quarter cycles after the origin
+   * - 0x014
+     - ``WIN_PERIOD``
+     - RW, image
+     - 32768
+     - 23:0 window period, clk_quarter cycles (512 at least)
+   * - 0x018
+     - ``TIMEOUT``
+     - RW, image
+     - 0xFF_FFFF
+     - 23:0 return timeout, clk_quarter cycles
+   * - 0x01C
+     - ``DELAY``
+     - RW, image
+     - 0
+     - 5:0 antenna 0, 13:8 antenna 1, Rx samples
+   * - 0x020
+     - ``RUN``
+     - RW, datapath
+     - 0
+     - 0: 1 releases the schedule, 0 enters the hold state
+   * - 0x024
+     - ``STATUS``
+     - RO, datapath
+     - 0
+     - 0: ``ALIGNED``, 1: ``PAIR_ERR``, 2: ``SCHEDULED`` (origin seen),
+       3: correlator busy
+   * - 0x028
+     - ``WIN_COUNT``
+     - RO, datapath
+     - 0
+     - 15:0 windows scheduled, 31:16 windows skipped
+   * - 0x02C
+     - ``RET_COUNT``
+     - RO, datapath
+     - 0
+     - 15:0 windows returned, 31:16 updates applied
+   * - 0x030
+     - ``DISCARD_COUNT``
+     - RO, datapath
+     - 0
+     - 15:0 windows whose return was discarded
+   * - 0x100 + 4 i
+     - ``COEF[i]``
+     - RW, datapath
+     - 0
+     - 17:0 coefficient, read sign-extended to 32 bits
+
+The coefficient index is ``i = ((2 a + o) * MEM_TAPS + m) * 2 + c`` for
+antenna *a*, order *o* (0 third, 1 fifth), memory tap *m* and component
+*c* (0 I, 1 Q). With ``MEM_TAPS`` = 2 the registers run from 0x100 to
+0x13C. Counters saturate at their largest value.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A ``COEF`` write while ``CTRL.ADAPT`` is 1
+     - ERROR, and the coefficient is unchanged. Clearing ``ADAPT``
+       abandons a correlator pass in progress without an update, so a
+       preload written after the ``CTRL`` write has completed is never
+       overwritten by an update.
+   * - A ``COEF`` write and the shadow load of an update
+     - Cannot meet: updates need ``ADAPT`` = 1 and preloads need 0.
+   * - A configuration write while ``rst_n`` holds the datapath in reset
+     - ERROR, and the AHB image is unchanged. When the reset ends, the
+       whole image is sent again before the next access completes.
+   * - A read of a datapath register while ``rst_n`` holds it in reset
+     - ERROR with ``hrdata`` = 0.
+   * - ``rst_n`` while a handshake is in flight
+     - The access ends with ERROR, and a write has no effect.
+   * - ``hresetn`` while a handshake is in flight
+     - The datapath completes or ignores the transfer, according to
+       whether its request had been seen. The held address and data
+       are not reset, so a completed write carries the value that was
+       written. After ``hresetn`` the image is reloaded from the
+       datapath once the old request and acknowledge have cleared.
+   * - A decode return beat and the capture into the same buffer
+     - Cannot meet: a buffer is read by the return only after its
+       capture has ended, and ``dec_ready`` is low until then.
+   * - ``RUN`` written 0 with returns in flight
+     - The hold state starts at once. Beats in flight are discarded,
+       and so is every later beat until ``RUN`` is written 1.
+   * - ``RUN`` written 1 while already 1
+     - No effect.
+   * - ``DELAY`` written during a window
+     - Takes effect at one Rx index. The window's captured basis
+       follows the new delay from that index.

@@ -1,0 +1,543 @@
+Curlew-PIMC specification
+=========================
+
+Curlew-PIMC cancels the passive intermodulation (PIM) that two transmit
+antennas leak into their own receive paths. It takes a copy of the
+transmitted samples (the Tx tap), rotates them to the uplink centre,
+forms third- and fifth-order basis terms, decimates them to the receive
+rate and aligns them with the receive stream. A memory-polynomial FIR
+turns the basis into an estimate of the PIM, which is subtracted from the
+Rx stream. Windows of basis and cancelled output are held until the
+uplink decoder returns the re-modulated uplink, and the difference
+adapts the FIR coefficients.
+
+The block is one flat ASAP7 level named ``curlew_pimc``. Four instances
+sit in the digital front end of an 8T8R FDD radio unit. The ports and
+the register map are given in the interface description (Curlew-PIMC
+interface, all sections). This document fixes the arithmetic, the
+clocking, the window protocol, the resets and the physical plan.
+
+Normal operation
+----------------
+
+After ``rst_n`` and ``hresetn`` are released, you program the NCO word,
+the delays, the window timing and the step over AHB-Lite, preload the
+coefficients if you have them, and set ``CTRL.ADAPT``. The first
+alignment pulse (``align_pulse``) sets the phase of the divided clocks.
+From then on the Tx tap accepts one beat in every clk_half cycle and the
+Rx stream carries one beat per clk_quarter cycle in each direction.
+
+Writing 1 to ``RUN`` releases the window schedule. The next alignment
+pulse is the schedule origin, and window *w* captures the 512 Rx beats
+that start ``WIN_START + w * WIN_PERIOD`` clk_quarter cycles after it.
+The decoder returns every scheduled window in order, 512 beats each, and
+each returned window adapts the coefficients once.
+
+Number formats
+--------------
+
+Every 64-bit sample word carries both antennas, two's complement, bits
+15:0 antenna 0 I, 31:16 antenna 0 Q, 47:32 antenna 1 I and 63:48
+antenna 1 Q. A sample value *v* stands for *v* / 2^15.
+
+In the formulas below ``>>>`` is an arithmetic right shift (rounding
+towards minus infinity), ``>>`` a logical one, and ``sat16`` and
+``sat18`` clip to the signed 16-bit and 18-bit ranges. Every
+intermediate product and sum is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - Tx and Rx samples, rotated samples, basis terms, estimate
+     - signed 16 bits, 15 fractional
+     - -32768 to 32767
+   * - Power terms *p* and *p2*
+     - unsigned 16 bits, 15 fractional
+     - 0 to 32768
+   * - Coefficients *w*
+     - signed 18 bits, 16 fractional
+     - -131072 to 131071 (-2 to just under 2)
+   * - NCO phase
+     - unsigned 32 bits, a full turn is 2^32
+     -
+   * - Correlator sums *g*
+     - signed, at least 42 bits
+     - exact
+
+Datapath arithmetic
+-------------------
+
+Tx time base
+~~~~~~~~~~~~
+
+The Tx tap is sampled at every clk_half rising edge. A cycle with
+``tx_tvalid`` low, or with ``tx_tready`` low, enters a zero sample for
+both antennas, so the time base never slips. Tx sample index *k* counts
+clk_half edges from the common edge that follows the latest alignment
+pulse (*k* = 0 at that edge).
+
+NCO and rotator
+~~~~~~~~~~~~~~~
+
+The phase is ``phi(k) = k * NCO_WORD`` modulo 2^32, so the accumulator
+restarts from zero at each common edge that follows an alignment pulse.
+Both antennas' samples of index *k* use ``phi(k)``. A write to
+``NCO_WORD`` takes effect at the next restart.
+
+The table index is ``i = phi >> 22`` (10 bits). The quarter-wave table
+holds ``Q[j] = floor(32767 * sin(pi * j / 512) + 0.5)`` for *j* = 0 to
+256, and::
+
+   sin(i) = Q[i]            for   0 <= i <= 256
+          = Q[512 - i]      for 256 <  i <= 512
+          = -Q[i - 512]     for 512 <  i <= 768
+          = -Q[1024 - i]    for 768 <  i <= 1023
+   cos(i) = sin((i + 256) mod 1024)
+
+The rotated sample is ``u = x * (c + j s)``::
+
+   uI = sat16((xI * c - xQ * s) >>> 15)
+   uQ = sat16((xI * s + xQ * c) >>> 15)
+
+Expansion
+~~~~~~~~~
+
+For each antenna and each Tx sample::
+
+   p   = (uI * uI + uQ * uQ) >> 16
+   p2  = (p * p) >> 15
+   t3I = sat16((uI * p) >>> 15)      t3Q = sat16((uQ * p) >>> 15)
+   t5I = sat16((uI * p2) >>> 15)     t5Q = sat16((uQ * p2) >>> 15)
+
+Half-band decimator
+~~~~~~~~~~~~~~~~~~~
+
+Each of the four real streams *v* (t3I, t3Q, t5I, t5Q) of each antenna
+is filtered by the seven-tap half-band ``[-1, 0, 9, 16, 9, 0, -1] / 32``::
+
+   h(k) = sat16((-v(k) + 9 v(k-2) + 16 v(k-3) + 9 v(k-4) - v(k-6)) >>> 5)
+
+with ``v(k) = 0`` before the first sample after ``rst_n``. Only every
+second output is kept. The kept output whose centre tap is Tx sample
+``k - 3`` is the basis sample psi3, psi5 of that antenna for the Rx
+beat that it is aligned with (Latency and alignment below).
+
+Delay and memory taps
+~~~~~~~~~~~~~~~~~~~~~
+
+Basis samples are indexed by the Rx index *n* they are aligned with
+when the delay is 0. The delay ``d(a)`` of antenna *a* is 0 to 63 Rx
+samples (``DELAY`` register). The FIR input for memory tap *m* is
+``psi(a, n - d(a) - m)`` for *m* = 0 to ``MEM_TAPS - 1``. A delay of 0
+bypasses the register file with the same latency as the others, and a
+sample older than the first after ``rst_n`` reads as zero.
+
+A change of ``DELAY`` takes effect at one Rx index. The first 64 Rx
+samples after the change may carry basis samples written before it, so
+you should treat them as a transient.
+
+Estimate and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``sum`` over the orders k = 3, 5 and the memory taps m::
+
+   aI = sum(wI * psiI - wQ * psiQ)
+   aQ = sum(wI * psiQ + wQ * psiI)
+   estI = sat16(aI >>> 16)            estQ = sat16(aQ >>> 16)
+   rI   = sat16(xI - estI)            rQ   = sat16(xQ - estQ)
+
+where *x* is the Rx beat and *r* the cancelled output on
+``rx_out_data``. An Rx beat with ``rx_in_valid`` low is taken as zero,
+and its output beat has ``rx_out_valid`` low.
+
+The FIR uses shadow copies of the coefficients. The shadows are loaded
+at one common clk_half edge after each update and after each preload
+write, so an estimate never mixes coefficients of two updates.
+
+Adaptation
+~~~~~~~~~~
+
+For window word *i* (0 to 511), with ``B[i]`` the captured basis
+``psi(a, n - d(a))`` (memory tap 0) and ``R[i]`` the captured output,
+the difference against the decode return ``Y[i]`` is the residual::
+
+   eI = sat16(rI - yI)                eQ = sat16(rQ - yQ)
+
+The correlator forms, for each antenna *a*, order *k* and memory tap
+*m*::
+
+   gI = sum over i = m .. 511 of ( psiI(i-m) * eI(i) + psiQ(i-m) * eQ(i) )
+   gQ = sum over i = m .. 511 of ( psiI(i-m) * eQ(i) - psiQ(i-m) * eI(i) )
+
+so that *g* is the correlation of the residual with the conjugate basis.
+The first *m* residuals of a tap are skipped, because the basis before
+the window is not held. Every tap takes 2,048 clk_quarter cycles (512
+samples, four real products each), and a window takes
+``2 * 2 * MEM_TAPS * 2048`` cycles, 16,384 for ``MEM_TAPS`` = 2.
+
+When every tap of a window is done, all coefficients are updated at
+once::
+
+   w = sat18(w + (g >>> (14 + STEP)))
+
+In real units this is ``w += 2^-STEP * sum(conj(psi) * e)``.
+
+Largest stable step
+~~~~~~~~~~~~~~~~~~~
+
+A window is captured with the coefficients in force while it passes,
+and its update is applied after the next window has already been
+captured with the same coefficients. For one tap and a constant PIM
+coefficient *h*, with ``E`` the window's basis energy
+``sum |psi|^2`` in real units and ``a = 2^-STEP * E``, the coefficients
+follow::
+
+   w(j+1) = w(j) + a * (h - w(j-1))
+
+Its poles are the roots of ``z^2 - z + a``. The loop is stable for
+0 < *a* < 1, rings at *a* close to 1 and diverges above it. At *a* =
+1/4 both poles lie at 1/2, which is the fastest response without
+overshoot. For several taps, *E* is the largest eigenvalue of the
+basis correlation matrix of the window. Choose ``STEP`` so that *a* is
+at most 1/4, that is ``STEP >= log2(4 E)``, and never below
+``log2(E)``.
+
+Latency and alignment
+---------------------
+
+The latency is counted in clk_core cycles from the clk_half edge at
+which ``tx_tdata`` is sampled to the clk_quarter edge at which the
+estimate built around that sample (its half-band centre tap, with
+``DELAY`` = 0 and memory tap 0) is registered at the subtractor. It
+must not exceed 40 cycles, because the radio's shortest Tx-to-Rx loop
+is 44 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - clk_core cycles
+   * - Tx ingress register and serializer, antenna 1
+     - clk_half, clk_core
+     - 4
+   * - NCO rotator
+     - clk_core
+     - 3
+   * - Expansion
+     - clk_core
+     - 6
+   * - Half-band pipeline and centre tap
+     - clk_core
+     - 8
+   * - Crossing to clk_half, delay bypass
+     - clk_half
+     - 4
+   * - FIR multiply and sum
+     - clk_half
+     - 6
+   * - Crossing to clk_quarter at the subtractor
+     - clk_quarter
+     - up to 4
+   * - Design value
+     -
+     - 35
+
+The estimate registered at a clk_quarter edge is subtracted from the
+Rx beat sampled at ``rx_in_data`` on that same edge. So, with
+``DELAY`` = 0, the Rx beat sampled *L* clk_core cycles after a Tx beat
+is cancelled with the basis sample centred on that Tx beat, where *L*
+is the design value above. The testbench measures *L* on every run
+(``FIGURE latency_core_cycles``).
+
+Clocking
+--------
+
+clk_core (1.0625 GHz, 941 ps) enters at the ``clk_core`` port. clk_half
+(1,882 ps) and clk_quarter (3,764 ps) are made by two integrated clock
+gates at the roots of their trees, both fed by clk_core. Their enables
+come from a two-bit phase counter on ordinary clk_core leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase counter *q* before the edge
+     - clk_half pulse
+     - clk_quarter pulse
+   * - 0
+     - no
+     - no
+   * - 1
+     - yes
+     - no
+   * - 2
+     - no
+     - no
+   * - 3
+     - yes
+     - yes
+
+Every clk_quarter rising edge is therefore also a clk_half and a
+clk_core rising edge (the common edge), and the divided trees start
+one gate delay behind clk_core. The SDC creates clk_half and
+clk_quarter as generated clocks on the gate outputs with ``-edges {1 2
+5}`` and ``{1 2 9}``.
+
+Alignment
+~~~~~~~~~
+
+``align_pulse`` is sampled by a clk_core register. The counter is set
+to 0 at the edge after the one that first samples the pulse high (its
+rising edge), so the common edge falls on the fifth clk_core rising
+edge after that sampling edge. A pulse that stays high restarts the
+counter once. The DFE must use the same count. The counter otherwise counts
+freely and is not reset by ``rst_n``, so the divided clocks keep their
+period through every reset. Before the first pulse after power-up its
+phase is arbitrary (unknown in a four-state simulation).
+
+Setting the counter to 0 acts as if a common edge had just happened,
+while the last real divided edge lies at or before it. A restart
+therefore only holds the gates closed until the new common phase: a
+divided period can stretch to at most 7 (clk_quarter) or 3 (clk_half)
+clk_core cycles and never shortens. A pulse that agrees with the running
+phase changes nothing. The phase is output on ``clk_phase`` so that the
+neighbouring logic and the testbench can check it.
+
+Until the first alignment pulse after ``rst_n``, ``tx_tready``,
+``dec_ready`` and ``rx_out_valid`` are low, ``rx_in_valid`` is ignored
+and ``STATUS.ALIGNED`` reads 0.
+
+Crossings among the related clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing among clk_core, clk_half and clk_quarter is register to
+register and is timed at the nearest edge pair of the generated clocks.
+There is no false path and no multicycle path among them.
+
+hclk
+~~~~
+
+hclk (250 MHz) is asynchronous to the others and runs only the AHB
+slave and its side of the configuration handshake. The handshake
+crosses by request and acknowledge, each on a two-flop synchronizer,
+with the address and data held stable while the request is up. The
+SDC bounds the held data with ``set_max_delay -ignore_clock_latency``
+of one clk_quarter period.
+
+Shift mode
+~~~~~~~~~~
+
+With ``test_mode`` high the test enables of both divider gates are
+high, so the divided trees carry clk_core, and a clock mux puts the
+hclk tree on clk_core. Every flop then runs from the ``clk_core`` pin,
+at 100 MHz in shift. ``scan_en`` selects the scan path. Scan outputs
+are forced low while ``test_mode`` is low.
+
+Windows
+-------
+
+Schedule
+~~~~~~~~
+
+The schedule is held (no window is scheduled) after ``rst_n`` and while
+``RUN`` is 0. After ``RUN`` is written to 1, the next alignment pulse
+is the schedule origin, and its common edge is clk_quarter cycle 0 of
+the schedule. Window *w* (numbered from 0) captures the Rx beats sampled
+at clk_quarter edges ``WIN_START + w * WIN_PERIOD + i``, *i* = 0 to 511,
+counted from that edge. Later alignment pulses do not move the
+schedule, nor change the window numbers. A ``WIN_PERIOD`` below 512 is
+taken as 512.
+
+Buffers
+~~~~~~~
+
+Two buffers (ping and pong) each hold one window: 512 basis words of
+128 bits (both antennas' psi3 and psi5, memory tap 0) and 512 output
+words of 64 bits. Even indices are in one macro of each pair and odd
+indices in the other. A buffer passes through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Left when
+   * - Free
+     - a window starts and this is the first free buffer (ping first)
+   * - Capturing
+     - the window's 512th beat is written
+   * - Awaiting return
+     - the 512th return beat of its window is written back
+   * - Returned
+     - the correlator takes it (at once if idle and ``ADAPT`` is 1)
+   * - Adapting
+     - the update of its last tap is applied
+   * - Free
+     -
+
+A window that starts while no buffer is free is skipped and counted.
+With ``ADAPT`` at 0 a returned buffer is freed without an update.
+
+Decode return
+~~~~~~~~~~~~~
+
+The decoder returns every scheduled window in order, 512 beats each,
+on ``dec_data`` with ``dec_valid`` and ``dec_ready``. The block counts
+beats to know which window each belongs to. ``dec_ready`` is high when
+the window that the next beat belongs to has ended (its 512th beat has
+passed ``rx_in``), and low before that and during reset. Beats of a
+skipped window are accepted and discarded, and the window is counted
+as discarded. Beats of a captured window go only to the buffer that
+holds that window: beat *i* reads ``R[i]`` and writes ``e(i)`` back one
+cycle later, so the link takes one beat per clk_quarter cycle with
+``dec_valid`` held high.
+
+Timeout and pairing error
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer that awaits its return for more than ``TIMEOUT`` clk_quarter
+cycles after its window ended sets ``STATUS.PAIR_ERR``. Adaptation then
+stops: no further update is applied and no further window is scheduled.
+
+Hold and flush
+~~~~~~~~~~~~~~
+
+Writing 0 to ``RUN`` enters the hold state at once: every buffer is
+freed, the window number and counters return to 0, ``PAIR_ERR`` is
+cleared, a correlator pass in progress is abandoned without an update,
+and every return beat is accepted and discarded while the hold lasts.
+``rst_n`` leaves the block in the same state. You drain or restart the
+decoder, then write 1 to ``RUN``, so that no beat of an old window can
+reach a new one. The coefficients are kept across a hold.
+
+Resets
+------
+
+Every flop has a synchronous reset, because ASAP7's scan flops have
+none. ``rst_n`` is asynchronous and is synchronized on clk_core, then
+registered into the clk_half and clk_quarter domains. ``hresetn`` is
+released synchronously to hclk, as AHB requires, and resets the hclk
+flops directly.
+
+Each unit-enable clock gate is forced on while its domain's reset is
+asserted, so every flop sees reset edges. The divider gates are not
+forced: they follow the phase counter throughout, so that no divided
+period shortens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+     - What it leaves
+   * - ``rst_n`` alone
+     - 64 clk_core cycles, counted after the first alignment pulse
+     - the datapath, windows, correlator, coefficients (to 0), counters
+       and status; the hold state is entered; ports stop accepting
+     - the through-bus, which keeps passing data two cycles late; the
+       phase counter; the AHB image, which is sent again to the
+       datapath when the reset ends
+   * - ``hresetn`` alone
+     - 8 hclk cycles
+     - the AHB slave's control and the handshake's request side
+     - the datapath and its configuration; the AHB image is reloaded
+       from the datapath before the next write completes
+   * - both
+     - the longer of the two
+     - all of the above; configuration returns to its reset values
+     -
+
+While ``rst_n`` holds the datapath in reset, an AHB access that needs
+the datapath ends with an ERROR response in two cycles. ``tx_tready``,
+``dec_ready`` and ``rx_out_valid`` are low during ``rst_n`` and until
+the first alignment pulse after it, and ``hreadyout`` is high during
+``hresetn``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side west to east, sized so that
+the synthesized cells (with scan flops) and the ten macros fill 52 % of
+the core. The macros are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram_256x128 (basis windows)
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+   * - fakeram_256x64 (output windows)
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+   * - fakeregfile_64x64 (delay lines)
+     - 2
+     - 8.36 x 28.0
+     - 468
+
+The SRAM field fills the east half. Output windows form the north row
+under the Rx path and basis windows the south row over the adaptation
+logic. Each pair faces a shared channel, one macro mirrored, so the pins
+are on the channel side. The register files sit between the half-band
+and the FIR, pins towards the FIR. Through-bus stage 1 sits in a strip
+at the west edge and stage 2 in a strip at the east edge. The clock
+entry and the divider gates are placed on the south edge just west of
+the SRAM field. The flow scripts derive the outline from the synthesized
+area, and the figures of each run are in the run records.
+
+Pins follow the data flow: Tx tap and ``dl_in`` on the west edge,
+``rx_in`` (west half) and ``rx_out`` (east half) on the north edge,
+``dl_out`` on the east edge, and the decode return, AHB, clocks,
+resets, alignment and test ports on the south edge.
+
+Macros are routing obstructions on M1 to M4, so M5 to M7 pass over
+them. Signal and supply routing ends at M7.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 and M6 carry straps over the
+whole core including the SRAMs, whose M4 supply pins are reached from
+M5, and M7 carries the straps that are the block's supply pins. The
+static drop limit is 3 % per rail at the slow corner, with 1.5, 0.9 and
+0.6 mW added per 256x128, 256x64 and register-file macro.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity at SS
+     - Design target
+     - Limit
+   * - Insertion delay, clk_core
+     - 320 ps
+     - 350 ps
+   * - Insertion delay, clk_half and clk_quarter
+     - 390 ps
+     - 420 ps
+   * - Skew within each domain and at every crossing pair
+     - 60 ps
+     - 80 ps
+
+Insertion delay is measured from the ``clk_core`` port to every sink,
+macro clock pins included. Unit-enable clock gates are coarse, one per
+unit enable, near the root of their branch. SRAM clock pins are
+balanced with the registers that drive them.
+
+Cells and threshold voltages
+----------------------------
+
+LVT is the base flavour for flops, clock buffers and logic. SLVT is
+used only by setup repair and stays at or below 35 % of cells. RVT is
+used by hold and power recovery. The design has full scan in 16 chains,
+each within one functional clock domain and stitched by placement.

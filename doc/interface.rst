@@ -327,7 +327,17 @@ Register map
 The coefficient index is ``i = ((2 a + o) * MEM_TAPS + m) * 2 + c`` for
 antenna *a*, order *o* (0 third, 1 fifth), memory tap *m* and component
 *c* (0 I, 1 Q). With ``MEM_TAPS`` = 2 the registers run from 0x100 to
-0x13C. Counters saturate at their largest value.
+0x13C. Counters saturate at their largest value. Bits that a register
+does not list read as 0, and writes to them are ignored.
+
+``WIN_COUNT`` counts a window at the edge where it starts, and a skipped
+window in both halves. ``RET_COUNT`` bits 15:0 count a window when its
+last residual is written to its buffer, and bits 31:16 count the updates
+applied. ``DISCARD_COUNT`` counts a skipped window when its 512th return
+beat is taken. Beats taken in the hold state are not counted, and
+writing 0 to ``RUN`` clears every counter. ``STATUS.SCHEDULED`` is set at
+the schedule origin. The correlator busy bit is set from the edge that
+takes a buffer until its update is applied or the pass is abandoned.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -151,7 +151,9 @@ With ``sum`` over the orders k = 3, 5 and the memory taps m::
 
 where *x* is the Rx beat and *r* the cancelled output on
 ``rx_out_data``. An Rx beat with ``rx_in_valid`` low is taken as zero,
-and its output beat has ``rx_out_valid`` low.
+and its output beat has ``rx_out_valid`` low. A window that covers such
+a beat captures it like any other, as the output computed from the zero
+beat.
 
 The FIR uses shadow copies of the coefficients. The shadows are loaded
 at one common clk_half edge after each update and after each preload
@@ -185,6 +187,14 @@ once::
 
 In real units this is ``w += 2^-STEP * sum(conj(psi) * e)``.
 
+An idle correlator takes a returned buffer at the clk_quarter edge after
+its last residual is written, which is three edges after the last return
+beat is taken, and reads ``STEP`` at that edge. The new coefficients are
+loaded ``2 * 2 * MEM_TAPS * 2048 + 6`` edges later (16,390 for
+``MEM_TAPS`` = 2), because the SRAM read, the operand register, the
+multiplier, the accumulator and the update stages add six cycles to the
+pass.
+
 Largest stable step
 ~~~~~~~~~~~~~~~~~~~
 
@@ -213,7 +223,12 @@ which ``tx_tdata`` is sampled to the clk_quarter edge at which the
 estimate built around that sample (its half-band centre tap, with
 ``DELAY`` = 0 and memory tap 0) is registered at the subtractor. It
 must not exceed 40 cycles, because the radio's shortest Tx-to-Rx loop
-is 44 ns.
+is 44 ns. The design value is *L* = 30.
+
+The table follows antenna 1, which leaves the serializer one clk_core
+cycle after antenna 0. The two antennas share the FIR multipliers, so
+the clk_half stages serve antenna 0 one clk_half cycle ahead of
+antenna 1, and its estimate waits for the same clk_quarter edge.
 
 .. list-table::
    :header-rows: 1
@@ -223,35 +238,77 @@ is 44 ns.
      - clk_core cycles
    * - Tx ingress register and serializer, antenna 1
      - clk_half, clk_core
-     - 4
-   * - NCO rotator
+     - 2
+   * - Half-band look-ahead to the newest tap, three Tx samples
+     - clk_core
+     - 6
+   * - NCO rotator (products, sum, clip)
      - clk_core
      - 3
    * - Expansion
      - clk_core
-     - 6
-   * - Half-band pipeline and centre tap
+     - 7
+   * - Half-band arithmetic
      - clk_core
-     - 8
-   * - Crossing to clk_half, delay bypass
+     - 2
+   * - Crossing to clk_half, register file write and read or bypass
      - clk_half
-     - 4
-   * - FIR multiply and sum
+     - 2
+   * - Delay-line output register
      - clk_half
-     - 6
+     - 2
+   * - FIR products
+     - clk_half
+     - 2
+   * - FIR sum
+     - clk_half
+     - 2
    * - Crossing to clk_quarter at the subtractor
      - clk_quarter
-     - up to 4
-   * - Design value
+     - 2
+   * - Total *L*
      -
-     - 35
+     - 30
 
 The estimate registered at a clk_quarter edge is subtracted from the
 Rx beat sampled at ``rx_in_data`` on that same edge. So, with
 ``DELAY`` = 0, the Rx beat sampled *L* clk_core cycles after a Tx beat
-is cancelled with the basis sample centred on that Tx beat, where *L*
-is the design value above. The testbench measures *L* on every run
-(``FIGURE latency_core_cycles``).
+is cancelled with the basis sample centred on that Tx beat. The
+testbench measures *L* on every run (``FIGURE latency_core_cycles``).
+
+Decimation phase
+~~~~~~~~~~~~~~~~
+
+Count the Tx index *k* and the Rx index *n* from the same common edge,
+where both are 0. The half-band keeps the outputs whose centre tap is
+an odd Tx index, and the output centred on Tx sample *k* is the basis
+sample of Rx index ``n = (k + 15) / 2``. In the notation of the
+half-band formula, ``psi(a, n) = h(2n - 12)`` for each of the four
+streams. The centre of Rx index 0 is therefore Tx sample -15, and Tx
+sample 1 is the centre of Rx index 8. Because every common edge is a
+clk_quarter edge, a restart that agrees with the running phase leaves
+this relation unchanged.
+
+A restart that moves the phase disturbs the basis samples in flight.
+The delay line keeps the disturbed samples, so they reach the FIR for
+up to ``DELAY`` + ``MEM_TAPS`` Rx beats after the restart.
+
+Coefficient and delay changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIR loads its shadow coefficients at the common clk_half edge at
+which it sees ``coef_load`` high, which is the clk_quarter edge after
+the one that registers ``coef_load``. If ``coef_load`` is registered
+high at clk_quarter edge *n0*, the first estimate that uses the new
+coefficients is the one for the Rx beat sampled at edge *n0* + 3. Both
+antennas of a beat always use the same set.
+
+A new ``DELAY`` copy registered at clk_quarter edge *n0* applies to
+memory tap 0 and to the window copy of the basis from the Rx beat
+sampled at edge *n0* + 3. The memory taps are shifted copies of tap 0,
+so memory tap *m* still carries a sample selected with the old delay
+for *m* further beats. This lies within the transient that follows a
+change of ``DELAY``.
 
 Clocking
 --------
@@ -284,7 +341,9 @@ Every clk_quarter rising edge is therefore also a clk_half and a
 clk_core rising edge (the common edge), and the divided trees start
 one gate delay behind clk_core. The SDC creates clk_half and
 clk_quarter as generated clocks on the gate outputs with ``-edges {1 2
-5}`` and ``{1 2 9}``.
+5}`` and ``{1 2 9}``. Each gate is an ICGx2 cell of the kit,
+instantiated in the clock-gate wrapper, because synthesis is not allowed
+to map clock gates itself.
 
 Alignment
 ~~~~~~~~~
@@ -324,17 +383,20 @@ hclk (250 MHz) is asynchronous to the others and runs only the AHB
 slave and its side of the configuration handshake. The handshake
 crosses by request and acknowledge, each on a two-flop synchronizer,
 with the address and data held stable while the request is up. The
-SDC bounds the held data with ``set_max_delay -ignore_clock_latency``
-of one clk_quarter period.
+read word returns the same way, held from the acknowledge until the
+next request. The SDC bounds the held data with
+``set_max_delay -ignore_clock_latency`` of one clk_quarter period.
 
 Shift mode
 ~~~~~~~~~~
 
 With ``test_mode`` high the test enables of both divider gates are
 high, so the divided trees carry clk_core, and a clock mux puts the
-hclk tree on clk_core. Every flop then runs from the ``clk_core`` pin,
-at 100 MHz in shift. ``scan_en`` selects the scan path. Scan outputs
-are forced low while ``test_mode`` is low.
+hclk tree on clk_core. The clock mux is one AO22x2 cell, with
+``test_mode`` and its inverse on the two select inputs. Every flop then
+runs from the ``clk_core`` pin, at 100 MHz in shift. ``scan_en``
+selects the scan path. Scan outputs are forced low while ``test_mode``
+is low.
 
 Windows
 -------
@@ -394,12 +456,26 @@ holds that window: beat *i* reads ``R[i]`` and writes ``e(i)`` back one
 cycle later, so the link takes one beat per clk_quarter cycle with
 ``dec_valid`` held high.
 
+``dec_ready`` rises at the clk_quarter edge that samples the window's
+last Rx beat. The first return beat of window *w* can therefore be taken
+at the edge ``WIN_START + w * WIN_PERIOD + 512`` of the schedule. In the
+hold state ``dec_ready`` is high once the block is aligned.
+
 Timeout and pairing error
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A buffer that awaits its return for more than ``TIMEOUT`` clk_quarter
-cycles after its window ended sets ``STATUS.PAIR_ERR``. Adaptation then
-stops: no further update is applied and no further window is scheduled.
+A window ends at the clk_quarter edge that samples its last Rx beat. If
+the 512th return beat of a captured window has not been taken by the
+edge ``TIMEOUT`` cycles after that, ``STATUS.PAIR_ERR`` is set at the
+next edge. ``TIMEOUT`` must therefore be at least 511 plus the number of
+edges from the window's end to its first return beat. Skipped windows
+have no timeout.
+
+Adaptation then stops. A correlator pass in progress is abandoned, a
+returned buffer is freed without an update, and no further window is
+scheduled. A window that is already being captured is completed, and
+return beats are still taken by the rule above. ``PAIR_ERR`` stays set
+until ``RUN`` is written to 0.
 
 Hold and flush
 ~~~~~~~~~~~~~~
@@ -451,10 +527,28 @@ period shortens.
      -
 
 While ``rst_n`` holds the datapath in reset, an AHB access that needs
-the datapath ends with an ERROR response in two cycles. ``tx_tready``,
+the datapath ends with an ERROR response in two cycles. The hclk side
+sees the datapath's reset through a two-flop synchronizer, within five
+hclk cycles after ``rst_n`` falls or rises, so you should wait that long
+after releasing ``rst_n`` before such an access. ``tx_tready``,
 ``dec_ready`` and ``rx_out_valid`` are low during ``rst_n`` and until
-the first alignment pulse after it, and ``hreadyout`` is high during
-``hresetn``.
+the first alignment pulse after it. ``hreadyout`` is high from the
+first hclk edge of ``hresetn``, because the slave's flops have
+synchronous resets.
+
+When the datapath's reset ends, the seven image registers are sent
+again, one handshake each. After ``hresetn`` alone they are read back
+into the image in the same way. Either takes up to 75 hclk cycles, and
+an access that needs the datapath waits until it is done. During a
+reload, a read of the image waits as well.
+
+The minimum lengths cover the synchronizers and the handshake. A
+request cut short by ``hresetn`` is served or ignored, and its
+acknowledge has fallen and been seen on the hclk side, within 8 hclk
+cycles, so the reload never meets it. ``rst_n`` held for 64 clk_core
+cycles gives every domain several reset edges and lasts long enough for
+the hclk side to abandon a request in flight before the datapath leaves
+reset.
 
 Floorplan
 ---------

@@ -491,8 +491,11 @@ reach a new one. The coefficients are kept across a hold.
 Resets
 ------
 
-Every flop has a synchronous reset, because ASAP7's scan flops have
-none. ``rst_n`` is asynchronous and is synchronized on clk_core, then
+Every flop that holds state has a synchronous reset, because ASAP7's
+scan flops have none. Pure pipeline registers of the datapath and the
+through-bus have no reset. The datapath pipeline is 30 clk_core cycles
+deep and is flushed by the zero samples that enter while ``rst_n`` is
+held for its minimum length. ``rst_n`` is asynchronous and is synchronized on clk_core, then
 registered into the clk_half and clk_quarter domains. ``hresetn`` is
 released synchronously to hclk, as AHB requires, and resets the hclk
 flops directly.

@@ -23,18 +23,20 @@ module pimc_halfband (
     end
   end
 
-  // Fold the symmetric taps
+  // Fold the symmetric taps and weight the middle ones
   logic signed [16:0] outer [LANES];
-  logic signed [16:0] inner [LANES];
-  logic signed [15:0] centre [LANES];
+  logic signed [21:0] middle [LANES];
   logic               keep0;
   logic               keep1;
 
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < LANES; l++) begin
       outer[l] <= 17'(signed'(basis_sample[16*l +: 16])) + 17'(signed'(history[12][16*l +: 16]));
-      inner[l] <= 17'(signed'(history[4][16*l +: 16])) + 17'(signed'(history[8][16*l +: 16]));
-      centre[l] <= signed'(history[6][16*l +: 16]);
+      middle[l] <= (22'(signed'(history[4][16*l +: 16])) <<< 3)
+                   + (22'(signed'(history[8][16*l +: 16])) <<< 3)
+                   + 22'(signed'(history[4][16*l +: 16]))
+                   + 22'(signed'(history[8][16*l +: 16]))
+                   + (22'(signed'(history[6][16*l +: 16])) <<< 4);
     end
   end
 
@@ -44,14 +46,14 @@ module pimc_halfband (
     keep1 <= basis_even & basis_antenna;
   end
 
-  // Weight, scale and clip
+  // Subtract the outer taps, scale and clip
   logic [63:0] filtered;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [21:0] total;
     logic signed [16:0] shifted;
 
-    assign total = 22'(inner[l]) * 22'sd9 + 22'(centre[l]) * 22'sd16 - 22'(outer[l]);
+    assign total = middle[l] - 22'(outer[l]);
     assign shifted = 17'(total >>> 5);
     assign filtered[16*l +: 16] = (shifted > 17'sd32767) ? 16'h7FFF :
                                   (shifted < -17'sd32768) ? 16'h8000 : shifted[15:0];

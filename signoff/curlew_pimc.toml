@@ -38,3 +38,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by placement after synthesis"
+
+# The phase output was added after the limits were set; it takes the
+# budget of the other clk_core ports
+[[timing.port]]
+name = ["clk_phase*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]

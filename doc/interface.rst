@@ -208,7 +208,20 @@ edge the estimate for that beat is registered at the subtractor, and
 the cancelled beat is driven on ``rx_out_data`` from the register loaded
 at edge *n* + 1, with ``rx_out_valid`` equal to the ``rx_in_valid`` it
 was sampled with. Before alignment and during ``rst_n``, ``rx_out_valid``
-is low and ``rx_in_valid`` is ignored.
+is low and ``rx_in_valid`` is ignored, so every beat is taken as a zero
+beat.
+
+The edge at which ``rst_n`` takes hold follows from its synchronizer.
+Number the clk_core rising edges after ``rst_n`` falls from 1. The
+synchronizer samples it at edges 1 and 2, and each divided domain
+registers the result at its first edge from edge 3 on, which is clk_half
+edge *h* and clk_quarter edge *r*. ``tx_tready`` is low from *h* and
+``dec_ready`` from *r*, so the last Tx and decode beats are taken at
+those edges. The Rx beat sampled at *r* is still taken, but its output,
+loaded at the next clk_quarter edge *r* + 1, has ``rx_out_valid`` low,
+and the beat sampled at *r* + 1 is the first that is ignored. Because
+``rst_n`` is asynchronous, edge 1 can miss a fall close to it, so *h* and
+*r* are known to within one clk_core cycle.
 
 Decode return
 ~~~~~~~~~~~~~

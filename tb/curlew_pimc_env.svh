@@ -7,9 +7,13 @@ localparam int BEAT_RING = 65536;
 localparam int TIME_RING = 262144;
 localparam int WINDOW_RING = 1024;
 
-// Ports may still accept for this many clk_core cycles after rst_n falls,
-// because rst_n passes a two-flop synchronizer and the domain registers.
+// Ports may still accept for this many clk_core cycles after rst_n falls when
+// the phase of the divided clocks is not known to the bench.
 localparam int RESET_REACTION = 16;
+
+// rst_n passes two clk_core synchronizer flops, and each divided domain
+// registers it at its first edge after them
+localparam int RESET_SYNC_EDGES = 2;
 
 // An idle correlator takes a buffer three edges after its last return beat,
 // and the update is loaded six edges after the last tap ends.
@@ -21,6 +25,10 @@ localparam int ADAPT_LATE = 64;
 localparam int PORT_OFF = 0;
 localparam int PORT_FUZZ = 1;
 localparam int PORT_ON = 2;
+
+localparam int DOMAIN_BOTH = 0;
+localparam int DOMAIN_TX = 1;
+localparam int DOMAIN_QUARTER = 2;
 
 localparam int TX_OFF = 0;
 localparam int TX_RANDOM = 1;
@@ -74,6 +82,22 @@ function automatic logic [31:0] mix32(logic [31:0] value);
   v = v * 32'h846ca68b;
   v = v ^ (v >> 16);
   return v;
+endfunction
+
+// Random numbers. The clock process and the test thread wake at the same
+// time steps in either order, so each draws from its own generator rather
+// than from the one $urandom stream.
+logic [63:0] random_state = 0;
+logic [63:0] test_random_state = 0;
+
+function automatic logic [31:0] bench_random();
+  random_state = random_state * 64'h5851_F42D_4C95_7F2D + 64'h1405_7B7E_F767_814F;
+  return mix32(random_state[63:32]);
+endfunction
+
+function automatic logic [31:0] test_random();
+  test_random_state = test_random_state * 64'h5851_F42D_4C95_7F2D + 64'h2545_F491_4F6C_DD1D;
+  return mix32(test_random_state[63:32]);
 endfunction
 
 function automatic int spread(logic [31:0] random, int amplitude);
@@ -148,6 +172,8 @@ bit restart_expected = 0;
 // Port states as a function of clk_core time
 longint port_change_time [$];
 int port_change_state [$];
+int port_change_domain [$];
+bit estimate_zero = 0;
 bit aligned_since_reset = 0;
 bit reset_active = 1;
 longint reset_half_mark = 0;
@@ -272,23 +298,64 @@ function automatic longint window_first_beat(int window);
   return origin_beat + longint'(win_start_reg) + longint'(window) * longint'(window_period);
 endfunction
 
-// Port state log
-function automatic void port_state_set(longint core, int state);
+// Port state log, per domain, latest entry wins
+function automatic void port_state_set(longint core, int state, int domain = DOMAIN_BOTH);
   port_change_time.push_back(core);
   port_change_state.push_back(state);
+  port_change_domain.push_back(domain);
   while (port_change_time.size() > 64) begin
     void'(port_change_time.pop_front());
     void'(port_change_state.pop_front());
+    void'(port_change_domain.pop_front());
   end
 endfunction
 
-function automatic int port_state_at(longint core);
+function automatic int port_state_at(longint core, int domain = DOMAIN_QUARTER);
   int state;
   state = PORT_FUZZ;
   for (int i = 0; i < port_change_time.size(); i++)
-    if (port_change_time[i] <= core)
+    if (port_change_time[i] <= core && (port_change_domain[i] == DOMAIN_BOTH || port_change_domain[i] == domain))
       state = port_change_state[i];
   return state;
+endfunction
+
+// Mark where each domain enters reset after rst_n falls, and return the
+// clk_core count of the last clk_quarter edge that takes a beat. rst_n falls
+// just after a falling clk_core edge, so the next rising edge (edge 1) is
+// certain to sample it.
+function automatic longint reset_boundary();
+  int tx_edge;
+  int quarter_edge;
+  if (restart_expected || !phase_seen) begin
+    port_state_set(core_cycle + 1, PORT_FUZZ);
+    port_state_set(core_cycle + RESET_REACTION, PORT_OFF);
+    return core_cycle + RESET_REACTION;
+  end
+
+  // Find the first clk_half and clk_quarter edges after the synchronizer
+  tx_edge = RESET_SYNC_EDGES + 1;
+  while ((int'(phase_prev) + tx_edge - 1) % 2 != 1)
+    tx_edge++;
+  quarter_edge = RESET_SYNC_EDGES + 1;
+  while ((int'(phase_prev) + quarter_edge - 1) % 4 != 3)
+    quarter_edge++;
+
+  // Turn each domain off from its next edge
+  port_state_set(core_cycle + tx_edge + 1, PORT_OFF, DOMAIN_TX);
+  port_state_set(core_cycle + quarter_edge + 1, PORT_OFF, DOMAIN_QUARTER);
+  note($sformatf("rst_n falls, last beats taken at clk_core edges %0d (clk_half) and %0d (clk_quarter)", tx_edge,
+                 quarter_edge));
+  return core_cycle + quarter_edge;
+endfunction
+
+// Every estimate is zero while the coefficients in force and queued are zero
+function automatic bit coefficients_zero();
+  if (shadow_count > 0)
+    return 0;
+  for (int i = 0; i < COEF_COUNT; i++)
+    if (coef_sets[SET_SHADOW][i] != 0 || coef_reg[i] != 0)
+      return 0;
+  return 1;
 endfunction
 
 // Shadow coefficient queue
@@ -299,6 +366,7 @@ function automatic void shadow_push(input int values [COEF_COUNT], input string 
     fail("bench: shadow queue overflow");
     return;
   end
+  estimate_zero = 0;
   slot = (shadow_head + shadow_count) % QUEUE_DEPTH;
   for (int i = 0; i < COEF_COUNT; i++)
     coef_sets[SET_QUEUE + slot][i] = values[i];
@@ -431,15 +499,15 @@ function automatic void next_tx(longint half_index);
   tx_data_driven = 0;
   case (tx_mode)
     TX_RANDOM: begin
-      random = $urandom;
+      random = bench_random();
       tx_valid_driven = (random % 100) >= tx_gap_percent;
-      if (($urandom % 100) < tx_full_scale_percent) begin
-        random = $urandom;
+      if ((bench_random() % 100) < tx_full_scale_percent) begin
+        random = bench_random();
         tx_data_driven = pack_word(random[0] ? 32767 : -32768, random[1] ? 32767 : -32768,
                                    random[2] ? 32767 : -32768, random[3] ? 32767 : -32768);
       end else
-        tx_data_driven = pack_word(spread($urandom, tx_amplitude), spread($urandom, tx_amplitude),
-                                   spread($urandom, tx_amplitude), spread($urandom, tx_amplitude));
+        tx_data_driven = pack_word(spread(bench_random(), tx_amplitude), spread(bench_random(), tx_amplitude),
+                                   spread(bench_random(), tx_amplitude), spread(bench_random(), tx_amplitude));
     end
     TX_TONE: begin
       int lanes [4];
@@ -481,9 +549,9 @@ function automatic void next_rx(longint beat);
   uplink = 0;
   case (rx_mode)
     RX_RANDOM: begin
-      rx_valid_driven = ($urandom % 100) >= rx_gap_percent;
-      uplink = pack_word(spread($urandom, rx_amplitude), spread($urandom, rx_amplitude),
-                         spread($urandom, rx_amplitude), spread($urandom, rx_amplitude));
+      rx_valid_driven = (bench_random() % 100) >= rx_gap_percent;
+      uplink = pack_word(spread(bench_random(), rx_amplitude), spread(bench_random(), rx_amplitude),
+                         spread(bench_random(), rx_amplitude), spread(bench_random(), rx_amplitude));
       rx_data_driven = uplink;
       if (pim_enable) begin
         if (!expected_output(beat, SET_CHANNEL, 64'h0, pim))
@@ -527,7 +595,7 @@ endfunction
 
 function automatic void next_decode(longint beat);
   dec_valid_driven = 0;
-  dec_data_driven = {$urandom, $urandom};
+  dec_data_driven = {bench_random(), bench_random()};
   if (dec_drain) begin
     if (dec_index > 0 && dec_index < 512) begin
       dec_valid_driven = 1;
@@ -543,8 +611,12 @@ function automatic void next_decode(longint beat);
     return;
   if (dec_hold_high)
     dec_valid_driven = 1;
-  if (beat > window_first_beat(dec_window) + 511 + dec_latency && ($urandom % 100) >= dec_gap_percent)
-    dec_valid_driven = 1;
+
+  // Draw only when the window is due. A draw in the right operand of && was
+  // skipped in the plain build and taken in the coverage build.
+  if (beat > window_first_beat(dec_window) + 511 + dec_latency)
+    if ((bench_random() % 100) >= dec_gap_percent)
+      dec_valid_driven = 1;
   if (dec_valid_driven)
     dec_data_driven = decode_word(dec_window, dec_index);
 endfunction
@@ -873,8 +945,19 @@ function automatic void check_output(longint beat);
   state_in = port_state_at(beat_core[slot]);
   state_out = port_state_at(core_cycle);
   if (state_in == PORT_OFF || state_out == PORT_OFF) begin
-    if (rx_out_valid && state_out != PORT_FUZZ && state_in != PORT_FUZZ)
-      fail("rx_out_valid high in reset or before alignment");
+    if (state_out == PORT_FUZZ || state_in == PORT_FUZZ)
+      return;
+    if (rx_out_valid)
+      fail($sformatf("rx_out_valid high in reset or before alignment, for a beat sampled %s",
+                     state_in == PORT_ON ? "before the reset" : "while ignored"));
+
+    // Check the data of the last beat taken and of ignored beats
+    if (estimate_zero) begin
+      expected = (state_in == PORT_ON) ? rx_ring[slot] : 64'h0;
+      if (rx_out_data !== expected)
+        fail($sformatf("rx_out_data %016h with rx_out_valid low, expected %016h for a beat %s", rx_out_data, expected,
+                       state_in == PORT_ON ? "taken before the reset" : "ignored as a zero beat"));
+    end
     return;
   end
   if (state_in != PORT_ON || state_out != PORT_ON)
@@ -905,10 +988,7 @@ function automatic void check_output(longint beat);
         if (beat_core[slot] < shadow_earliest[entry])
           fail($sformatf("coefficients of the %s in use %0d clk_core cycles early", shadow_reason[entry],
                          shadow_earliest[entry] - beat_core[slot]));
-        for (int i = 0; i < COEF_COUNT; i++)
-          coef_sets[SET_SHADOW][i] = coef_sets[SET_QUEUE + entry][i];
-        shadow_head = (entry + 1) % QUEUE_DEPTH;
-        shadow_count -= j + 1;
+        adopt_shadow(j);
         matched = 1;
       end
     end
@@ -919,15 +999,40 @@ function automatic void check_output(longint beat);
     return;
   end
   beats_checked++;
+
+  // Retire sets past their deadline. A beat can fit the old set and a later
+  // queued one alike, so the retired set may be followed by any later set that
+  // this beat fits, and the earliest such set is adopted.
   while (shadow_count > 0 && beat_core[slot] > shadow_deadline[shadow_head]) begin
-    logic [63:0] pending_output;
-    if (expected_output(beat, SET_QUEUE + shadow_head, rx_ring[slot], pending_output) && pending_output !== rx_out_data)
+    int fits;
+    int entry;
+    fits = -1;
+    for (int j = 0; j < shadow_count && fits < 0; j++) begin
+      logic [63:0] candidate;
+      entry = (shadow_head + j) % QUEUE_DEPTH;
+      if (!expected_output(beat, SET_QUEUE + entry, rx_ring[slot], candidate) || candidate === rx_out_data)
+        fits = j;
+    end
+    if (fits < 0) begin
       fail($sformatf("coefficients of the %s not in use by their deadline", shadow_reason[shadow_head]));
-    for (int i = 0; i < COEF_COUNT; i++)
-      coef_sets[SET_SHADOW][i] = coef_sets[SET_QUEUE + shadow_head][i];
-    shadow_head = (shadow_head + 1) % QUEUE_DEPTH;
-    shadow_count--;
+      fits = 0;
+    end
+    entry = (shadow_head + fits) % QUEUE_DEPTH;
+    if (beat_core[slot] < shadow_earliest[entry])
+      fail($sformatf("coefficients of the %s in use %0d clk_core cycles early", shadow_reason[entry],
+                     shadow_earliest[entry] - beat_core[slot]));
+    adopt_shadow(fits);
   end
+endfunction
+
+// Make queue entry j the set in force and drop it and the entries before it
+function automatic void adopt_shadow(int j);
+  int entry;
+  entry = (shadow_head + j) % QUEUE_DEPTH;
+  for (int i = 0; i < COEF_COUNT; i++)
+    coef_sets[SET_SHADOW][i] = coef_sets[SET_QUEUE + entry][i];
+  shadow_head = (entry + 1) % QUEUE_DEPTH;
+  shadow_count -= j + 1;
 endfunction
 
 // Decode return handshake at one clk_quarter edge
@@ -1008,7 +1113,7 @@ always @(negedge clk_core) begin
   logic [1:0] phase_now;
   core_cycle++;
   phase_now = clk_phase;
-  state = port_state_at(core_cycle);
+  state = port_state_at(core_cycle, DOMAIN_QUARTER);
   half_edge_now = phase_seen && (phase_prev == 2'd1 || phase_prev == 2'd3);
   quarter_edge_now = phase_seen && (phase_prev == 2'd3);
 
@@ -1043,7 +1148,7 @@ always @(negedge clk_core) begin
     restart_now();
 
   if (half_edge_now)
-    half_edge(state);
+    half_edge(port_state_at(core_cycle, DOMAIN_TX));
   if (quarter_edge_now)
     quarter_edge(state);
 
@@ -1066,7 +1171,9 @@ always @(negedge clk_core) begin
   if (through_checked >= 3 && dl_out !== through_history[(core_cycle - 2) % 4])
     fail($sformatf("dl_out differs from dl_in of two cycles before in cycle %0d", core_cycle));
   through_checked++;
-  dl_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  for (int i = 0; i < 8; i++)
+    dl_in[32 * i +: 32] = bench_random();
+  dl_in[263:256] = 8'(bench_random());
   through_history[core_cycle % 4] = dl_in;
 
   // Drive the inputs of the coming edge

@@ -45,20 +45,35 @@ endtask
 
 // Hold rst_n low for a number of clk_core cycles
 task automatic reset_core(int cycles);
+  longint last_beat_core;
+  bit cleared;
   @(negedge clk_core);
   #0.2;
   rst_n = 0;
   reset_active = 1;
   aligned_since_reset = 0;
-  port_state_set(core_cycle + 1, PORT_FUZZ);
-  port_state_set(core_cycle + RESET_REACTION, PORT_OFF);
+  last_beat_core = reset_boundary();
+  estimate_zero = coefficients_zero();
   schedule_hold();
-  shadow_clear_to(0);
   dec_drain = 0;
   dec_index = 0;
-  sched_fuzz = 0;
-  repeat (cycles)
+
+  // Keep the old coefficients, and the schedule checks relaxed, until the
+  // output of the last beat taken has been checked
+  sched_fuzz = 1;
+  cleared = 0;
+  repeat (cycles) begin
     @(posedge clk_core);
+    if (!cleared && core_cycle >= last_beat_core + 4) begin
+      shadow_clear_to(0);
+      sched_fuzz = 0;
+      cleared = 1;
+    end
+  end
+  if (!cleared) begin
+    shadow_clear_to(0);
+    sched_fuzz = 0;
+  end
   #0.2;
   rst_n = 1;
   reset_active = 0;
@@ -96,6 +111,7 @@ task automatic power_up();
   reset_active = 0;
   reset_half_mark = half_count + 1;
   reset_beat_mark = beat_count + 1;
+  estimate_zero = 1;
   note("resets released");
   wait_core(40);
 endtask
@@ -125,6 +141,8 @@ function automatic void note_register_write(logic [11:0] address, logic [31:0] d
     end
     default: begin
       if (address >= REG_COEF && address < REG_COEF + 12'(4 * COEF_COUNT)) begin
+        if (data[17:0] != 0)
+          estimate_zero = 0;
         coef_reg[(address - REG_COEF) / 4] = int'($signed(data[17:0]));
         coef_sets[SET_SHADOW][(address - REG_COEF) / 4] = int'($signed(data[17:0]));
       end
@@ -205,7 +223,7 @@ endtask
 task automatic preload_random(int amplitude);
   int values [COEF_COUNT];
   for (int i = 0; i < COEF_COUNT; i++)
-    values[i] = spread($urandom, amplitude);
+    values[i] = spread(test_random(), amplitude);
   preload(values);
 endtask
 
@@ -418,6 +436,6 @@ task automatic start_traffic(int tx_level, int rx_level, int channel_level);
   rx_amplitude = rx_level;
   rx_gap_percent = 0;
   for (int i = 0; i < COEF_COUNT; i++)
-    coef_sets[SET_CHANNEL][i] = spread($urandom, channel_level);
+    coef_sets[SET_CHANNEL][i] = spread(test_random(), channel_level);
   pim_enable = channel_level > 0;
 endtask

@@ -104,7 +104,8 @@ module curlew_pimc_tb;
       seed = 1;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
-    void'($urandom(seed));
+    random_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    test_random_state = ~random_state;
     build_quarter_wave();
     for (int i = 0; i < COEF_COUNT; i++) begin
       coef_reg[i] = 0;

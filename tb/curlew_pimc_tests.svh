@@ -564,7 +564,7 @@ task automatic test_resets();
   // Reset the AHB side alone, the datapath keeps running
   while (!correlator_busy)
     @(negedge clk_core);
-  wait_beats(1000 + ($urandom % 4000));
+  wait_beats(1000 + (test_random() % 4000));
   note("hresetn alone in mid-traffic");
   reset_ahb_then(1, REG_STEP, 32'd5, data, error);
   if (error)
@@ -576,7 +576,7 @@ task automatic test_resets();
   // Reset the datapath alone at its minimum length, mid-pass
   while (!correlator_busy)
     @(negedge clk_core);
-  wait_beats(200 + ($urandom % 8000));
+  wait_beats(200 + (test_random() % 8000));
   note("rst_n alone in mid-traffic");
   dec_junk_in_hold = 1;
   fork
@@ -632,11 +632,57 @@ task automatic test_resets();
     if (!error)
       nco_word_reg = value;
     reg_expect(REG_NCO_WORD, nco_word_reg, $sformatf("NCO_WORD after rst_n in cycle %0d of its write", cycle));
-    preload_random(30000);
+
+    // Leave every other set at zero, so that the next reset checks the data
+    // of the last beat taken and of the first ignored ones
+    if (cycle % 2 == 0)
+      preload_random(30000);
     pulse_in_phase();
     wait_beats(80);
   end
   note("rst_n during configuration writes checked");
+
+  // Assert rst_n again while a write waits for the image to be sent again
+  begin
+    logic [31:0] held_start;
+    bit waiting_error;
+    reg_read(REG_WIN_START, held_start);
+    waiting_error = 0;
+    fork
+      reset_core(64);
+      begin
+        while (rst_n)
+          @(negedge hclk);
+        while (!rst_n)
+          @(negedge hclk);
+        repeat (6)
+          @(negedge hclk);
+        ahb_write(REG_WIN_START, 32'd999, waiting_error);
+      end
+      begin
+        while (rst_n)
+          @(negedge hclk);
+        while (!rst_n)
+          @(negedge hclk);
+        repeat (14)
+          @(negedge hclk);
+        reset_core(64);
+      end
+    join
+    if (!waiting_error)
+      fail("write waiting for the image to be sent again ended OKAY across a second rst_n");
+    else
+      note($sformatf("write waiting for the image to be sent again ended with ERROR after %0d cycles",
+                     ahb_last_cycles));
+    wait_core(30);
+    reg_expect(REG_WIN_START, held_start, "WIN_START after a write cut by the second rst_n");
+    preload_random(30000);
+    pulse_in_phase();
+    checked = beats_checked;
+    wait_beats(150);
+    if (beats_checked - checked < 100)
+      fail("too few beats checked after the second rst_n");
+  end
 
   // Reset both sides together
   fork
@@ -739,6 +785,23 @@ task automatic test_decode();
   wait_until_beat(window_first_beat(6) + 100);
   check_counters("period 100");
   write_run(0);
+
+  // Start the first window, and then the second, more than 2^18 cycles out
+  reg_write(REG_WIN_START, 32'h4_0000 + 300);
+  reg_write(REG_WIN_PERIOD, 8192);
+  write_run(1);
+  pulse_in_phase();
+  wait_beats(1000);
+  check_counters("first window 2^18 + 300 cycles after the origin");
+  write_run(0);
+  reg_write(REG_WIN_START, 0);
+  reg_write(REG_WIN_PERIOD, 32'h4_0000 + 300);
+  write_run(1);
+  pulse_in_phase();
+  wait_beats(1000);
+  check_counters("window period 2^18 + 300 cycles from the origin");
+  write_run(0);
+  reg_write(REG_WIN_START, 200);
   dec_stop_window = 1 << 30;
 
   // Return with gaps, then hold with one return half done and a pass running

@@ -74,6 +74,7 @@ module curlew_pimc #(
   logic clk_half;
   logic clk_quarter;
   logic hclk_tree;
+  logic [15:0] phase_one;
   logic restart_mark;
   logic rst_core;
   logic rst_half;
@@ -91,6 +92,7 @@ module curlew_pimc #(
     .clk_quarter  (clk_quarter),
     .hclk_tree    (hclk_tree),
     .phase        (clk_phase),
+    .phase_one    (phase_one),
     .restart_mark (restart_mark)
   );
 
@@ -182,8 +184,7 @@ module curlew_pimc #(
   );
 
   // Estimate and cancellation
-  logic [MEM_TAPS*64-1:0] taps0;
-  logic [MEM_TAPS*64-1:0] taps1;
+  logic [MEM_TAPS*64-1:0] taps;
   logic [127:0]           basis;
   logic [63:0]            estimate;
   logic [NCOEF*18-1:0]    coef;
@@ -194,16 +195,16 @@ module curlew_pimc #(
   pimc_delay #(
     .MEM_TAPS (MEM_TAPS)
   ) u_delay (
-    .clk_half (clk_half),
-    .rst_half (rst_half),
-    .phase    (clk_phase),
-    .delay0   (delay0),
-    .delay1   (delay1),
-    .psi0     (psi0),
-    .psi1     (psi1),
-    .taps0    (taps0),
-    .taps1    (taps1),
-    .basis    (basis)
+    .clk_half  (clk_half),
+    .rst_half  (rst_half),
+    .phase     (clk_phase),
+    .phase_one (phase_one[7:0]),
+    .delay0    (delay0),
+    .delay1    (delay1),
+    .psi0      (psi0),
+    .psi1      (psi1),
+    .taps      (taps),
+    .basis     (basis)
   );
 
   pimc_fir #(
@@ -212,10 +213,10 @@ module curlew_pimc #(
     .clk_half  (clk_half),
     .rst_half  (rst_half),
     .phase     (clk_phase),
+    .phase_one (phase_one[15:8]),
     .coef      (coef),
     .coef_load (coef_load),
-    .taps0     (taps0),
-    .taps1     (taps1),
+    .taps      (taps),
     .estimate  (estimate)
   );
 
@@ -245,6 +246,7 @@ module curlew_pimc #(
   logic         run_state;
   logic         flush;
   logic         scheduled;
+  logic         origin_start;
   logic         pair_error;
   logic         count_scheduled;
   logic         count_skipped;
@@ -282,6 +284,7 @@ module curlew_pimc #(
     .run_state         (run_state),
     .flush             (flush),
     .scheduled         (scheduled),
+    .origin_start      (origin_start),
     .pair_error        (pair_error),
     .count_scheduled   (count_scheduled),
     .count_skipped     (count_skipped),
@@ -302,6 +305,7 @@ module curlew_pimc #(
     .coef_wdata        (coef_wdata),
     .flush             (flush),
     .scheduled         (scheduled),
+    .origin_start      (origin_start),
     .pair_error        (pair_error),
     .count_scheduled   (count_scheduled),
     .count_skipped     (count_skipped),

@@ -16,6 +16,7 @@ module pimc_adapt #(
 
   input  logic                flush,
   input  logic                scheduled,
+  input  logic                origin_start,
   input  logic                pair_error,
   input  logic                count_scheduled,
   input  logic                count_skipped,
@@ -389,8 +390,10 @@ module pimc_adapt #(
   endfunction
 
   // Pack the status and count words
+  // A window that starts at the origin is counted one edge late, while the
+  // count is still 0, so origin_start stands in for it during that cycle.
   assign status = {28'd0, pass_busy, scheduled, pair_error, aligned_quarter};
-  assign win_count = {skipped_count, scheduled_count};
+  assign win_count = {skipped_count, scheduled_count | 16'(origin_start)};
   assign ret_count = {update_count, returned_count};
   assign discard_count = {16'd0, discarded_count};
 

@@ -1,15 +1,18 @@
 // Divided clocks and alignment
 
-module pimc_clkgen (
-  input  logic       clk_core,
-  input  logic       hclk,
-  input  logic       test_mode,
-  input  logic       align_pulse,
-  output logic       clk_half,
-  output logic       clk_quarter,
-  output logic       hclk_tree,
-  output logic [1:0] phase,
-  output logic       restart_mark
+module pimc_clkgen #(
+  parameter int COPIES = 16
+) (
+  input  logic              clk_core,
+  input  logic              hclk,
+  input  logic              test_mode,
+  input  logic              align_pulse,
+  output logic              clk_half,
+  output logic              clk_quarter,
+  output logic              hclk_tree,
+  output logic [1:0]        phase,
+  output logic [COPIES-1:0] phase_one,
+  output logic              restart_mark
 );
 
   logic align_sample;
@@ -32,6 +35,17 @@ module pimc_clkgen (
       phase <= 2'd0;
     else
       phase <= phase + 2'd1;
+  end
+
+  // Copy phase == 1 for the FIR operand selects
+  // The clk_half side samples these one clk_core period after they change, so
+  // each copy drives the selects of one operand only. keep stops synthesis
+  // from merging the copies back into one flop.
+  for (genvar c = 0; c < COPIES; c++) begin : g_phase_one
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      phase_one[c] <= !restart && (phase == 2'd0);
+    end
   end
 
   // Mark the first common edge after a restart

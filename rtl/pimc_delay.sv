@@ -1,17 +1,18 @@
 // Basis delay lines
 
 module pimc_delay #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 2,
+  parameter int COPIES = 8
 ) (
   input  logic                   clk_half,
   input  logic                   rst_half,
   input  logic [1:0]             phase,
+  input  logic [COPIES-1:0]      phase_one,
   input  logic [5:0]             delay0,
   input  logic [5:0]             delay1,
   input  logic [63:0]            psi0,
   input  logic [63:0]            psi1,
-  output logic [MEM_TAPS*64-1:0] taps0,
-  output logic [MEM_TAPS*64-1:0] taps1,
+  output logic [MEM_TAPS*64-1:0] taps,
   output logic [127:0]           basis
 );
 
@@ -21,6 +22,7 @@ module pimc_delay #(
   logic [63:0] psi [2];
   logic [5:0]  delay [2];
   logic [63:0] chain [2][CHAIN];
+  logic [63:0] chain_next [2][CHAIN];
 
   assign psi[0] = psi0;
   assign psi[1] = psi1;
@@ -44,6 +46,7 @@ module pimc_delay #(
     logic        bypass;
     logic        valid;
     logic [63:0] read_data;
+    logic [63:0] source;
 
     assign access = (a == 0) ? ~common_next : common_next;
     assign advance = ~access;
@@ -85,28 +88,32 @@ module pimc_delay #(
 
     // Shift the memory taps
     // A zero delay takes psi straight from the half-band register, which still holds the word written at the access edge.
+    assign source = bypass ? psi[a] : valid ? read_data : '0;
+
+    always_comb begin
+      chain_next[a][0] = advance ? source : chain[a][0];
+      for (int m = 1; m < CHAIN; m++) begin
+        chain_next[a][m] = advance ? chain[a][m - 1] : chain[a][m];
+      end
+    end
+
     always_ff @(posedge clk_half) begin
-      if (advance) begin
-        if (bypass) begin
-          chain[a][0] <= psi[a];
-        end else if (valid) begin
-          chain[a][0] <= read_data;
-        end else begin
-          chain[a][0] <= '0;
-        end
-        for (int m = 1; m < CHAIN; m++) begin
-          chain[a][m] <= chain[a][m - 1];
-        end
+      chain[a] <= chain_next[a];
+    end
+  end
+
+  // Load the taps of the slot that the edge opens
+  // The FIR multipliers then start from flops. The slot after the edge between
+  // common edges is antenna 1's, which phase_one marks one clk_core cycle early.
+  always_ff @(posedge clk_half) begin
+    for (int m = 0; m < MEM_TAPS; m++) begin
+      for (int b = 0; b < 64; b++) begin
+        taps[64*m + b] <= phase_one[(64*m + b) * COPIES / (64*MEM_TAPS)] ? chain_next[1][m][b] : chain_next[0][m][b];
       end
     end
   end
 
-  // Pack the taps and window copy
-  for (genvar m = 0; m < MEM_TAPS; m++) begin : g_taps
-    assign taps0[64*m +: 64] = chain[0][m];
-    assign taps1[64*m +: 64] = chain[1][m];
-  end
-
+  // Pack the window copy
   assign basis = {chain[1][2], chain[0][2]};
 
 endmodule

@@ -2,24 +2,25 @@
 
 module pimc_fir #(
   parameter int MEM_TAPS = 2,
-  parameter int NCOEF = 2 * 2 * MEM_TAPS * 2
+  parameter int NCOEF = 2 * 2 * MEM_TAPS * 2,
+  parameter int COPIES = 8
 ) (
   input  logic                   clk_half,
   input  logic                   rst_half,
   input  logic [1:0]             phase,
+  input  logic [COPIES-1:0]      phase_one,
   input  logic [NCOEF*18-1:0]    coef,
   input  logic                   coef_load,
-  input  logic [MEM_TAPS*64-1:0] taps0,
-  input  logic [MEM_TAPS*64-1:0] taps1,
+  input  logic [MEM_TAPS*64-1:0] taps,
   output logic [63:0]            estimate
 );
 
   localparam int TERMS = 2 * MEM_TAPS;
   localparam int PRODUCT_WIDTH = 35;
   localparam int SUM_WIDTH = PRODUCT_WIDTH + $clog2(TERMS);
+  localparam int SET_WIDTH = NCOEF * 18 / 2;
 
   // Note whether the next clk_half edge is a common edge (q == 3 before it)
-  // The slot comes from a clk_half register, because the q register would leave one clk_core cycle for the multipliers.
   logic common_next;
 
   always_ff @(posedge clk_half) begin
@@ -29,21 +30,33 @@ module pimc_fir #(
   // Load the shadow coefficients
   // Only a common edge loads them, so both antennas of an Rx beat use one set.
   logic [NCOEF*18-1:0] shadow;
+  logic [NCOEF*18-1:0] shadow_next;
 
-  always_ff @(posedge clk_half) begin
+  always_comb begin
     if (rst_half) begin
-      shadow <= '0;
+      shadow_next = '0;
     end else if (coef_load && common_next) begin
-      shadow <= coef;
+      shadow_next = coef;
+    end else begin
+      shadow_next = shadow;
     end
   end
 
-  // Serve antenna 0 at the edge between common edges and antenna 1 at the common edge
-  logic                   antenna;
-  logic [MEM_TAPS*64-1:0] taps;
+  always_ff @(posedge clk_half) begin
+    shadow <= shadow_next;
+  end
 
-  assign antenna = common_next;
-  assign taps = antenna ? taps1 : taps0;
+  // Load the set of the slot that the edge opens
+  // Antenna 0's set is the lower half of the shadow. The slot after the edge
+  // between common edges is antenna 1's, which phase_one marks one clk_core
+  // cycle early, so the multipliers start from flops.
+  logic [SET_WIDTH-1:0] weights;
+
+  always_ff @(posedge clk_half) begin
+    for (int b = 0; b < SET_WIDTH; b++) begin
+      weights[b] <= phase_one[b * COPIES / SET_WIDTH] ? shadow_next[SET_WIDTH + b] : shadow_next[b];
+    end
+  end
 
   // Form the complex products
   logic signed [PRODUCT_WIDTH-1:0] real_part [TERMS];
@@ -52,8 +65,7 @@ module pimc_fir #(
 
   for (genvar o = 0; o < 2; o++) begin : g_order
     for (genvar m = 0; m < MEM_TAPS; m++) begin : g_tap
-      localparam int INDEX0 = (o * MEM_TAPS + m) * 2;
-      localparam int INDEX1 = ((2 + o) * MEM_TAPS + m) * 2;
+      localparam int INDEX = (o * MEM_TAPS + m) * 2;
       localparam int TERM = o * MEM_TAPS + m;
 
       logic signed [17:0] weight_i;
@@ -65,8 +77,8 @@ module pimc_fir #(
       logic signed [33:0] product_iq;
       logic signed [33:0] product_qi;
 
-      assign weight_i = antenna ? shadow[18*INDEX1 +: 18] : shadow[18*INDEX0 +: 18];
-      assign weight_q = antenna ? shadow[18*(INDEX1+1) +: 18] : shadow[18*(INDEX0+1) +: 18];
+      assign weight_i = weights[18*INDEX +: 18];
+      assign weight_q = weights[18*(INDEX+1) +: 18];
       assign psi_i = taps[64*m + 32*o +: 16];
       assign psi_q = taps[64*m + 32*o + 16 +: 16];
       assign product_ii = weight_i * psi_i;
@@ -81,8 +93,9 @@ module pimc_fir #(
     end
   end
 
+  // Carry the slot's antenna to the sum
   always_ff @(posedge clk_half) begin
-    product_antenna <= antenna;
+    product_antenna <= common_next;
   end
 
   // Sum the terms

@@ -32,6 +32,7 @@ module pimc_window (
   output logic         run_state,
   output logic         flush,
   output logic         scheduled,
+  output logic         origin_start,
   output logic         pair_error,
   output logic         count_scheduled,
   output logic         count_skipped,
@@ -53,10 +54,13 @@ module pimc_window (
 
   logic [23:0]   period_used;
   logic [23:0]   start_count;
-  logic          origin;
+  logic          origin_late;
+  logic          scheduled_held;
+  logic          start_at_origin;
   logic          period_tick;
   logic          window_start;
   logic [15:0]   window_number;
+  logic [8:0]    first_index;
 
   logic          in_window;
   logic [8:0]    next_index;
@@ -129,23 +133,44 @@ module pimc_window (
     end
   end
 
-  // Find the origin and the window starts
-  assign period_used = (win_period < 24'd512) ? 24'd512 : win_period;
-  assign origin = run && !scheduled && restart_mark;
-  assign period_tick = scheduled && (start_count == 24'd0);
-  assign window_start = !clear && !pair_error && ((origin && (win_start == 24'd0)) || period_tick);
-
+  // Register the origin
+  // restart_mark is launched one clk_core cycle before the origin edge, so it
+  // passes only this gate. The schedule acts on the copy one edge late and
+  // makes up for it, so every port sees the schedule as before.
   always_ff @(posedge clk_quarter) begin
     if (clear) begin
-      scheduled <= 1'b0;
+      origin_late <= 1'b0;
+    end else begin
+      origin_late <= run && !scheduled && restart_mark;
+    end
+  end
+
+  // Note whether the first window starts at the origin
+  always_ff @(posedge clk_quarter) begin
+    start_at_origin <= (win_start == 24'd0);
+  end
+
+  // Find the window starts
+  // A window due at the origin edge itself starts one edge late, one beat in.
+  assign period_used = (win_period < 24'd512) ? 24'd512 : win_period;
+  assign scheduled = scheduled_held || origin_late;
+  assign origin_start = origin_late && start_at_origin;
+  assign period_tick = scheduled && (start_count == 24'd0);
+  assign window_start = !clear && !pair_error && (origin_start || period_tick);
+  assign first_index = {8'd0, origin_start};
+
+  // Count down to each window start
+  // Until the origin the count holds the first start, so that it is in place
+  // at the edge after the origin.
+  always_ff @(posedge clk_quarter) begin
+    if (clear) begin
+      scheduled_held <= 1'b0;
       start_count <= 24'd0;
-    end else if (origin) begin
-      scheduled <= 1'b1;
+    end else if (!scheduled) begin
       start_count <= (win_start == 24'd0) ? (period_used - 24'd1) : (win_start - 24'd1);
-    end else if (period_tick) begin
-      start_count <= period_used - 24'd1;
-    end else if (scheduled) begin
-      start_count <= start_count - 24'd1;
+    end else begin
+      scheduled_held <= 1'b1;
+      start_count <= period_tick ? (period_used - 24'd1) : (start_count - 24'd1);
     end
   end
 
@@ -172,7 +197,7 @@ module pimc_window (
       window_buffer <= 1'b0;
     end else if (window_start) begin
       in_window <= 1'b1;
-      next_index <= 9'd1;
+      next_index <= first_index + 9'd1;
       window_kept <= free_found;
       window_buffer <= free_buffer;
     end else if (in_window) begin
@@ -184,14 +209,15 @@ module pimc_window (
   end
 
   assign beat_now = window_start || in_window;
-  assign beat_index = window_start ? 9'd0 : next_index;
+  assign beat_index = window_start ? first_index : next_index;
   assign beat_kept = window_start ? free_found : window_kept;
   assign beat_buffer = window_start ? free_buffer : window_buffer;
   assign last_beat = in_window && (next_index == 9'd511);
 
   // Delay the capture by two edges
   // win_basis and win_out carry the beat sampled at edge n from edge n + 1,
-  // so the macro write for that beat happens at edge n + 2.
+  // so the macro write for that beat happens at edge n + 2. A window that
+  // starts at the origin puts its first beat straight into the capture stage.
   always_ff @(posedge clk_quarter) begin
     if (clear) begin
       sample_valid <= 1'b0;
@@ -204,9 +230,15 @@ module pimc_window (
       sample_valid <= beat_now && beat_kept;
       sample_index <= beat_index;
       sample_buffer <= beat_buffer;
-      capture_valid <= sample_valid;
-      capture_index <= sample_index;
-      capture_buffer <= sample_buffer;
+      if (window_start && origin_start) begin
+        capture_valid <= free_found;
+        capture_index <= 9'd0;
+        capture_buffer <= free_buffer;
+      end else begin
+        capture_valid <= sample_valid;
+        capture_index <= sample_index;
+        capture_buffer <= sample_buffer;
+      end
     end
   end
 

@@ -98,7 +98,9 @@ module pimc_delay #(
     end
 
     always_ff @(posedge clk_half) begin
-      chain[a] <= chain_next[a];
+      for (int m = 0; m < CHAIN; m++) begin
+        chain[a][m] <= chain_next[a][m];
+      end
     end
   end
 

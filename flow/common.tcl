@@ -1,0 +1,172 @@
+# Curlew-PIMC flow procedures
+source flow/config.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+set stage_start [clock seconds]
+
+proc progress {message} {
+    global stage_start
+    puts [format "\[%4d s\] %s" [expr {[clock seconds] - $stage_start}] $message]
+}
+
+proc cell_libs {corner vt} {
+    global lib_dir
+    set libs {}
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    return $libs
+}
+
+proc read_kit_lefs {} {
+    global tech_lef lef_dir vt_flavors macro_masters
+    read_lef $tech_lef
+    foreach vt $vt_flavors {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+# Standard cells go first, because the first library read sets the units (ps, fF).
+# The macros have a typical view only, which serves every corner.
+proc read_kit_libs {} {
+    global corners vt_flavors macro_masters lib_dir platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    suppress_message STA 1111
+    set macro_libs [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]
+    foreach corner $corners {
+        set libs($corner) {}
+        foreach vt $vt_flavors {
+            lappend libs($corner) {*}[cell_libs $corner $vt]
+        }
+        foreach lib $libs($corner) {
+            read_liberty $lib
+        }
+    }
+    foreach lib $macro_libs {
+        read_liberty $lib
+    }
+    foreach corner $corners {
+        define_scene $corner -liberty [concat $libs($corner) $macro_libs]
+    }
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so any warning is taken as an error here.
+proc read_constraints {sdc} {
+    tee -quiet -variable sdc_log [list read_sdc $sdc]
+    set problems [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [^\]]*\].*$} $sdc_log]
+    foreach line $problems {
+        puts $line
+    }
+    if {[llength $problems]} {
+        error "$sdc: [llength $problems] warnings"
+    }
+    puts "read $sdc"
+}
+
+proc set_flow_rc {} {
+    global platform_dir clock_wire_layer
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+}
+
+proc check_constrained {} {
+    global report_dir
+    tee -quiet -variable setup_log { check_setup -verbose }
+    set handle [open $report_dir/check_setup.txt w]
+    puts $handle $setup_log
+    close $handle
+    if {[string trim $setup_log] ne ""} {
+        puts [string range $setup_log 0 2000]
+        error "check_setup is not clean, see $report_dir/check_setup.txt"
+    }
+    puts "check_setup clean"
+}
+
+proc block_instances {} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    return $macros
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    set faults 0
+    foreach inst [block_instances] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![$inst isFixed]} {
+            puts "macro $name is not fixed"
+            incr faults
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            puts "macro $name lies outside the die"
+            incr faults
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            puts "macro $name is off the manufacturing grid"
+            incr faults
+        }
+        foreach {other other_corners} $boxes {
+            lassign $other_corners x0 y0 x1 y1
+            if {[lindex $corners 0] < $x1 && $x0 < [lindex $corners 2] && [lindex $corners 1] < $y1 && $y0 < [lindex $corners 3]} {
+                puts "macro $name overlaps $other"
+                incr faults
+            }
+        }
+        lappend boxes $name $corners
+    }
+    if {$faults} {
+        error "$faults macro placement faults"
+    }
+    puts "[expr {[llength $boxes] / 2}] macros placed legally"
+}
+
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are unconnected"
+    }
+    puts "every supply pin is connected"
+}
+
+proc check_grid {} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    puts "power grid VDD and VSS connected"
+}
+
+proc finish_stage {stage} {
+    global flow_dir stage_start
+    set database $flow_dir/$stage.odb
+    write_db $database
+    set seconds [expr {[clock seconds] - $stage_start}]
+    set handle [open $flow_dir/$stage.runtime w]
+    puts $handle $seconds
+    close $handle
+    puts "$stage: wrote $database after $seconds s"
+}

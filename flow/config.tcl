@@ -1,0 +1,86 @@
+# Curlew-PIMC flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+
+# The first flavour gives the flops and the clock buffers.
+set vt_flavors {L R SL}
+set base_vt L
+set cell_suffix _ASAP7_75t_$base_vt
+
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set corners {SS FF}
+set slow_corner SS
+set fast_corner FF
+
+# Build
+set flow_dir build/flow
+set report_dir build/flow/reports
+set thread_count 8
+
+# Synthesis
+set design_top curlew_pimc
+set synth_corner SS
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_period_ps 941
+set abc_driver BUFx2$cell_suffix
+set abc_load_ff 3.898
+set tie_high [list TIEHIx1$cell_suffix H]
+set tie_low [list TIELOx1$cell_suffix L]
+set pass_buffer [list BUFx2$cell_suffix A Y]
+
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio 1.5
+set core_margin 2.16
+set sram_channel 14.0
+set east_strip 14.0
+set macro_row_gap 4.32
+set macro_halo 2.0
+set rf_gap 4.32
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach_um 30
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set divider_gates {u_clkgen.u_half_gate.u_cell u_clkgen.u_quarter_gate.u_cell}
+set thru_stages {u_thru.stage1 u_thru.stage2}
+
+# Scan twins, for sizing and for the swap
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.224
+set m7_pitch 10.8
+set m7_offset 2.0
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Scan
+set scan_chain_count 16
+set scan_domains {clk_core clk_half clk_quarter hclk}
+set scan_gate AND2x2$cell_suffix
+set sync_first_stage {*.stage_reg}
+
+# Placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5

@@ -1,0 +1,99 @@
+# Curlew-PIMC placement
+source flow/common.tcl
+
+read_db $flow_dir/scan.odb
+read_kit_libs
+read_constraints constraints/curlew_pimc_func.sdc
+set_flow_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_constrained
+
+# Keep repair on the base flavour, since SLVT belongs to setup repair and RVT to hold and power recovery
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells $synth_dont_use]
+
+# Leave buffering to the placer, and give every port its own buffer
+progress "port buffers"
+remove_buffers
+buffer_ports
+foreach port {test_mode scan_en} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx4$cell_suffix -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
+}
+
+# Global placement
+# Resizing inside the timing-driven passes stays virtual, because kept changes rebuffered every net twice and took 18 minutes.
+progress "global placement"
+global_placement -timing_driven -skip_initial_place -density $place_density -keep_resize_below_overflow 0
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+progress "repair_design"
+repair_design
+
+# Legalize
+progress "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+check_grid
+
+# Report timing per clock, setup at the slow corner and hold at the fast one
+progress "timing reports"
+estimate_parasitics -placement
+proc clock_slack {clock scene path_delay} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+set handle [open $report_dir/place_timing.txt w]
+puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+foreach clock $scan_domains {
+    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
+        lassign [clock_slack $clock $scene $path_delay] worst total
+        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
+        puts $handle $line
+        puts "place: $line"
+    }
+}
+close $handle
+report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/place_setup.txt
+report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/place_hold.txt
+
+# Count cells and the SLVT share
+set cells 0
+set slvt 0
+set area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set handle [open $report_dir/place_cells.txt w]
+puts $handle "cells $cells"
+puts $handle [format "cell_area_um2 %.1f" $area]
+puts $handle [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
+close $handle
+puts [format "place: %d cells, %.0f um2, SLVT %.2f %%" $cells $area [expr {100.0 * $slvt / $cells}]]
+
+finish_stage place

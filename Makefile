@@ -19,7 +19,7 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 
-.PHONY: synth floorplan pdn scan place targets early model bench clean_flow
+.PHONY: synth floorplan pdn scan place targets early model bench fourstate clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -27,20 +27,35 @@ pdn: $(FLOW)/pdn.odb
 scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
 
-$(FLOW)/synth.v: flow/synth.tcl flow/config.tcl $(RTL_FILES) $(DESIGN_JSON)
+$(FLOW)/synth.inputs: FORCE
+	scripts/stamp.sh $@ flow/synth.tcl flow/config.tcl $(RTL_FILES) $(DESIGN_JSON)
+
+$(FLOW)/synth.v: $(FLOW)/synth.inputs
 	mkdir -p $(FLOW)
 	yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
 
-$(FLOW)/floorplan.odb: flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON) $(FLOW)/synth.v
+$(FLOW)/floorplan.inputs: FORCE
+	scripts/stamp.sh $@ flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs $(FLOW)/synth.v
 	$(OPENROAD) -log $(FLOW)/floorplan.log flow/floorplan.tcl
 
-$(FLOW)/pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/floorplan.odb
+$(FLOW)/pdn.inputs: FORCE
+	scripts/stamp.sh $@ flow/pdn.tcl $(FLOW_COMMON)
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.inputs $(FLOW)/floorplan.odb
 	$(OPENROAD) -log $(FLOW)/pdn.log flow/pdn.tcl
 
-$(FLOW)/scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/pdn.odb
+$(FLOW)/scan.inputs: FORCE
+	scripts/stamp.sh $@ flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/pdn.odb
 	$(OPENROAD) -log $(FLOW)/scan.log flow/scan.tcl
 
-$(FLOW)/place.odb: flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/scan.odb
+$(FLOW)/place.inputs: FORCE
+	scripts/stamp.sh $@ flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(FLOW)/place.odb: $(FLOW)/place.inputs $(FLOW)/scan.odb
 	$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl
 
 targets: $(FLOW)/floorplan.odb $(FLOW)/place.odb
@@ -52,6 +67,9 @@ early: $(FLOW)/place.odb
 
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py
+
+fourstate:
+	scripts/fourstate.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)

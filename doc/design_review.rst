@@ -26,7 +26,8 @@ deriving the adaptation arithmetic.
      - Numbered windows, returned in order, 512 beats each. Returns of
        skipped windows are accepted, discarded and counted. Buffer
        states, timeout, pairing error and hold.
-     - bench run ``adapt`` (period 8,192, decoder 2.5 periods late; a
+     - bench runs ``adapt`` (period 4,096 against a pass of 8,192 at
+       ``MEM_TAPS`` = 1, decoder 2.5 periods late) and ``timeout`` (a
        dropped return with timeout and hold)
    * - R2
      - An out-of-phase alignment pulse restarts the divider in
@@ -97,8 +98,9 @@ deriving the adaptation arithmetic.
      - moderate
      - The correlator sums from index *m* and idles over the first *m*
        samples.
-     - model case and bench run ``adapt`` (basis only at 511, residual
-       only at 0, *g* = 0 for *m* = 1)
+     - model test (basis only at 511, residual only at 0, *g* = 0 for
+       *m* = 1). The built design has ``MEM_TAPS`` = 1 and no tap
+       *m* = 1, so no bench run can reach this case.
    * - R11
      - Each gradient is applied one update late, which halves the
        stable step.
@@ -112,8 +114,9 @@ deriving the adaptation arithmetic.
      - moderate
      - None. The requirements give the size as an estimate, and the
        ceiling is twice the estimate. ``MEM_TAPS`` is set at the first
-       synthesis to come nearest 52,000 placed cells.
-     - cell counts in the run records
+       synthesis to come nearest 52,000 placed cells: 80,465 at 2 and
+       62,147 at 1, so the design is built with 1.
+     - cell counts in the run records (P6, P8)
    * - R13
      - Insertion delay, skew at crossing pairs, the SLVT share and the
        two-cycle through-bus are bound by no sign-off item.

@@ -339,9 +339,10 @@ Register map
 
 The coefficient index is ``i = ((2 a + o) * MEM_TAPS + m) * 2 + c`` for
 antenna *a*, order *o* (0 third, 1 fifth), memory tap *m* and component
-*c* (0 I, 1 Q). With ``MEM_TAPS`` = 2 the registers run from 0x100 to
-0x13C. Counters saturate at their largest value. Bits that a register
-does not list read as 0, and writes to them are ignored.
+*c* (0 I, 1 Q). The design is built with ``MEM_TAPS`` = 1, so the
+registers run from 0x100 to 0x11C. Counters saturate at their largest
+value. Bits that a register does not list read as 0, and writes to them
+are ignored.
 
 ``WIN_COUNT`` counts a window at the edge where it starts, and a skipped
 window in both halves. ``RET_COUNT`` bits 15:0 count a window when its

@@ -135,6 +135,11 @@ samples (``DELAY`` register). The FIR input for memory tap *m* is
 bypasses the register file with the same latency as the others, and a
 sample older than the first after ``rst_n`` reads as zero.
 
+``MEM_TAPS`` is a parameter of the top level and may be 1 to 3. The
+design is built with ``MEM_TAPS`` = 1, the value that comes nearest the
+planned 52,000 placed cells, so its FIR has memory tap 0 alone and eight
+coefficients.
+
 A change of ``DELAY`` takes effect at one Rx index. The first 64 Rx
 samples after the change may carry basis samples written before it, so
 you should treat them as a transient.
@@ -178,7 +183,7 @@ so that *g* is the correlation of the residual with the conjugate basis.
 The first *m* residuals of a tap are skipped, because the basis before
 the window is not held. Every tap takes 2,048 clk_quarter cycles (512
 samples, four real products each), and a window takes
-``2 * 2 * MEM_TAPS * 2048`` cycles, 16,384 for ``MEM_TAPS`` = 2.
+``2 * 2 * MEM_TAPS * 2048`` cycles, 8,192 for ``MEM_TAPS`` = 1.
 
 When every tap of a window is done, all coefficients are updated at
 once::
@@ -190,8 +195,8 @@ In real units this is ``w += 2^-STEP * sum(conj(psi) * e)``.
 An idle correlator takes a returned buffer at the clk_quarter edge after
 its last residual is written, which is three edges after the last return
 beat is taken, and reads ``STEP`` at that edge. The new coefficients are
-loaded ``2 * 2 * MEM_TAPS * 2048 + 6`` edges later (16,390 for
-``MEM_TAPS`` = 2), because the SRAM read, the operand register, the
+loaded ``2 * 2 * MEM_TAPS * 2048 + 6`` edges later (8,198 for
+``MEM_TAPS`` = 1), because the SRAM read, the operand register, the
 multiplier, the accumulator and the update stages add six cycles to the
 pass.
 

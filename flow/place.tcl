@@ -33,6 +33,11 @@ estimate_parasitics -placement
 progress "repair_design"
 repair_design
 
+# Repair setup on the base flavour by sizing and buffering
+# Placement alone left the rotator's flops at x1 drive with 195 ps of slew into their adders.
+progress "repair_timing"
+repair_timing -setup -verbose
+
 # Legalize
 progress "detailed placement"
 detailed_placement

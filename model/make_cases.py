@@ -20,25 +20,39 @@ NCO_WORD = 0x0037F491
 DELAY = 0x3F05
 WIN_START = 48
 SATURATING_STEP = 0
-R10_WIN_START = 48
 TX_SEED = 1
 RX_SEED = 2
 
-# PIM channel in the Rx stimulus, in coefficient index order
-CHANNEL = [
-    19661, -13107, -3277, 1638,
-    9830, 6554, 1311, -655,
-    -16384, 22938, 2621, 3277,
-    -6554, -9830, -983, 1966,
-]
+# PIM channel in the Rx stimulus, I and Q per memory tap
+CHANNEL_TAPS = {
+    (0, 0): [(19661, -13107), (-3277, 1638)],
+    (0, 1): [(9830, 6554), (1311, -655)],
+    (1, 0): [(-16384, 22938), (2621, 3277)],
+    (1, 1): [(-6554, -9830), (-983, 1966)],
+}
 
 # Preloaded coefficients, with both 18-bit extremes on the fifth order
-START_COEFS = [
-    16384, -8192, 0, 0,
-    131071, -131072, -1, 1,
-    -20000, 20000, 4096, -4096,
-    -131072, 65536, 777, -1234,
-]
+START_TAPS = {
+    (0, 0): [(16384, -8192), (0, 0)],
+    (0, 1): [(131071, -131072), (-1, 1)],
+    (1, 0): [(-20000, 20000), (4096, -4096)],
+    (1, 1): [(-131072, 65536), (777, -1234)],
+}
+
+
+def coefficient_vector(taps_by_group):
+    vector = [0] * model.coefficient_count()
+    for (antenna, order), taps in taps_by_group.items():
+        if len(taps) < model.MEM_TAPS:
+            raise SystemExit(f"no values for memory tap {len(taps)} at MEM_TAPS={model.MEM_TAPS}")
+        for tap in range(model.MEM_TAPS):
+            for component in range(2):
+                vector[model.coef_index(antenna, order, tap, component)] = taps[tap][component]
+    return vector
+
+
+CHANNEL = coefficient_vector(CHANNEL_TAPS)
+START_COEFS = coefficient_vector(START_TAPS)
 
 # Full-scale Tx samples at fixed indices, one per antenna
 TX_FULL_SCALE = {
@@ -62,11 +76,6 @@ RX_FULL_SCALE = {
     98: (-32768, 32767, 32767, -32768),
     300: (32767, 32767, -32768, -32768),
 }
-
-# Return offset at window beat 0 of the R10 case
-R10_ERROR = (1000, -1000, 500, -500)
-R10_IMPULSE = ((30000, -20000), (-32768, 32767))
-
 
 class CaseWriter:
     def __init__(self, folder):
@@ -143,14 +152,6 @@ def rx_stimulus(basis, delays):
     return uplink, rx
 
 
-def r10_stimulus():
-    # Place one impulse on a kept half-band centre, so psi is nonzero at window word 511 only
-    centre = 2 * (R10_WIN_START + model.WINDOW_LENGTH - 1) - model.TX_LAG
-    tx = [(0, 0, 0, 0)] * TX_COUNT
-    tx[centre] = R10_IMPULSE[0] + R10_IMPULSE[1]
-    return centre, tx
-
-
 def window_files(writer, prefix, captured_basis, captured_out, returned, steps, parameters):
     writer.hex_file(f"{prefix}_basis.hex", "captured basis B[i], 128-bit basis word per window word",
                     [model.pack_basis(word) for word in captured_basis], 128, parameters)
@@ -170,7 +171,6 @@ def window_files(writer, prefix, captured_basis, captured_out, returned, steps, 
         writer.hex_file(f"{prefix}_coef_step{step}.hex",
                         "coefficients after the update, COEF[i] read value",
                         updated, 32, f"{parameters} STEP={step}")
-    return errors, gradient
 
 
 def generate(folder):
@@ -222,35 +222,6 @@ def generate(folder):
     window_files(writer, "win", captured_basis, captured_out, returned, steps,
                  f"{common} DELAY=0x{DELAY:04x} WIN_START={WIN_START}")
 
-    # Write the memory-tap edge case
-    centre, r10_tx = r10_stimulus()
-    print(f"r10: impulse at Tx index {centre}, WIN_START={R10_WIN_START}")
-    r10_basis = model.tx_basis(r10_tx, NCO_WORD, RX_COUNT, lag)
-    r10_rx = [(0, 0, 0, 0)] * RX_COUNT
-    r10_out = model.cancel(r10_rx, r10_basis, START_COEFS, (0, 0))
-    captured_basis, captured_out = model.capture_window(r10_basis, r10_out, R10_WIN_START, (0, 0))
-    returned = [list(word) for word in captured_out]
-    returned[0] = [model.sat16(r - e) for r, e in zip(returned[0], R10_ERROR)]
-    returned = [tuple(word) for word in returned]
-    r10_common = f"{common} DELAY=0x0000 WIN_START={R10_WIN_START}"
-    writer.hex_file("r10_tx.hex", "Tx beat per Tx index k, one impulse",
-                    [model.pack_sample(s) for s in r10_tx], 64, f"{r10_common} impulse k={centre}")
-    writer.hex_file("r10_rx.hex", "Rx beat per Rx index n, all zero",
-                    [model.pack_sample(s) for s in r10_rx], 64, r10_common)
-    errors, gradient = window_files(writer, "r10", captured_basis, captured_out, returned,
-                                    steps[:1], r10_common)
-
-    # Refuse a case that no longer meets its premise
-    nonzero_basis = [i for i, word in enumerate(captured_basis) if any(any(part) for part in word)]
-    nonzero_error = [i for i, word in enumerate(errors) if any(word)]
-    if nonzero_basis != [model.WINDOW_LENGTH - 1] or nonzero_error != [0]:
-        raise SystemExit(f"r10 premise broken: basis at {nonzero_basis}, error at {nonzero_error}")
-    last = captured_basis[-1]
-    if not all(any(part[2 * order:2 * order + 2]) for part in last for order in range(model.ORDERS)):
-        raise SystemExit(f"r10 premise broken: a basis term at word 511 is zero: {last}")
-    if any(gradient):
-        raise SystemExit("r10 premise broken: gradient is not zero")
-
     # Write the parameters for the testbench
     parameters = [
         f"// generated by {GENERATOR}: parameters of the files in tests/cases",
@@ -264,8 +235,6 @@ def generate(folder):
         f"localparam int CASE_WIN_START = {WIN_START};",
         f"localparam int CASE_STEP = {steps[0]};",
         f"localparam int CASE_STEP_SATURATING = {steps[1]};",
-        f"localparam int CASE_R10_WIN_START = {R10_WIN_START};",
-        f"localparam int CASE_R10_IMPULSE_K = {centre};",
     ]
     writer.text_file("cases.svh", parameters)
 

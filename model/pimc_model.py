@@ -5,7 +5,7 @@ import math
 import sys
 
 WINDOW_LENGTH = 512
-MEM_TAPS = 2
+MEM_TAPS = 1
 ANTENNAS = 2
 ORDERS = 2
 

@@ -141,14 +141,15 @@ def test_coefficient_index():
 
 
 def test_delay_and_memory_taps():
+    taps = 2
     basis = [((n + 1, 0, 0, 0), (100 * (n + 1), 0, 0, 0)) for n in range(80)]
-    coefs = [0] * model.coefficient_count()
-    coefs[model.coef_index(0, 0, 1, 0)] = 65536
-    coefs[model.coef_index(1, 0, 0, 0)] = 65536
-    assert model.estimate(basis, 20, 0, coefs, 5) == (20 - 5 - 1 + 1, 0)
-    assert model.estimate(basis, 5, 0, coefs, 5) == (0, 0)
-    assert model.estimate(basis, 70, 1, coefs, 63) == (100 * 8, 0)
-    assert model.estimate(basis, 62, 1, coefs, 63) == (0, 0)
+    coefs = [0] * model.coefficient_count(taps)
+    coefs[model.coef_index(0, 0, 1, 0, taps)] = 65536
+    coefs[model.coef_index(1, 0, 0, 0, taps)] = 65536
+    assert model.estimate(basis, 20, 0, coefs, 5, taps) == (20 - 5 - 1 + 1, 0)
+    assert model.estimate(basis, 5, 0, coefs, 5, taps) == (0, 0)
+    assert model.estimate(basis, 70, 1, coefs, 63, taps) == (100 * 8, 0)
+    assert model.estimate(basis, 62, 1, coefs, 63, taps) == (0, 0)
 
 
 def test_invalid_rx_beat():
@@ -164,9 +165,9 @@ def test_correlator_hand_case():
     captured[0] = ((3, 4, 0, 0), (0, 0, 0, 0))
     errors = [(0, 0, 0, 0)] * model.WINDOW_LENGTH
     errors[1] = (5, -2, 0, 0)
-    gradient = model.correlate(captured, errors)
-    assert gradient[model.coef_index(0, 0, 1, 0)] == 3 * 5 + 4 * -2
-    assert gradient[model.coef_index(0, 0, 1, 1)] == 3 * -2 - 4 * 5
+    gradient = model.correlate(captured, errors, 2)
+    assert gradient[model.coef_index(0, 0, 1, 0, 2)] == 3 * 5 + 4 * -2
+    assert gradient[model.coef_index(0, 0, 1, 1, 2)] == 3 * -2 - 4 * 5
     assert sum(abs(g) for g in gradient) == 7 + 26
 
 
@@ -175,11 +176,11 @@ def test_r10_window_edge():
     captured[511] = ((1200, -3400, 560, -780), (-32768, 32767, 900, -100))
     errors = [(0, 0, 0, 0)] * model.WINDOW_LENGTH
     errors[0] = (1000, -1000, 500, -500)
-    gradient = model.correlate(captured, errors)
+    gradient = model.correlate(captured, errors, 2)
     for antenna in range(2):
         for order in range(2):
             for component in range(2):
-                assert gradient[model.coef_index(antenna, order, 1, component)] == 0
+                assert gradient[model.coef_index(antenna, order, 1, component, 2)] == 0
     assert not any(gradient)
 
 
@@ -215,22 +216,23 @@ def test_stability_diverges():
 
 
 def test_adaptation_with_memory_taps():
+    taps = 2
     random = model.SplitMix64(7)
     tx = [tuple(random.signed(16) >> random.between(0, 3) for _ in range(4)) for _ in range(1100)]
     basis = model.tx_basis(tx, 0x1D2C4A57, 540)
-    channel = [random.between(-20000, 20000) for _ in range(model.coefficient_count())]
+    channel = [random.between(-20000, 20000) for _ in range(model.coefficient_count(taps))]
     delays = (3, 9)
-    rx = [tuple(model.estimate(basis, n, antenna, channel, delays[antenna])[component]
+    rx = [tuple(model.estimate(basis, n, antenna, channel, delays[antenna], taps)[component]
                 for antenna in range(2) for component in range(2)) for n in range(540)]
 
     # Repeat one window with an immediate update, which must shrink the residual
-    coefs = [0] * model.coefficient_count()
+    coefs = [0] * model.coefficient_count(taps)
     powers = []
     for _ in range(10):
-        rx_out = model.cancel(rx, basis, coefs, delays)
+        rx_out = model.cancel(rx, basis, coefs, delays, taps)
         captured_basis, captured_out = model.capture_window(basis, rx_out, 20, delays)
         errors, _, coefs = model.adapt_window(coefs, captured_basis, captured_out,
-                                              [(0, 0, 0, 0)] * model.WINDOW_LENGTH, 4)
+                                              [(0, 0, 0, 0)] * model.WINDOW_LENGTH, 4, taps)
         powers.append(sum(part * part for word in errors for part in word))
     assert all(later < earlier for earlier, later in zip(powers, powers[1:]))
     assert powers[-1] < 0.01 * powers[0]

@@ -1,7 +1,7 @@
 // Curlew-PIMC top level
 
 module curlew_pimc #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 1
 ) (
   input  logic         clk_core,
   input  logic         hclk,

@@ -6,7 +6,7 @@ module curlew_pimc_tb;
 
   `include "tests/cases/cases.svh"
 
-  localparam int MEM_TAPS = 2;
+  localparam int MEM_TAPS = 1;
 
   // Design latency from the Tx tap to the subtractor, in clk_core cycles. The
   // Rx beat sampled at a clk_quarter edge is cancelled with the half-band output
@@ -119,6 +119,8 @@ module curlew_pimc_tb;
     for (int i = 0; i < BEAT_RING; i++)
       beat_tag[i] = -1;
     note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns));
+    if (CASE_MEM_TAPS != MEM_TAPS)
+      fail($sformatf("bench: the case files are made for MEM_TAPS = %0d, the bench for %0d", CASE_MEM_TAPS, MEM_TAPS));
     if (LATENCY % 2 != 0)
       fail($sformatf("bench: a latency of %0d clk_core cycles cannot join a clk_half edge to a clk_quarter edge",
                      LATENCY));

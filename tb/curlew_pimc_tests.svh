@@ -125,14 +125,15 @@ endtask
 task automatic test_adapt();
   bring_up(32'h0765_4321, 0, 0);
 
-  // Return each window 2.5 periods late
+  // Return each window 2.5 periods late. The period is half a correlator
+  // pass, so windows are skipped while both buffers are taken.
   write_delay(2, 5);
   preload_random(20000);
   start_traffic(18000, 2500, 20000);
-  dec_latency = 20480;
+  dec_latency = 10240;
   reg_write(REG_STEP, 5);
   reg_write(REG_WIN_START, 600);
-  reg_write(REG_WIN_PERIOD, 8192);
+  reg_write(REG_WIN_PERIOD, 4096);
   reg_write(REG_CTRL, 1);
   write_run(1);
   pulse_in_phase();
@@ -179,7 +180,7 @@ task automatic test_adapt();
   end
 endtask
 
-// Dropped return, pairing error, hold and recovery, memory-tap edge
+// Dropped return, pairing error, hold and recovery
 task automatic test_timeout();
   longint pass_end;
   bring_up(32'h0010_0000, 0, 0);
@@ -224,7 +225,7 @@ task automatic test_timeout();
   // Reset while the correlator is in the middle of a pass
   while (!correlator_busy)
     @(negedge clk_core);
-  wait_beats(7000);
+  wait_beats(3500);
   pass_end = correlator_start + PASS_CYCLES;
   note("rst_n with the correlator mid-pass");
   reset_core(64);
@@ -236,28 +237,9 @@ task automatic test_timeout();
   check_coefficients("no late update after rst_n");
   check_counters("no late update after rst_n");
 
-  // Adapt on a basis word only at 511 and a residual only at 0
-  $readmemh({case_dir, "/coef_start.hex"}, vector_coef_start);
-  $readmemh({case_dir, "/r10_dec.hex"}, vector_dec);
-  $readmemh($sformatf("%s/r10_coef_step%0d.hex", case_dir, CASE_STEP), vector_coef_after);
-  reg_write(REG_CTRL, 0);
-  reg_write(REG_NCO_WORD, CASE_NCO_WORD);
-  reg_write(REG_WIN_START, CASE_R10_WIN_START);
-  reg_write(REG_WIN_PERIOD, 32768);
-  reg_write(REG_STEP, CASE_STEP);
-  preload_vector();
-  reg_write(REG_CTRL, 1);
-  dec_latency = 0;
-  write_run(1);
-  vector_dec_enable = 1;
-  replay_vectors("r10_tx.hex", "r10_rx.hex", "");
-  wait_update(1, 20000);
-  for (int i = 0; i < COEF_COUNT; i++)
-    if (32'(coef_reg[i]) !== vector_coef_after[i])
-      fail($sformatf("bench: reference update of COEF[%0d] in the memory-tap case is %0d, the case file has %0d", i, coef_reg[i],
-                     $signed(vector_coef_after[i])));
-  vector_dec_enable = 0;
-  write_run(0);
+  // The memory-tap edge case (basis only at word 511, residual only at
+  // word 0, g = 0 for m = 1) needs a tap m = 1, which a MEM_TAPS = 1 build
+  // does not have. It is checked in the reference model alone.
 endtask
 
 // Tone amplitude whose window energy is the target, found on the reference path
@@ -334,7 +316,7 @@ task automatic test_stale();
   // Space the windows so that each update lands after the next capture
   reg_write(REG_STEP, step);
   reg_write(REG_WIN_START, 512);
-  reg_write(REG_WIN_PERIOD, 16640);
+  reg_write(REG_WIN_PERIOD, 8448);
   reg_write(REG_CTRL, 1);
   for (int w = 0; w < WINDOW_RING; w++)
     stale_seen[w] = 0;
@@ -410,10 +392,10 @@ task automatic test_ahb();
   reg_expect(REG_COEF, 32'h0001_FFFF, "largest coefficient");
   write_coef(5, -131072);
   reg_expect(REG_COEF + 12'd20, 32'hFFFE_0000, "smallest coefficient");
-  write_coef(15, -1);
-  reg_expect(REG_COEF + 12'd60, 32'hFFFF_FFFF, "coefficient -1");
-  reg_write(REG_COEF + 12'd28, 32'hFFFD_2345);
-  reg_expect(REG_COEF + 12'd28, 32'h0001_2345, "coefficient bits above 17 ignored");
+  write_coef(COEF_COUNT - 1, -1);
+  reg_expect(REG_COEF + 12'(4 * (COEF_COUNT - 1)), 32'hFFFF_FFFF, "coefficient -1");
+  reg_write(REG_COEF + 12'd24, 32'hFFFD_2345);
+  reg_expect(REG_COEF + 12'd24, 32'h0001_2345, "coefficient bits above 17 ignored");
   write_run(1);
   reg_expect(REG_RUN, 32'h1, "RUN");
   write_run(0);
@@ -438,6 +420,7 @@ task automatic test_ahb();
   expect_error(0, 12'h034, 32'h0, 3'd2, "read of 0x034");
   expect_error(1, 12'h0FC, 32'h1, 3'd2, "write to 0x0FC");
   expect_error(1, REG_COEF + 12'(4 * COEF_COUNT), 32'h1, 3'd2, "write past the last coefficient");
+  expect_error(0, REG_COEF + 12'(4 * COEF_COUNT), 32'h0, 3'd2, "read past the last coefficient");
   expect_error(0, 12'hFFC, 32'h0, 3'd2, "read of 0xFFC");
 
   // Write a burst to the image
@@ -576,7 +559,7 @@ task automatic test_resets();
   // Reset the datapath alone at its minimum length, mid-pass
   while (!correlator_busy)
     @(negedge clk_core);
-  wait_beats(200 + (test_random() % 8000));
+  wait_beats(200 + (test_random() % 4000));
   note("rst_n alone in mid-traffic");
   dec_junk_in_hold = 1;
   fork
@@ -809,7 +792,7 @@ task automatic test_decode();
   dec_latency = 30;
   dec_epoch++;
   reg_write(REG_STEP, 5);
-  reg_write(REG_WIN_PERIOD, 8192);
+  reg_write(REG_WIN_PERIOD, 4096);
   reg_write(REG_CTRL, 1);
   write_run(1);
   pulse_in_phase();

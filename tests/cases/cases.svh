@@ -2,12 +2,10 @@
 localparam int CASE_TX_COUNT = 1200;
 localparam int CASE_RX_COUNT = 600;
 localparam int CASE_TX_LAG = 15;
-localparam int CASE_MEM_TAPS = 2;
-localparam int CASE_COEF_COUNT = 16;
+localparam int CASE_MEM_TAPS = 1;
+localparam int CASE_COEF_COUNT = 8;
 localparam logic [31:0] CASE_NCO_WORD = 32'h0037f491;
 localparam logic [31:0] CASE_DELAY = 32'h00003f05;
 localparam int CASE_WIN_START = 48;
 localparam int CASE_STEP = 8;
 localparam int CASE_STEP_SATURATING = 0;
-localparam int CASE_R10_WIN_START = 48;
-localparam int CASE_R10_IMPULSE_K = 1103;

@@ -1,0 +1,111 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design, in the order
+they were made. Setup figures are at the SS corner and hold at the FF
+corner, with the functional constraints, ideal clocks and placement
+parasitics. A record of each run that decided something is beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Cell area (um2)
+     - Setup WNS per clock (ps): core, half, quarter, hclk
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - P1
+     - (uncommitted RTL)
+     - placement
+     - 88,175
+     -
+     - -531, -856, +202, -108
+     - -161,575 (core and half)
+     - -13.0
+     - not routed
+     - not routed
+     - ``p1-flat-synthesis.rst``
+   * - P2
+     - (uncommitted RTL)
+     - placement
+     - not kept
+     -
+     - -453, +4.6, +121, +1,338
+     - -47,299 (core)
+     - -10.8
+     - not routed
+     - not routed
+     - ``p1-flat-synthesis.rst``
+   * - P3
+     - (uncommitted RTL)
+     - placement
+     - not kept
+     -
+     - -502, -823, -198, +1,295
+     - -142,831
+     - -16.7
+     - not routed
+     - not routed
+     - ``p3-buffer-removal.rst``
+   * - P4
+     - cfa4533
+     - placement
+     - 76,468
+     - 10,176
+     - -538, -643, -174, +1,266
+     - -65,476
+     - -16.5
+     - not routed
+     - not routed
+     - ``p3-buffer-removal.rst``
+   * - P5
+     - 843d470
+     - placement
+     - 78,384
+     - 10,400
+     - +27.5, -673, -228, +1,369
+     - -29,579
+     - -16.2
+     - not routed
+     - not routed
+     - ``p5-hierarchical-mapping.rst``
+   * - P6
+     - f012284
+     - placement
+     - 80,465
+     - 10,716
+     - +46.0, -85.3, +624, +1,375
+     - -198
+     - -16.4
+     - not routed
+     - not routed
+     - ``p6-fir-operands.rst``
+   * - P7
+     - see P8, without the placement's setup repair
+     - placement
+     - 62,052
+     - 8,406
+     - -109.8, -97.8, +649, +1,286
+     - -875
+     - -16.3
+     - not routed
+     - not routed
+     - ``p7-memory-taps.rst``
+   * - P8
+     - MEMTAPSCOMMIT
+     - placement
+     - 62,147
+     - 8,411
+     - +15.4, -1.8, +625, +1,270
+     - -1.8
+     - -16.5
+     - not routed
+     - not routed
+     - ``p7-memory-taps.rst``

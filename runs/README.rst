@@ -99,7 +99,7 @@ file.
      - not routed
      - ``p7-memory-taps.rst``
    * - P8
-     - MEMTAPSCOMMIT
+     - d5a4b01
      - placement
      - 62,147
      - 8,411

@@ -21,7 +21,7 @@ pins on their edges.
 
 The design is not signed off. The flow reaches placement; clock tree,
 routing and a full sign-off run are still to come. Figures are from the
-runs named in the last column, at commit RUNCOMMIT.
+runs named in the last column, at commit d5a4b01.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|

@@ -65,3 +65,10 @@ A repeat of P7's flow on P8's placement was not run. P8 uses no SLVT cell. Hold 
 worst before the clock tree and is left to the hold repair after it.
 The floorplan of P8 has a core of 223.452 x 147.420 um and a die of
 227.772 x 151.740 um, at 52.21 % utilization.
+
+A run of the CI script in a fresh clone of commit 644dd88, with an empty
+home folder and 8 threads, gave the same placed figures to the digit
+(62,147 cells, clk_half -1.8 ps) in 13 minutes, of which placement took
+287 s. The early sign-off check (lock, placement, constrained,
+exceptions, sdc) and the target check (24 checks on the floorplan, 26
+after placement) passed there.

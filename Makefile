@@ -19,13 +19,15 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 
-.PHONY: synth floorplan pdn scan place targets early model bench fourstate clean_flow FORCE
+.PHONY: synth floorplan pdn scan place cts route clock_report targets early model bench fourstate clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
 
 $(FLOW)/synth.inputs: FORCE
 	scripts/stamp.sh $@ flow/synth.tcl flow/config.tcl $(RTL_FILES) $(DESIGN_JSON)
@@ -57,6 +59,24 @@ $(FLOW)/place.inputs: FORCE
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs $(FLOW)/scan.odb
 	$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl
+
+
+$(FLOW)/cts.inputs: FORCE
+	scripts/stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs $(FLOW)/place.odb
+	$(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl
+
+$(FLOW)/route.inputs: FORCE
+	scripts/stamp.sh $@ flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts.odb
+	$(OPENROAD) -log $(FLOW)/route.log flow/route.tcl
+
+clock_report: $(FLOW)/cts.odb
+	for corner in SS FF; do \
+	    CHECK_DB=$(FLOW)/cts.odb CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW)/clock_report_$$corner.log scripts/clock_report.tcl; \
+	done
 
 targets: $(FLOW)/floorplan.odb $(FLOW)/place.odb
 	CHECK_DB=$(FLOW)/floorplan.odb $(OPENROAD) -log $(FLOW)/targets_floorplan.log scripts/check_targets.tcl

@@ -109,3 +109,14 @@ file.
      - not routed
      - not routed
      - ``p7-memory-taps.rst``
+   * - P9
+     - P9COMMIT
+     - detailed route
+     - 67,686
+     -
+     - +2.8, -16.6, +487, +1,236 (global route)
+     - -39.4
+     - +8.0
+     - 0
+     - 0 (router)
+     - ``p9-clock-tree-and-route.rst``

@@ -1,0 +1,230 @@
+# Curlew-PIMC clock tree
+source flow/common.tcl
+
+read_db $flow_dir/place.odb
+read_kit_libs
+read_constraints constraints/curlew_pimc_func.sdc
+set_flow_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_constrained
+
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells $synth_dont_use]
+
+set block [ord::get_db_block]
+set clock_buffers [list BUFx12$cell_suffix BUFx8$cell_suffix]
+
+# Detach the macro clock pins
+# The tree builder would put the SRAMs and register files on a macro tree of their own, far ahead of their registers.
+progress "detach macro clock pins"
+set macro_clock_pins {}
+foreach inst [block_instances] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+puts "detached [expr {[llength $macro_clock_pins] / 2}] macro clock pins"
+
+# Record each domain's registers
+set domain_sinks {}
+foreach {iterm net_name} $macro_clock_pins {
+    if {[dict exists $domain_sinks $net_name]} continue
+    set sinks {}
+    foreach sink [[$block findNet $net_name] getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend sinks $sink
+        }
+    }
+    dict set domain_sinks $net_name $sinks
+}
+
+# Split clk_core below the port
+# The divider gates and the hclk mux stay on the port net, so the divided trees start one gate delay after clk_core.
+# The core registers move behind a pair of inverters that stands in for that gate delay. A buffer there would make
+# the tree builder skip the net as already buffered.
+progress "clk_core root inverters"
+set root_pins [lmap name $divider_gates {string cat $name/CLK}]
+lappend root_pins u_clkgen.u_hclk_mux.u_cell/A1
+set core_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {[get_full_name $pin] ni $root_pins} {
+        lappend core_loads [sta::sta_to_db_pin $pin]
+    }
+}
+set gate_box [[$block findInst [lindex $divider_gates 0]] getBBox]
+set root_x [$gate_box xMin]
+set root_y [$gate_box yMax]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set port_net [$block findNet clk_core]
+set middle_net [odb::dbNet_create $block clk_core_root_n]
+set core_net [odb::dbNet_create $block clk_core_tree]
+$middle_net setSigType CLOCK
+$core_net setSigType CLOCK
+foreach iterm $core_loads {
+    $iterm disconnect
+    $iterm connect $core_net
+}
+set step 0
+foreach {name master input output} [list clk_core_root_a INVx4$cell_suffix $port_net $middle_net clk_core_root_b INVx8$cell_suffix $middle_net $core_net] {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {$root_x - 1080 - 540 * $step}] $root_y
+    $inst setPlacementStatus PLACED
+    incr step
+}
+puts "clk_core_tree drives [llength $core_loads] sinks"
+detailed_placement
+
+# Build the trees
+# Listing the nets keeps the port net free of buffers, and leaves each gated tree to be balanced by its root.
+progress "clock_tree_synthesis"
+clock_tree_synthesis -clk_nets [list clk_core_tree clk_half clk_quarter hclk_tree] \
+    -buf_list $clock_buffers -root_buf BUFx12$cell_suffix -sink_clustering_enable \
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Give each macro its own leaf buffer
+# A macro clock pin loads 25 fF, so it gets a buffer beside the macro, fed from the net above the nearest register leaf.
+progress "attach macro clock pins"
+set macro_pins {}
+foreach {iterm net_name} $macro_clock_pins {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm $net_name
+}
+dict for {macro_name pins} $macro_pins {
+    lassign $pins first_pin net_name
+    set pin_box [$first_pin getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set best ""
+    set best_distance 1e12
+    foreach sink [dict get $domain_sinks $net_name] {
+        set driver [[$sink getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${macro_name}_clock_buffer]
+    set leaf [odb::dbNet_create $block ${macro_name}_clock]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {$pin_x - 3 * $dbu}] $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach {iterm net_name} $pins {
+        $iterm connect $leaf
+    }
+    puts "$macro_name on [$parent getName], beside [$best getName]"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Compare the domain means
+# The divided trees start one gate delay behind clk_core, so their registers should land within a few ps of the clk_core ones.
+progress "domain means"
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach clock {clk_half clk_quarter} {
+    set lag [expr {[mean_clock_arrival $clock $slow_corner] - [mean_clock_arrival clk_core $slow_corner]}]
+    puts [format "%s registers %.1f ps after clk_core on average" $clock $lag]
+}
+
+# Legalize the tree
+progress "detailed placement after the tree"
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -scenes $slow_corner
+
+# Read the constraints again
+# The port budgets count from the mean register arrival, which exists only once the tree is built.
+progress "constraints with the built tree"
+read_constraints constraints/curlew_pimc_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, with SLVT allowed
+progress "repair_timing setup"
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $synth_dont_use]
+repair_timing -setup -verbose
+
+# Repair hold on LVT and RVT
+progress "repair_timing hold"
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+set_dont_use [get_lib_cells $synth_dont_use]
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize
+progress "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+# Report timing per clock, setup at the slow corner and hold at the fast one
+progress "timing reports"
+estimate_parasitics -placement
+proc clock_slack {clock scene path_delay} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+set handle [open $report_dir/cts_timing.txt w]
+puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+foreach clock $scan_domains {
+    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
+        lassign [clock_slack $clock $scene $path_delay] worst total
+        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
+        puts $handle $line
+        puts "cts: $line"
+    }
+}
+close $handle
+report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/cts_setup.txt
+report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/cts_hold.txt
+report_clock_skew -scenes $slow_corner > $report_dir/cts_skew.txt
+
+# Count cells and the SLVT share
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set handle [open $report_dir/cts_cells.txt w]
+puts $handle "cells $cells"
+puts $handle [format "cell_area_um2 %.1f" $area]
+puts $handle [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
+close $handle
+puts [format "cts: %d cells, %.0f um2, SLVT %.2f %%" $cells $area [expr {100.0 * $slvt / $cells}]]
+
+finish_stage cts

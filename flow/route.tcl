@@ -1,0 +1,156 @@
+# Curlew-PIMC routing
+source flow/common.tcl
+
+read_db $flow_dir/cts.odb
+read_kit_libs
+set ::clock_tree_built 1
+read_constraints constraints/curlew_pimc_func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_constrained
+
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use [get_lib_cells $synth_dont_use]
+set block [ord::get_db_block]
+
+# Global route
+proc overflow_of {route_log} {
+    set overflow ""
+    foreach line [split $route_log \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+progress "global_route"
+tee -quiet -variable route_log {global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/route_congestion.rpt}
+puts $route_log
+set overflow [overflow_of $route_log]
+if {$overflow eq ""} {
+    error "no overflow figure in the global route log"
+}
+puts "route: global route overflow $overflow"
+
+# Repair setup on the routed wires, with SLVT allowed
+# Setup reads about 60 ps worse here than on placement estimates, mostly at the crossing registers.
+progress "repair_timing setup"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $synth_dont_use]
+repair_timing -setup -verbose
+
+# Repair hold on LVT and RVT
+progress "repair_timing hold"
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+set_dont_use [get_lib_cells $synth_dont_use]
+repair_timing -hold -hold_margin 10 -verbose
+
+# Legalize and route the changes
+progress "incremental global_route"
+detailed_placement
+check_placement -verbose
+global_connect
+tee -quiet -variable route_log {global_route -end_incremental -congestion_report_file $report_dir/route_congestion_incremental.rpt}
+puts $route_log
+if {[overflow_of $route_log] ne ""} {
+    set overflow [overflow_of $route_log]
+}
+puts "route: overflow after repair $overflow"
+
+# Report timing per clock on the global routes
+progress "timing reports"
+estimate_parasitics -global_routing
+proc clock_slack {clock scene path_delay} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+set handle [open $report_dir/groute_timing.txt w]
+puts $handle "overflow $overflow"
+puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+foreach clock $scan_domains {
+    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
+        lassign [clock_slack $clock $scene $path_delay] worst total
+        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
+        puts $handle $line
+        puts "groute: $line"
+    }
+}
+close $handle
+report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/groute_setup.txt
+report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/groute_hold.txt
+
+# Count cells and the SLVT share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "groute: %d cells, SLVT %.2f %%" $cells [expr {100.0 * $slvt / $cells}]]
+set handle [open $report_dir/groute_cells.txt w]
+puts $handle "cells $cells"
+puts $handle [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
+close $handle
+
+finish_stage groute
+
+if {$overflow > 0} {
+    error "global route left $overflow overflow, detailed route skipped"
+}
+
+# Detailed route
+progress "detailed_route"
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations DRC violations after detailed route"
+finish_stage route
+
+# Report timing per clock on extracted parasitics
+progress "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Read the extraction back through SPEF
+# Timing straight after extract_parasitics read 130 ps better than this, so the annotation does not reach every scene.
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
+
+set handle [open $report_dir/route_timing.txt w]
+puts $handle "drc_violations $violations"
+puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+foreach clock $scan_domains {
+    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
+        lassign [clock_slack $clock $scene $path_delay] worst total
+        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
+        puts $handle $line
+        puts "route: $line"
+    }
+}
+close $handle
+report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/route_setup.txt
+report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/route_hold.txt
+
+if {$violations > 0} {
+    error "detailed route left $violations DRC violations"
+}

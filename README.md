@@ -19,8 +19,9 @@ pins on their edges.
 
 ## Targets and results
 
-The design is not signed off. The flow reaches placement; clock tree,
-routing and a full sign-off run are still to come. Figures are from the
+The design is not signed off. The flow is committed through detailed
+routing (run P9: no overflow, no router violations), but no ECO stage,
+GDS or full sign-off run exists yet. Figures are from the
 runs named in the last column, at commit d5a4b01.
 
 | Target | Limit | Result | Run |
@@ -38,8 +39,10 @@ runs named in the last column, at commit d5a4b01.
 | Placed cells | about 52,000 planned | 62,147 (MEM_TAPS = 1) | P8 |
 | Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | `--only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `--only mutants` |
-| Insertion delay, skew, clock slew | 350 / 420 ps, 80 ps | not measured: no clock tree yet | |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off limits | not run yet | |
+| Insertion delay, SS | 350 ps clk_core, 420 ps divided | 328.7 ps, 330.7 ps | P9 clock tree |
+| Skew within domains and at crossing pairs, SS | 80 ps | 63.0 ps, 62.9 ps | P9 clock tree |
+| Setup WNS after global route, clk_half | 0 | -16.6 ps | P9 |
+| Sign-off timing, IR drop, DRC, LVS | sign-off limits | not run yet | |
 
 ## What is closed and what is open
 
@@ -50,11 +53,13 @@ passes), coverage and mutants above their bars, the functional and
 shift constraints, and the flow through placement with timing within
 5 % of every period.
 
-Open: clock tree synthesis, routing, the ECO stage, GDS and the hand-off
-views; the project's own measurements of insertion delay, crossing skew
-and clock slew; the scan shift simulation and the four-state reset
-simulation as `make signoff` steps; and a full `signoff run`. These are
-listed in `signoff/pending`.
+Open: setup closure after routing (clk_half -16.6 ps at global route),
+the ECO stage, GDS and the hand-off views; clock measurements on a final
+layout; the scan shift simulation; `make signoff` with the four-state
+reset simulation; and a full `signoff run`. These are listed in
+`signoff/pending`. The clock tree and routing figures come from run P9
+on the scripts of commit P9COMMIT; the bench and placement figures from
+commit d5a4b01.
 
 Known weaknesses:
 
@@ -81,6 +86,9 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make bench` | `signoff run signoff/curlew_pimc.toml --only lock,design,bench` |
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
 | `make place` | synthesis, floorplan, power grid, scan, placement, with a database per stage in `build/flow` |
+| `make cts`, `make route` | clock tree with hold and setup repair; global and detailed routing |
+| `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF |
+| `make fourstate` | Icarus four-state reset run of the top |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `bash .ci/run` | the test command: bench and mutants, the flow to placement, the early check and the target check |

@@ -110,7 +110,7 @@ file.
      - not routed
      - ``p7-memory-taps.rst``
    * - P9
-     - P9COMMIT
+     - 646eab0
      - detailed route
      - 67,686
      -

@@ -58,7 +58,7 @@ the ECO stage, GDS and the hand-off views; clock measurements on a final
 layout; the scan shift simulation; `make signoff` with the four-state
 reset simulation; and a full `signoff run`. These are listed in
 `signoff/pending`. The clock tree and routing figures come from run P9
-on the scripts of commit P9COMMIT; the bench and placement figures from
+on the scripts of commit 646eab0; the bench and placement figures from
 commit d5a4b01.
 
 Known weaknesses:

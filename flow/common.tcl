@@ -170,3 +170,19 @@ proc finish_stage {stage} {
     close $handle
     puts "$stage: wrote $database after $seconds s"
 }
+
+# Find the worst and total negative slack of one clock at one corner
+proc clock_slack {clock scene path_delay} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}

@@ -177,21 +177,6 @@ check_supplies
 # Report timing per clock, setup at the slow corner and hold at the fast one
 progress "timing reports"
 estimate_parasitics -placement
-proc clock_slack {clock scene path_delay} {
-    set worst ""
-    set total 0.0
-    foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $path_delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
-    }
-    return [list $worst $total]
-}
-
 set handle [open $report_dir/cts_timing.txt w]
 puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
 foreach clock $scan_domains {

@@ -186,3 +186,50 @@ proc clock_slack {clock scene path_delay} {
     }
     return [list $worst $total]
 }
+
+# Write one stage's slack per clock, setup at the slow corner and hold at the fast one
+proc report_stage_timing {stage {header ""}} {
+    global report_dir scan_domains slow_corner fast_corner
+    set handle [open $report_dir/${stage}_timing.txt w]
+    if {$header ne ""} {
+        puts $handle $header
+    }
+    puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+    foreach clock $scan_domains {
+        foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
+            lassign [clock_slack $clock $scene $path_delay] worst total
+            set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
+            puts $handle $line
+            puts "$stage: $line"
+        }
+    }
+    close $handle
+    report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/${stage}_setup.txt
+    report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/${stage}_hold.txt
+}
+
+# Count one stage's cells, their area and the SLVT share
+proc report_stage_cells {stage} {
+    global report_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / $cells}]
+    set handle [open $report_dir/${stage}_cells.txt w]
+    puts $handle "cells $cells"
+    puts $handle [format "cell_area_um2 %.1f" $area]
+    puts $handle [format "slvt_pct %.2f" $share]
+    close $handle
+    puts [format "%s: %d cells, %.0f um2, SLVT %.2f %%" $stage $cells $area $share]
+}

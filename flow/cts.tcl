@@ -177,39 +177,10 @@ check_supplies
 # Report timing per clock, setup at the slow corner and hold at the fast one
 progress "timing reports"
 estimate_parasitics -placement
-set handle [open $report_dir/cts_timing.txt w]
-puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
-foreach clock $scan_domains {
-    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
-        lassign [clock_slack $clock $scene $path_delay] worst total
-        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
-        puts $handle $line
-        puts "cts: $line"
-    }
-}
-close $handle
-report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/cts_setup.txt
-report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/cts_hold.txt
+report_stage_timing cts
 report_clock_skew -scenes $slow_corner > $report_dir/cts_skew.txt
 
 # Count cells and the SLVT share
-set cells 0
-set slvt 0
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set handle [open $report_dir/cts_cells.txt w]
-puts $handle "cells $cells"
-puts $handle [format "cell_area_um2 %.1f" $area]
-puts $handle [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
-close $handle
-puts [format "cts: %d cells, %.0f um2, SLVT %.2f %%" $cells $area [expr {100.0 * $slvt / $cells}]]
+report_stage_cells cts
 
 finish_stage cts

@@ -66,37 +66,10 @@ puts "route: overflow after repair $overflow"
 # Report timing per clock on the global routes
 progress "timing reports"
 estimate_parasitics -global_routing
-set handle [open $report_dir/groute_timing.txt w]
-puts $handle "overflow $overflow"
-puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
-foreach clock $scan_domains {
-    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
-        lassign [clock_slack $clock $scene $path_delay] worst total
-        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
-        puts $handle $line
-        puts "groute: $line"
-    }
-}
-close $handle
-report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/groute_setup.txt
-report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/groute_hold.txt
+report_stage_timing groute "overflow $overflow"
 
 # Count cells and the SLVT share
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-        incr slvt
-    }
-}
-puts [format "groute: %d cells, SLVT %.2f %%" $cells [expr {100.0 * $slvt / $cells}]]
-set handle [open $report_dir/groute_cells.txt w]
-puts $handle "cells $cells"
-puts $handle [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
-close $handle
+report_stage_cells groute
 
 finish_stage groute
 
@@ -121,20 +94,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/route.spef
 read_spef $flow_dir/route.spef
 
-set handle [open $report_dir/route_timing.txt w]
-puts $handle "drc_violations $violations"
-puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
-foreach clock $scan_domains {
-    foreach {scene path_delay label} [list $slow_corner max setup $fast_corner min hold] {
-        lassign [clock_slack $clock $scene $path_delay] worst total
-        set line [format "%-12s %-6s %10.1f %12.1f" $clock $label $worst $total]
-        puts $handle $line
-        puts "route: $line"
-    }
-}
-close $handle
-report_checks -scenes $slow_corner -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $report_dir/route_setup.txt
-report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/route_hold.txt
+report_stage_timing route "drc_violations $violations"
 
 if {$violations > 0} {
     error "detailed route left $violations DRC violations"

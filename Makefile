@@ -19,7 +19,7 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 
-.PHONY: synth floorplan pdn scan place cts route clock_report targets early model bench fourstate clean_flow FORCE
+.PHONY: synth floorplan pdn scan place cts route final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -28,6 +28,8 @@ scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 $(FLOW)/synth.inputs: FORCE
 	scripts/stamp.sh $@ flow/synth.tcl flow/config.tcl $(RTL_FILES) $(DESIGN_JSON)
@@ -73,14 +75,55 @@ $(FLOW)/route.inputs: FORCE
 $(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts.odb
 	$(OPENROAD) -log $(FLOW)/route.log flow/route.tcl
 
-clock_report: $(FLOW)/cts.odb
+$(FLOW)/route.spef: $(FLOW)/route.odb
+
+$(FLOW)/final.inputs: FORCE
+	scripts/stamp.sh $@ flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+# ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF
+$(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/route.odb $(FLOW)/route.spef
+	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
+
+$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
+
+$(FLOW)/gds.inputs: FORCE
+	scripts/stamp.sh $@ flow/gds.sh
+
+$(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
+	flow/gds.sh
+
+# Hand-off views: abstract, Liberty per mode and corner (one session each), netlist, SPEF and SDC
+VIEW_DIR := $(FLOW)/views
+VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_$(mode)_$(corner).lib))
+
+$(VIEW_DIR)/curlew_pimc_%.lib: $(FLOW)/final.odb flow/views.tcl constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_$*.log flow/views.tcl
+
+views: $(FLOW)/final.gds $(VIEW_LIBS)
+	cp $(FLOW)/final.v $(VIEW_DIR)/curlew_pimc.v
+	cp $(FLOW)/final.spef $(VIEW_DIR)/curlew_pimc.spef
+	cp $(FLOW)/final.gds $(VIEW_DIR)/curlew_pimc.gds
+	cp constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+CLOCK_DB ?= $(FLOW)/final.odb
+CLOCK_SPEF ?= $(FLOW)/final.spef
+clock_report: $(CLOCK_DB)
 	for corner in SS FF; do \
-	    CHECK_DB=$(FLOW)/cts.odb CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW)/clock_report_$$corner.log scripts/clock_report.tcl; \
+	    CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW)/clock_report_$$corner.log scripts/clock_report.tcl; \
 	done
 
 targets: $(FLOW)/floorplan.odb $(FLOW)/place.odb
 	CHECK_DB=$(FLOW)/floorplan.odb $(OPENROAD) -log $(FLOW)/targets_floorplan.log scripts/check_targets.tcl
 	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) -log $(FLOW)/targets_place.log scripts/check_targets.tcl
+
+scan_shift: $(FLOW)/final.v
+	scripts/scan_shift.sh $(FLOW)/final.v
+
+targets_final: $(FLOW)/final.odb
+	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/targets_final.log scripts/check_targets.tcl
 
 early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb -j $(SIGNOFF_JOBS)
@@ -93,6 +136,19 @@ fourstate:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Full sign-off: every result rebuilt, the sign-off command, then the project's own checks
+# Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_RECORD ?= --record
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) clock_report || status=1; \
+	$(MAKE) targets targets_final || status=1; \
+	echo "make signoff: exit $$status"; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(FLOW)

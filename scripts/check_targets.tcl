@@ -404,5 +404,28 @@ if {$scan_inserted} {
     judge [expr {[dict size $on_chain] == $scan_flops}] "scan coverage" "[dict size $on_chain] of $scan_flops scan flops on a chain"
 }
 
+# Check the SLVT share and report utilization of the database as it stands
+set slvt_limit_pct 35
+set cells 0
+set slvt 0
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || $type eq "CORE_WELLTAP"} {
+        set used [expr {$used + [area_of $master]}]
+        continue
+    }
+    if {$type ne "CORE"} continue
+    incr cells
+    set used [expr {$used + [area_of $master]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+judge [expr {$cells > 0 && $slvt_share <= $slvt_limit_pct}] "SLVT share" [format "%d of %d cells, %.2f %% (limit %.0f %%)" $slvt $cells $slvt_share $slvt_limit_pct]
+puts [format "utilization: %.2f %% of the core (cells, taps and macros)" [expr {100.0 * $used / ($core_width * $core_height)}]]
+
 puts "$passes passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -45,7 +45,18 @@ set ::clock_tree_built 1
 read_constraints constraints/curlew_pimc_func.sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
-estimate_parasitics -placement
+
+# Annotate the extracted wires where given, else estimate them from placement
+set spef [setting CHECK_SPEF ""]
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        puts "FAIL no parasitics '$spef'"
+        exit 1
+    }
+    read_spef -corner $corner $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Collect the sinks
 # Every register clock pin counts, macro clock pins too. The divider gates are roots, not sinks.

@@ -45,3 +45,25 @@ reason = "scan flops and chains are stitched by placement after synthesis"
 name = ["clk_phase*"]
 modes = ["func"]
 output_ns = [0.0, 0.47]
+
+# Clock-domain crossings, as the plan's configuration handshake describes them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request_reg", "u_cfg_cdc.acknowledge_reg"]
+reason = "four-phase request and acknowledge between hclk and clk_quarter, two flops each way"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rstgen.u_rst_sync.stage_reg"]
+reason = "rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rstgen.rst_quarter_reg"]
+reason = "the clk_quarter reset is passed to hclk through a two-flop synchronizer so that a pending request is dropped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_index[*]_reg", "u_cfg_cdc.held_wdata[*]_reg", "u_cfg_cdc.held_write_reg", "u_cfg_cdc.response[*]_reg"]
+reason = "request payload held in hclk until acknowledged, and response held in clk_quarter while acknowledge is high; each side takes them on its synchronized handshake bit"

@@ -1,0 +1,121 @@
+# Curlew-PIMC ECO and final stage
+source flow/common.tcl
+
+read_db $flow_dir/route.odb
+read_kit_libs
+set ::clock_tree_built 1
+read_constraints constraints/curlew_pimc_func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Annotate the routing stage's extraction
+# Extraction in this session would drop the router's patches from the database that is written below.
+foreach corner $corners {
+    read_spef -corner $corner $flow_dir/route.spef
+}
+report_stage_timing eco_start
+
+# Decide whether the routed database needs repair
+# The hold margin covers the few picoseconds by which sign-off's own extraction may differ.
+set eco_hold_margin 3
+set misses {}
+foreach clock $scan_domains {
+    foreach {scene path_delay margin} [list $slow_corner max 0.0 $fast_corner min $eco_hold_margin] {
+        set worst [lindex [clock_slack $clock $scene $path_delay] 0]
+        if {$worst < $margin} {
+            lappend misses "$clock $path_delay [format %.1f $worst]"
+        }
+    }
+}
+puts "eco: [llength $misses] clock and check pairs below their margin: $misses"
+
+# Record each instance's master and place
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Repair setup and hold, then route only the nets that changed
+# Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages.
+set changed 0
+set violations 0
+if {[llength $misses]} {
+    progress "repair_timing on extracted parasitics"
+    set before [instance_states]
+    global_route -start_incremental
+    set_dont_use [get_lib_cells $synth_dont_use]
+    repair_timing -setup -verbose
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+    set_dont_use [get_lib_cells $synth_dont_use]
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+
+    # Free the wires of every net on a new, resized or moved instance
+    set after [instance_states]
+    set touched_nets {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        incr changed
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched_nets [$net getName] $net
+        }
+    }
+    puts "eco: $changed instances new, resized or moved; [dict size $touched_nets] nets to reroute"
+    dict for {name net} $touched_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+    progress "detailed_route of [dict size $touched_nets] nets"
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations DRC violations after detailed route"
+}
+
+# Fill every row
+# Each flavour's implant needs its own fillers.
+progress "filler cells"
+set fillers {}
+foreach vt $vt_flavors {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+report_stage_cells final
+
+# Write the final database and views before extraction, which drops the router's patches
+progress "final views"
+write_def $flow_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/final.v
+write_sdc -no_timestamp $flow_dir/final.sdc
+finish_stage final
+
+# Report timing on the final wires
+progress "extraction of the final database"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $flow_dir/final.spef
+}
+report_stage_timing final "drc_violations $violations changed_instances $changed"
+if {$violations > 0} {
+    error "the ECO route left $violations DRC violations"
+}

@@ -19,7 +19,7 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 
-.PHONY: synth floorplan pdn scan place cts route final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place cts route shift_eco final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -28,6 +28,7 @@ scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+shift_eco: $(FLOW)/shift_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -77,11 +78,30 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts.odb
 
 $(FLOW)/route.spef: $(FLOW)/route.odb
 
+$(FLOW)/shift_eco.inputs: FORCE
+	scripts/stamp.sh $@ flow/shift_eco.tcl flow/eco.tcl $(FLOW_COMMON) constraints/curlew_pimc_shift.sdc
+
+# Scan enable tree, scan output buffers and shift-mode hold on the routed database, in three rounds
+$(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/route.odb $(FLOW)/route.spef
+	ECO_FROM=route ECO_TO=shift_eco $(OPENROAD) -log $(FLOW)/shift_eco.log flow/shift_eco.tcl
+
+$(FLOW)/shift_eco.spef: $(FLOW)/shift_eco.odb
+
+$(FLOW)/shift_eco2.odb: $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
+	ECO_FROM=shift_eco ECO_TO=shift_eco2 $(OPENROAD) -log $(FLOW)/shift_eco2.log flow/shift_eco.tcl
+
+$(FLOW)/shift_eco2.spef: $(FLOW)/shift_eco2.odb
+
+$(FLOW)/shift_eco3.odb: $(FLOW)/shift_eco2.odb $(FLOW)/shift_eco2.spef
+	ECO_FROM=shift_eco2 ECO_TO=shift_eco3 $(OPENROAD) -log $(FLOW)/shift_eco3.log flow/shift_eco.tcl
+
+$(FLOW)/shift_eco3.spef: $(FLOW)/shift_eco3.odb
+
 $(FLOW)/final.inputs: FORCE
-	scripts/stamp.sh $@ flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/final.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 # ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF
-$(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/route.odb $(FLOW)/route.spef
+$(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco3.odb $(FLOW)/shift_eco3.spef
 	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb

@@ -643,3 +643,14 @@ LVT is the base flavour for flops, clock buffers and logic. SLVT is
 used only by setup repair and stays at or below 35 % of cells. RVT is
 used by hold and power recovery. The design has full scan in 16 chains,
 each within one functional clock domain and stitched by placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d5a4b01, the last change to ``rtl/`` and to
+the macro models. At freeze the testbench covers 99.05 % of lines and
+98.57 % of branches, and the mutant runs catch 30 of 30 and 19 of 20.
+From then on an RTL change needs a reason from a report, a review row or
+a failing test, and the sign-off configuration's outline and
+utilization targets stay as built: a 3:2 core of 223.452 x 147.420 um
+(die 227.772 x 151.740 um) at a starting utilization of 52.21 %.

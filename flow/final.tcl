@@ -1,7 +1,8 @@
 # Curlew-PIMC ECO and final stage
 source flow/common.tcl
+source flow/eco.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/shift_eco3.odb
 read_kit_libs
 set ::clock_tree_built 1
 read_constraints constraints/curlew_pimc_func.sdc
@@ -10,10 +11,10 @@ set_flow_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Annotate the routing stage's extraction
+# Annotate the shift ECO stage's extraction
 # Extraction in this session would drop the router's patches from the database that is written below.
 foreach corner $corners {
-    read_spef -corner $corner $flow_dir/route.spef
+    read_spef -corner $corner $flow_dir/shift_eco3.spef
 }
 report_stage_timing eco_start
 
@@ -31,19 +32,9 @@ foreach clock $scan_domains {
 }
 puts "eco: [llength $misses] clock and check pairs below their margin: $misses"
 
-# Record each instance's master and place
-proc instance_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
 # Repair setup and hold, then route only the nets that changed
 # Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages.
 set changed 0
-set violations 0
 if {[llength $misses]} {
     progress "repair_timing on extracted parasitics"
     set before [instance_states]
@@ -57,32 +48,7 @@ if {[llength $misses]} {
     detailed_placement
     check_placement -verbose
 
-    # Free the wires of every net on a new, resized or moved instance
-    set after [instance_states]
-    set touched_nets {}
-    dict for {name state} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-        incr changed
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched_nets [$net getName] $net
-        }
-    }
-    puts "eco: $changed instances new, resized or moved; [dict size $touched_nets] nets to reroute"
-    dict for {name net} $touched_nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_connect
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-    progress "detailed_route of [dict size $touched_nets] nets"
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco: $violations DRC violations after detailed route"
+    set changed [reroute_changed $before eco]
 }
 
 # Fill every row
@@ -115,7 +81,4 @@ write_spef $flow_dir/final.spef
 foreach corner $corners {
     read_spef -corner $corner $flow_dir/final.spef
 }
-report_stage_timing final "drc_violations $violations changed_instances $changed"
-if {$violations > 0} {
-    error "the ECO route left $violations DRC violations"
-}
+report_stage_timing final "changed_instances $changed"

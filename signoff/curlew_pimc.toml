@@ -67,3 +67,9 @@ reason = "the clk_quarter reset is passed to hclk through a two-flop synchronize
 scheme = "qualified"
 from = ["u_cfg_cdc.held_index[*]_reg", "u_cfg_cdc.held_wdata[*]_reg", "u_cfg_cdc.held_write_reg", "u_cfg_cdc.response[*]_reg"]
 reason = "request payload held in hclk until acknowledged, and response held in clk_quarter while acknowledge is high; each side takes them on its synchronized handshake bit"
+
+# AHB-Lite attributes that a register slave does not use
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"

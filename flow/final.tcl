@@ -32,6 +32,22 @@ foreach clock $scan_domains {
 }
 puts "eco: [llength $misses] clock and check pairs below their margin: $misses"
 
+# Find tie cells that drive more than one pin
+# The placement stages never split tie nets, and one tie cell on 48 pins broke the fast corner's slew limit by 3 ps.
+set shared_ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 2} {
+            incr shared_ties
+        }
+    }
+}
+if {$shared_ties} {
+    lappend misses "$shared_ties shared tie cells"
+}
+
 # Repair setup and hold, then route only the nets that changed
 # Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages.
 set changed 0
@@ -39,6 +55,19 @@ if {[llength $misses]} {
     progress "repair_timing on extracted parasitics"
     set before [instance_states]
     global_route -start_incremental
+    foreach {cell port} [concat $tie_low $tie_high] {
+        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+        repair_tie_fanout -separation 1.0 $library/$cell/$port
+    }
+
+    # Remove nets that the tie repair left without pins, with their wires
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+            puts "eco: removing empty net [$net getName]"
+            odb::dbNet_destroy $net
+        }
+    }
     set_dont_use [get_lib_cells $synth_dont_use]
     repair_timing -setup -verbose
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow on the full-size design, in the order
 they were made. Setup figures are at the SS corner and hold at the FF
-corner, with the functional constraints, ideal clocks and placement
-parasitics. A record of each run that decided something is beside this
-file.
+corner, with the functional constraints. Up to P8 they rest on ideal
+clocks and placement parasitics, from P9 on on the built tree, and from
+P10 on on extracted parasitics after detailed routing. A record of each
+run that decided something is beside this file. The figures of each
+full sign-off run are in ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,25 @@ file.
      - 0
      - 0 (router)
      - ``p9-clock-tree-and-route.rst``
+   * - P10
+     - 1028c18
+     - GDS, sign-off run S1
+     - 67,694
+     - 8,917
+     - +5.0, +11.9, +513.3, +1,243.4 (extracted)
+     - 0
+     - +3.0
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p10-eco-and-signoff.rst``
+   * - P10
+     - 18a886f
+     - GDS, sign-off run S2
+     - 68,424
+     - 9,003
+     - +6.0, +6.1, +516.1, +1,246.7 (extracted); sign-off +6.0 at SS
+     - 0
+     - +3.8 (flow), +5.1 (sign-off)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p10-eco-and-signoff.rst``

@@ -11,18 +11,19 @@ ASAP7 level, `curlew_pimc`, with clk_core at 1.0625 GHz, clk_half and
 clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus.
 
-![Placed layout](doc/layout.png)
+![Final layout](doc/layout.png)
 
-The picture shows run P8 after placement: the SRAM field in the east
-half, the register files between the half-band and the FIR, and the
-pins on their edges.
+The picture shows the final layout of run P10, drawn from its DEF by
+`scripts/layout_picture.py`: the SRAM field in the east half, the
+register files between the half-band and the FIR, fill in every row,
+and the pins on their edges.
 
 ## Targets and results
 
-The design is not signed off. The flow is committed through detailed
-routing (run P9: no overflow, no router violations), but no ECO stage,
-GDS or full sign-off run exists yet. Figures are from the
-runs named in the last column, at commit d5a4b01.
+The design is not signed off. The flow runs from RTL to GDS and the
+hand-off views, and `make signoff` has run on the routed design in both
+modes. Figures are from run P10 and the sign-off run S2 on commit
+18a886f (RTL frozen at d5a4b01), unless the last column names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -30,36 +31,47 @@ runs named in the last column, at commit d5a4b01.
 | Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | bench `test=workload` |
 | Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | bench `test=latency` |
 | Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | bench, all runs |
-| Setup WNS at placement, SS, clk_core | within 5 % (-47 ps) | +15.4 ps | P8 |
-| Setup WNS at placement, SS, clk_half | within 5 % (-94 ps) | -1.8 ps | P8 |
-| Setup WNS at placement, SS, clk_quarter | within 5 % (-188 ps) | +624.6 ps | P8 |
-| Setup WNS at placement, SS, hclk | within 5 % (-200 ps) | +1,269.7 ps | P8 |
+| Setup WNS, func, SS / TT / FF | 0 | +6.0 / +250.2 / +300.6 ps | S2 |
+| Hold WNS, func, SS / TT / FF | 0 | +20.1 / +12.0 / +5.1 ps | S2 |
+| Setup and hold WNS, shift, worst corner | 0 | setup +4,699 ps (SS), hold +3.9 ps (FF) | S2 |
+| Insertion delay, SS | 350 ps clk_core, 420 ps divided | 312.6 ps clk_core, 284.8 ps clk_half, 306.1 ps clk_quarter | S2, `make clock_report` |
+| Skew within domains, SS | 80 ps | 59.7, 61.0, 46.5, 7.7 ps (core, half, quarter, hclk) | S2, `make clock_report` |
+| Skew at crossing register pairs, SS | 80 ps | 61.5 ps worst (clk_quarter to clk_half) | S2, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 51.9 ps | S2 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | S2 |
+| DRC, LVS, routing | no violation | 0 beyond the stock markers, LVS clean, 0 router violations | S2 |
 | Starting utilization | 52 % | 52.21 % (core 223.5 x 147.4 um) | P8 floorplan |
-| SLVT share | at most 35 % | 0 % at placement | P8 |
-| Placed cells | about 52,000 planned | 62,147 (MEM_TAPS = 1) | P8 |
-| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | `--only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `--only mutants` |
-| Insertion delay, SS | 350 ps clk_core, 420 ps divided | 328.7 ps, 330.7 ps | P9 clock tree |
-| Skew within domains and at crossing pairs, SS | 80 ps | 63.0 ps, 62.9 ps | P9 clock tree |
-| Setup WNS after global route, clk_half | 0 | -16.6 ps | P9 |
-| Sign-off timing, IR drop, DRC, LVS | sign-off limits | not run yet | |
+| Final utilization | none | 54.83 % | S2 |
+| SLVT share | at most 35 % | 0.04 % (24 of 68,424 cells) | S2, `make targets_final` |
+| Placed cells | about 52,000 planned, 104,000 ceiling | 68,426 placed, 63,377 synthesized | S2 |
+| Power, workload, SS | none | 48.2 mW, 23.6 mW of it in the macros (estimate) | S2 |
+| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S2 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S2 |
+| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | S2, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass | S2, `make fourstate` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface description, the review table,
-the bit-exact reference model, the full RTL at MEM_TAPS = 1, the
-self-checking testbench (11 runs, `signoff run --only lock,design,bench`
-passes), coverage and mutants above their bars, the functional and
-shift constraints, and the flow through placement with timing within
-5 % of every period.
+Sign-off run S2 (`make signoff` on commit 18a886f, recorded in
+`runs/signoff.csv`) ended SIGNOFF FAIL with 27 checks passed and one
+failed: electrical, where 15 pins on one tie net have 0.3226 ns of slew
+at FF against 0.32 ns. That row stands in `signoff/pending`. The
+project's own scripts all passed in that run: scan shift, four-state
+reset, clock report at SS and FF, and the floorplan, scan and SLVT
+targets. The final stage now gives every tie load its own tie cell, and
+a further run is needed to close the item.
 
-Open: setup closure after routing (clk_half -16.6 ps at global route),
-the ECO stage, GDS and the hand-off views; clock measurements on a final
-layout; the scan shift simulation; `make signoff` with the four-state
-reset simulation; and a full `signoff run`. These are listed in
-`signoff/pending`. The clock tree and routing figures come from run P9
-on the scripts of commit 646eab0; the bench and placement figures from
-commit d5a4b01.
+Closed: the specification and interface description, the review table,
+the bit-exact reference model, the RTL (frozen at d5a4b01), the
+self-checking testbench, coverage and mutants above their bars, the
+functional and shift constraints, the flow from RTL to GDS with the
+ECO stages, the hand-off view targets, and in run S2 every sign-off
+check other than the one above: timing in both modes at SS, TT and FF,
+clocks, crossings, equivalence, gate-level simulation, power, IR drop,
+DRC, LVS and routing.
+
+Open: the slew item above; the hand-off views are written but not yet
+read back by a level above.
 
 Known weaknesses:
 
@@ -67,11 +79,22 @@ Known weaknesses:
   needs 2,048 discarded windows, about 4 million clk_core cycles, far
   beyond the bench's time. At MEM_TAPS = 2 a second one survived, the
   reset value of the antenna 1 delay bypass flag, which no port showed.
-- Hold at the FF corner misses by up to 16.5 ps at placement, with ideal
-  clocks and no hold repair yet.
+- The scan enable tree, the scan output buffers and the shift-mode hold
+  buffers are added by two ECO rounds on the routed database
+  (`flow/shift_eco.tcl`), because the placement and clock-tree stages
+  time the functional mode only. Moving them into the scan and
+  placement stages would save the two reroutes.
+- The SRAM and register-file timing views are typical only, so paths
+  through them carry a 10 % derate and their figures, and the power and
+  IR drop that include them, are estimates.
+- The scan shift simulation has no delays. It proves the chains'
+  connectivity, order and polarity, not their hold timing, which the
+  shift mode of `signoff run` covers.
 - With MEM_TAPS = 1 the built design has no memory tap beyond the
   first, so the window-edge case of the memory taps is tested in the
   reference model only.
+- Skew within clk_half is 60.8 ps against the plan's design target of
+  60 ps (the limit is 80 ps).
 
 ## Using it
 
@@ -87,11 +110,17 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
 | `make place` | synthesis, floorplan, power grid, scan, placement, with a database per stage in `build/flow` |
 | `make cts`, `make route` | clock tree with hold and setup repair; global and detailed routing |
-| `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF |
+| `make final` | two shift-mode ECO rounds and a functional one on the routed database, fill, and the final database, DEF, netlist, SDC and SPEF |
+| `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
+| `make views` | GDS, abstract LEF, Liberty per mode and corner, netlist, SPEF and SDC in `build/flow/views` |
+| `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
+| `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
+| `make targets_final` | the floorplan, scan and SLVT targets on the final database |
+| `make signoff` | every result rebuilt, `signoff run` with `--record`, then the scan shift, four-state, clock and target scripts; fails if any step fails |
 | `make fourstate` | Icarus four-state reset run of the top |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | the test command: bench and mutants, the flow to placement, the early check and the target check |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to placement, the early check and the target check |
 
 ## Layout of the repository
 
@@ -102,8 +131,8 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, scan and placement scripts |
-| `scripts/` | target check and the layout picture |
+| `flow/` | one script per flow stage, from synthesis to the final database, GDS and views |
+| `scripts/` | clock, target, scan shift and four-state checks, and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

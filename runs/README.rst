@@ -144,3 +144,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p10-eco-and-signoff.rst``
+   * - P10
+     - dc432ce
+     - GDS, sign-off runs S3 and S4 (SIGNOFF PASS)
+     - 68,599
+     - 9,010
+     - +6.0, +6.1, +516.1, +1,246.7 (extracted); sign-off +6.0 at SS
+     - 0
+     - +3.8 (flow), +3.9 (sign-off, shift)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p10-eco-and-signoff.rst``

@@ -227,3 +227,29 @@ The slew miss is one TIELO cell that drives 48 pins in the FIR. The
 flow never split tie nets, since the placement stages saw no slew
 violation on a constant net. The final stage now runs
 ``repair_tie_fanout`` whenever a tie cell drives more than one pin.
+
+Runs S3 and S4
+--------------
+
+With tie nets split (47 TIELO and 128 TIEHI cells, 181 nets rerouted
+with no router violation), ``make signoff`` on commit dc432ce (run S3)
+passed every check except the stale pending row of the slew miss:
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 152 s
+            fail pending/slew/*/FF: nothing fails under the pending row curlew_pimc:electrical:slew/*/FF: remove the row
+
+Its own scripts passed as in S2 (clk_half skew 61.1 ps, the rest
+unchanged). With the row removed, ``signoff run`` alone on the same
+build (run S4, 17 minutes on 8 cores) ended:
+
+::
+
+    SIGNOFF PASS curlew_pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+S4 figures: setup +6.0 ps at SS (func), hold +3.9 ps (shift, FF) and
++5.1 ps (func, FF), 68,599 placed cells, 9,010 um2 of cells, IR drop
+1.09 %, power 48.2 mW, drc on 74 of the die's 368 windows with 0
+violations beyond 23,467 stock markers. Not run: a ``make signoff``
+from a clean checkout that exits 0 in one pass.

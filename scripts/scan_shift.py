@@ -250,6 +250,21 @@ class Parser:
         self.take("]")
         return high, low
 
+    def declared_names(self, netlist):
+        # Read a declaration's range and names up to its semicolon
+        selection = self.range()
+        names = []
+        while True:
+            name = self.identifier()
+            if selection is not None:
+                netlist.widths[name] = selection
+            names.append(name)
+            if self.peek() != ",":
+                break
+            self.take(",")
+        self.take(";")
+        return names
+
     def expression(self, netlist):
         token = self.peek()
         if token == ")":
@@ -296,27 +311,11 @@ class Parser:
                 self.take()
                 while self.peek() in ("wire", "reg", "logic", "signed"):
                     self.take()
-                selection = self.range()
-                while True:
-                    name = self.identifier()
-                    if selection is not None:
-                        netlist.widths[name] = selection
+                for name in self.declared_names(netlist):
                     netlist.ports[name] = token
-                    if self.peek() != ",":
-                        break
-                    self.take(",")
-                self.take(";")
             elif token in ("wire", "tri", "supply0", "supply1"):
                 self.take()
-                selection = self.range()
-                while True:
-                    name = self.identifier()
-                    if selection is not None:
-                        netlist.widths[name] = selection
-                    if self.peek() != ",":
-                        break
-                    self.take(",")
-                self.take(";")
+                self.declared_names(netlist)
             elif token == "assign":
                 self.take()
                 target = self.expression(netlist)
@@ -558,24 +557,14 @@ def read_report(path):
 
 # Simulation inputs
 
-CLOCK_GATE = """module {name} (
-  input  wire CLK,
-  input  wire ENA,
-  input  wire SE,
-  output wire GCLK
-);
+CLOCK_GATE_MODEL = "tb/models/ICGx2_ASAP7_75t_L.v"
 
-  reg enable_latch;
 
-  always @(CLK or ENA or SE) begin
-    if (!CLK)
-      enable_latch <= ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-"""
+def clock_gate(name):
+    # Reuse the bench's ICGx2 model under another size's name
+    with open(CLOCK_GATE_MODEL) as handle:
+        text = handle.read()
+    return re.sub(r"\bmodule\s+ICGx2_ASAP7_75t_L\b", f"module {name}", text)
 
 
 def write_stubs(path, netlist, cells):
@@ -589,7 +578,7 @@ def write_stubs(path, netlist, cells):
             continue
         pins = masters[master]
         if re.match(r"ICGx\w+_ASAP7_75t_\w+$", master) and pins <= {"CLK", "ENA", "SE", "GCLK"}:
-            text.append(CLOCK_GATE.format(name=master))
+            text.append(clock_gate(master))
         elif pins <= SUPPLY_PINS:
             ports = f" ({', '.join(sorted(pins))})" if pins else ""
             text.append(f"module {master}{ports};")

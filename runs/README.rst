@@ -122,7 +122,7 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router)
      - ``p9-clock-tree-and-route.rst``
-   * - P10
+   * - P10, S1
      - 1028c18
      - GDS, sign-off run S1
      - 67,694
@@ -133,7 +133,7 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p10-eco-and-signoff.rst``
-   * - P10
+   * - P10, S2
      - 18a886f
      - GDS, sign-off run S2
      - 68,424
@@ -144,7 +144,7 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p10-eco-and-signoff.rst``
-   * - P10
+   * - P10, S3 and S4
      - dc432ce
      - GDS, sign-off runs S3 and S4 (SIGNOFF PASS)
      - 68,599

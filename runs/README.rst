@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow on the full-size design, in the order
 they were made. Setup figures are at the SS corner and hold at the FF
 corner, with the functional constraints. Up to P8 they rest on ideal
-clocks and placement parasitics, from P9 on on the built tree, and from
+clocks and placement parasitics, from P9 onwards on the built tree, and from
 P10 onwards on extracted parasitics after detailed routing. A record of each
 run that decided something is beside this file. The figures of each
 full sign-off run are in ``signoff.csv``.

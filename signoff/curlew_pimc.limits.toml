@@ -115,3 +115,15 @@ min = 265.6
 [[goal]]
 figure = "bench_latency_core_cycles"
 max = 40
+
+# Outline: the 3:2 die that 52% starting utilization gives the frozen RTL
+# (core 223.452 x 147.420 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 34563
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

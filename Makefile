@@ -18,16 +18,20 @@ export RTL_FILES RTL_INCLUDES
 
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
+SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place cts route shift_eco final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
+place_shift: $(FLOW)/place_shift.odb
 cts: $(FLOW)/cts.odb
+cts_shift: $(FLOW)/cts_shift.odb
 route: $(FLOW)/route.odb
+func_eco: $(FLOW)/func_eco.odb
 shift_eco: $(FLOW)/shift_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
@@ -63,45 +67,63 @@ $(FLOW)/place.inputs: FORCE
 $(FLOW)/place.odb: $(FLOW)/place.inputs $(FLOW)/scan.odb
 	$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl
 
+$(FLOW)/place_shift.inputs: FORCE
+	scripts/stamp.sh $@ flow/place_shift.tcl $(FLOW_COMMON) $(SHIFT_SDC)
+
+# Scan output buffers and the scan enable tree, in shift mode
+$(FLOW)/place_shift.odb: $(FLOW)/place_shift.inputs $(FLOW)/place.odb
+	$(OPENROAD) -log $(FLOW)/place_shift.log flow/place_shift.tcl
 
 $(FLOW)/cts.inputs: FORCE
 	scripts/stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
-$(FLOW)/cts.odb: $(FLOW)/cts.inputs $(FLOW)/place.odb
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs $(FLOW)/place_shift.odb
 	$(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl
+
+$(FLOW)/cts_shift.inputs: FORCE
+	scripts/stamp.sh $@ flow/cts_shift.tcl flow/mode_report.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+# Shift-mode hold repair after the tree, then the functional mode timed again
+$(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts.odb
+	$(OPENROAD) -log $(FLOW)/cts_shift.log flow/cts_shift.tcl
+	REPORT_STAGE=cts_shift REPORT_MODE=func $(OPENROAD) -log $(FLOW)/cts_shift_func.log flow/mode_report.tcl
 
 $(FLOW)/route.inputs: FORCE
 	scripts/stamp.sh $@ flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
-$(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts.odb
+$(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts_shift.odb
 	$(OPENROAD) -log $(FLOW)/route.log flow/route.tcl
 
 $(FLOW)/route.spef: $(FLOW)/route.odb
 
-$(FLOW)/shift_eco.inputs: FORCE
-	scripts/stamp.sh $@ flow/shift_eco.tcl flow/eco.tcl $(FLOW_COMMON) constraints/curlew_pimc_shift.sdc
+$(FLOW)/func_eco.inputs: FORCE
+	scripts/stamp.sh $@ flow/func_eco.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
-# Scan enable tree, scan output buffers and shift-mode hold on the routed database, in three rounds
-$(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/route.odb $(FLOW)/route.spef
-	ECO_FROM=route ECO_TO=shift_eco $(OPENROAD) -log $(FLOW)/shift_eco.log flow/shift_eco.tcl
+# Functional repair of what the extracted routes show
+$(FLOW)/func_eco.odb: $(FLOW)/func_eco.inputs $(FLOW)/route.odb $(FLOW)/route.spef
+	$(OPENROAD) -log $(FLOW)/func_eco.log flow/func_eco.tcl
+
+$(FLOW)/func_eco.spef: $(FLOW)/func_eco.odb
+
+$(FLOW)/shift_eco.inputs: FORCE
+	scripts/stamp.sh $@ flow/shift_eco.tcl flow/eco.tcl $(FLOW_COMMON) $(SHIFT_SDC)
+
+# Shift-mode repair of what the extracted routes still show, in a second or third round only while misses remain
+$(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/func_eco.odb $(FLOW)/func_eco.spef
+	ECO_FROM=func_eco $(OPENROAD) -log $(FLOW)/shift_eco.log flow/shift_eco.tcl
+	for round in 2 3; do \
+	    [ -s $(FLOW)/reports/shift_eco_misses.txt ] || exit 0; \
+	    ECO_FROM=shift_eco $(OPENROAD) -log $(FLOW)/shift_eco_$$round.log flow/shift_eco.tcl; \
+	done; \
+	if [ -s $(FLOW)/reports/shift_eco_misses.txt ]; then echo "shift ECO: misses after three rounds"; exit 1; fi
 
 $(FLOW)/shift_eco.spef: $(FLOW)/shift_eco.odb
-
-$(FLOW)/shift_eco2.odb: $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
-	ECO_FROM=shift_eco ECO_TO=shift_eco2 $(OPENROAD) -log $(FLOW)/shift_eco2.log flow/shift_eco.tcl
-
-$(FLOW)/shift_eco2.spef: $(FLOW)/shift_eco2.odb
-
-$(FLOW)/shift_eco3.odb: $(FLOW)/shift_eco2.odb $(FLOW)/shift_eco2.spef
-	ECO_FROM=shift_eco2 ECO_TO=shift_eco3 $(OPENROAD) -log $(FLOW)/shift_eco3.log flow/shift_eco.tcl
-
-$(FLOW)/shift_eco3.spef: $(FLOW)/shift_eco3.odb
 
 $(FLOW)/final.inputs: FORCE
 	scripts/stamp.sh $@ flow/final.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 # ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF
-$(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco3.odb $(FLOW)/shift_eco3.spef
+$(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
 	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
@@ -135,9 +157,9 @@ clock_report: $(CLOCK_DB)
 	    CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW)/clock_report_$$corner.log scripts/clock_report.tcl; \
 	done
 
-targets: $(FLOW)/floorplan.odb $(FLOW)/place.odb
+targets: $(FLOW)/floorplan.odb $(FLOW)/place_shift.odb
 	CHECK_DB=$(FLOW)/floorplan.odb $(OPENROAD) -log $(FLOW)/targets_floorplan.log scripts/check_targets.tcl
-	CHECK_DB=$(FLOW)/place.odb $(OPENROAD) -log $(FLOW)/targets_place.log scripts/check_targets.tcl
+	CHECK_DB=$(FLOW)/place_shift.odb $(OPENROAD) -log $(FLOW)/targets_place.log scripts/check_targets.tcl
 
 scan_shift: $(FLOW)/final.v
 	scripts/scan_shift.sh $(FLOW)/final.v
@@ -145,8 +167,8 @@ scan_shift: $(FLOW)/final.v
 targets_final: $(FLOW)/final.odb
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/targets_final.log scripts/check_targets.tcl
 
-early: $(FLOW)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb -j $(SIGNOFF_JOBS)
+early: $(FLOW)/place_shift.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place_shift.odb -j $(SIGNOFF_JOBS)
 
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py
@@ -158,11 +180,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Full sign-off: every result rebuilt, the sign-off command, then the project's own checks
-# Every step runs even after a failure, and the target fails if any did.
-SIGNOFF_RECORD ?= --record
+# Every step runs even after a failure, and the target fails if any did. The run is compared with the committed
+# record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
+RECORD ?= 0
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \

@@ -67,6 +67,14 @@ proc read_constraints {sdc} {
     puts "read $sdc"
 }
 
+# Read the shift-mode constraints for repair
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the
+# clk_half and clk_quarter registers untimed. Sign-off times them, so the case on test_mode is lifted.
+proc read_shift_constraints {} {
+    read_constraints constraints/curlew_pimc_shift.sdc
+    unset_case_analysis [get_ports test_mode]
+}
+
 proc set_flow_rc {} {
     global platform_dir clock_wire_layer
     source $platform_dir/setRC.tcl
@@ -232,4 +240,19 @@ proc report_stage_cells {stage} {
     puts $handle [format "slvt_pct %.2f" $share]
     close $handle
     puts [format "%s: %d cells, %.0f um2, SLVT %.2f %%" $stage $cells $area $share]
+}
+
+# Write shift-mode slack, setup at the slow corner and hold at every corner
+# Every register shifts on clk_core in this mode.
+proc report_shift_timing {label} {
+    global report_dir corners slow_corner
+    set handle [open $report_dir/${label}_timing.txt w]
+    puts $handle [format "%-8s %-6s %10s %12s" corner check wns_ps tns_ps]
+    foreach {scene path_delay check} [list $slow_corner max setup {*}[concat {*}[lmap corner $corners {list $corner min hold}]]] {
+        lassign [clock_slack clk_core $scene $path_delay] worst total
+        set line [format "%-8s %-6s %10.1f %12.1f" $scene $check $worst $total]
+        puts $handle $line
+        puts "$label: $line"
+    }
+    close $handle
 }

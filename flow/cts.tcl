@@ -1,7 +1,7 @@
 # Curlew-PIMC clock tree
 source flow/common.tcl
 
-read_db $flow_dir/place.odb
+read_db $flow_dir/place_shift.odb
 read_kit_libs
 read_constraints constraints/curlew_pimc_func.sdc
 set_flow_rc
@@ -86,6 +86,51 @@ progress "clock_tree_synthesis"
 clock_tree_synthesis -clk_nets [list clk_core_tree clk_half clk_quarter hclk_tree] \
     -buf_list $clock_buffers -root_buf BUFx12$cell_suffix -sink_clustering_enable \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Move registers off branch nets onto the nearest leaf below
+# The tree builder left one clk_half register on a branch buffer, 26 ps ahead of every other register of its clock.
+progress "registers on branch nets"
+proc leaf_buffers {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+        set below [leaf_buffers [[$inst findITerm Y] getNet]]
+        if {[llength $below]} {
+            lappend leaves {*}$below
+        } else {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves [leaf_buffers $net]
+    if {![llength $leaves]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match clkbuf_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {![string match *_reg [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e12
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        puts "[$inst getName] moved from [$net getName] to [[[$best findITerm Y] getNet] getName]"
+        incr moved
+    }
+}
+puts "$moved registers moved off branch nets"
 
 # Give each macro its own leaf buffer
 # A macro clock pin loads 25 fF, so it gets a buffer beside the macro, fed from the net above the nearest register leaf.

@@ -27,6 +27,11 @@ proc reroute_changed {before label} {
         }
     }
     puts "$label: $changed instances new, resized or moved; [dict size $touched_nets] nets to reroute"
+    if {![dict size $touched_nets]} {
+        global_route -end_incremental
+        puts "$label: nothing to reroute"
+        return 0
+    }
     dict for {name net} $touched_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -44,4 +49,61 @@ proc reroute_changed {before label} {
         error "the $label route left $violations DRC violations"
     }
     return $changed
+}
+
+# Repair functional setup and hold where a clock misses its margin, and split shared tie cells
+# Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages. Returns the count of changed instances.
+proc repair_functional {label hold_margin} {
+    global scan_domains slow_corner fast_corner tie_low tie_high synth_dont_use
+    set block [ord::get_db_block]
+    set misses {}
+    foreach clock $scan_domains {
+        foreach {scene path_delay margin} [list $slow_corner max 0.0 $fast_corner min $hold_margin] {
+            set worst [lindex [clock_slack $clock $scene $path_delay] 0]
+            if {$worst < $margin} {
+                lappend misses "$clock $path_delay [format %.1f $worst]"
+            }
+        }
+    }
+    puts "$label: [llength $misses] clock and check pairs below their margin: $misses"
+
+    # Find tie cells that drive more than one pin
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 2} {
+                lappend misses "shared tie cell [$inst getName]"
+            }
+        }
+    }
+    if {![llength $misses]} {
+        return 0
+    }
+
+    progress "repair_timing on extracted parasitics"
+    set before [instance_states]
+    global_route -start_incremental
+    foreach {cell port} [concat $tie_low $tie_high] {
+        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+        repair_tie_fanout -separation 1.0 $library/$cell/$port
+    }
+
+    # Remove nets that the tie repair left without pins, with their wires
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+            puts "$label: removing empty net [$net getName]"
+            odb::dbNet_destroy $net
+        }
+    }
+    set_dont_use [get_lib_cells $synth_dont_use]
+    repair_timing -setup -verbose
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+    set_dont_use [get_lib_cells $synth_dont_use]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement
+    check_placement -verbose
+    return [reroute_changed $before $label]
 }

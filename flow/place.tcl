@@ -27,6 +27,15 @@ foreach port {test_mode scan_en} {
 # Resizing inside the timing-driven passes stays virtual, because kept changes rebuffered every net twice and took 18 minutes.
 progress "global placement"
 global_placement -timing_driven -skip_initial_place -density $place_density -keep_resize_below_overflow 0
+
+# Give every tied pin its own tie cell
+# One tie cell on 15 pins broke the fast corner's slew limit at sign-off.
+progress "tie cells"
+foreach {cell port} [concat $tie_low $tie_high] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -1,7 +1,7 @@
 # Curlew-PIMC routing
 source flow/common.tcl
 
-read_db $flow_dir/cts.odb
+read_db $flow_dir/cts_shift.odb
 read_kit_libs
 set ::clock_tree_built 1
 read_constraints constraints/curlew_pimc_func.sdc

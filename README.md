@@ -109,19 +109,23 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 |---|---|
 | `make bench` | `signoff run signoff/curlew_pimc.toml --only lock,design,bench` |
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
-| `make place` | synthesis, floorplan, power grid, scan, placement, with a database per stage in `build/flow` |
-| `make cts`, `make route` | clock tree with hold and setup repair; global and detailed routing |
-| `make final` | two shift-mode ECO rounds and a functional one on the routed database, fill, and the final database, DEF, netlist, SDC and SPEF |
+| `make place` | synthesis, floorplan, power grid, scan, placement with tie, slew and setup repair, with a database per stage in `build/flow` |
+| `make place_shift` | scan output buffers and the scan enable tree, repaired with the shift constraints |
+| `make cts` | clock tree with functional setup and hold repair |
+| `make cts_shift` | shift-mode hold repair on the built tree, then the functional mode timed again |
+| `make route` | global route with repair, and detailed route |
+| `make final` | functional ECO, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode and corner, netlist, SPEF and SDC in `build/flow/views` |
 | `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
 | `make targets_final` | the floorplan, scan and SLVT targets on the final database |
-| `make signoff` | every result rebuilt, `signoff run` with `--record`, then the scan shift, four-state, clock and target scripts; fails if any step fails |
+| `make signoff` | every result rebuilt, `signoff run` compared with the committed record `runs/signoff.csv`, then the scan shift, four-state, clock and target scripts; fails if any step fails |
+| `make signoff RECORD=1` | the same, with `signoff run --record`, which renews `runs/signoff.csv` after a change that moves the figures; commit the file |
 | `make fourstate` | Icarus four-state reset run of the top |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to placement, the early check and the target check |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check and the target check |
 
 ## Layout of the repository
 

@@ -73,3 +73,34 @@ reason = "request payload held in hclk until acknowledged, and response held in 
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# Own checks, each with a bad input
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "scripts/scan_shift.sh build/flow/final.v"
+says = "scan_shift: FAIL shift mismatch on chains"
+release = true
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "pending_no_reset"
+patch = "tests/faults/pending_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "fourstate: FAIL"
+
+[[fault]]
+name = "clock_branch_downsized"
+build = "openroad -exit -no_init tests/faults/clock_branch_downsized.tcl"
+command = "CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=SS openroad -exit -no_init scripts/clock_report.tcl"
+says = "limits exceeded at SS"
+release = true
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "chain_ends_on_sync"
+build = "openroad -exit -no_init tests/faults/chain_ends_on_sync.tcl"
+command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_targets.tcl"
+says = "FAIL scan chains"
+release = true
+needs = ["build/flow/final.odb"]

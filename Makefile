@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views views_check clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -149,6 +149,11 @@ views: $(FLOW)/final.gds $(VIEW_LIBS)
 	cp $(FLOW)/final.gds $(VIEW_DIR)/curlew_pimc.gds
 	cp constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
+
+# Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin order, and an arc on every port
+views_check: views
+	mkdir -p build/views_check
+	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl
 
 CLOCK_DB ?= $(FLOW)/final.odb
 CLOCK_SPEF ?= $(FLOW)/final.spef

@@ -155,3 +155,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p10-eco-and-signoff.rst``
+   * - P11, S5
+     - 1b66e12
+     - GDS, sign-off run S5 (SIGNOFF PASS)
+     - 68,723
+     - 9,021
+     - +10.0, +2.2, +515.0, +1,241.6 (extracted); sign-off +2.2 at SS
+     - 0
+     - +2.6 (flow), +8.0 (sign-off, both modes)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p11-shift-repair-in-stages.rst``

@@ -13,66 +13,84 @@ clock, ten SRAM macros and a 264-bit through-bus.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run P10, drawn from its DEF by
-`scripts/layout_picture.py`: the SRAM field in the east half, the
-register files between the half-band and the FIR, fill in every row,
-and the pins on their edges.
+The picture shows the final layout of run P11 (commit 1b66e12), drawn
+from its DEF without fill by `scripts/layout_picture.py`: cells
+coloured by unit, the SRAM field in the east half, the delay register
+files between the half-band and the FIR, and the pins on their edges.
+Logic that synthesis left without a unit name takes the unit of the
+registers it feeds.
 
 ## Targets and results
 
-The design is signed off: sign-off run S4, a full `signoff run` on the
-final layout of commit dc432ce, ended SIGNOFF PASS (28 checks passed,
-none open), and the project's own scripts passed on the same layout
-in `make signoff` run S3. Figures are from S3 and S4 (RTL frozen at
-d5a4b01), unless the last column names another run.
+The design is signed off: run S5, `make signoff RECORD=1` on the final
+layout of commit 1b66e12, ended SIGNOFF PASS (29 checks passed, the
+outline goals among them) and every own script passed. Figures are
+from S5 (RTL frozen at d5a4b01) unless the last column names another
+run. RUN_S6_SENTENCE
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | bench `test=workload` |
-| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | bench `test=workload` |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | bench `test=latency` |
-| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +6.0 / +250.0 / +300.5 ps | S4 |
-| Hold WNS, func, SS / TT / FF | 0 | +20.2 / +12.0 / +5.1 ps | S4 |
-| Setup and hold WNS, shift, worst corner | 0 | setup +4,698 ps (SS), hold +3.9 ps (FF) | S4 |
-| Insertion delay, SS | 350 ps clk_core, 420 ps divided | 312.6 ps clk_core, 284.9 ps clk_half, 306.1 ps clk_quarter | S3, `make clock_report` |
-| Skew within domains, SS | 80 ps | 59.7, 61.1, 46.5, 7.7 ps (core, half, quarter, hclk) | S3, `make clock_report` |
-| Skew at crossing register pairs, SS | 80 ps | 61.5 ps worst (clk_quarter to clk_half) | S3, `make clock_report` |
-| Clock-pin slew, TT | 60 ps | 51.9 ps | S4 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | S4 |
-| DRC, LVS, routing | no violation | 0 beyond the stock markers, LVS clean, 0 router violations | S4 |
+| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | S5, bench `test=workload` |
+| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | S5, bench `test=workload` |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | S5, bench `test=latency` |
+| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | S5, bench, all runs |
+| Setup WNS, func, SS / TT / FF | 0 | +2.2 / +256.1 / +300.4 ps | S5 |
+| Hold WNS, func, SS / TT / FF | 0 | +25.5 / +14.2 / +8.0 ps | S5 |
+| Setup and hold WNS, shift | 0 | setup +4,996 ps (SS), hold +19.9 / +14.2 / +8.0 ps (SS / TT / FF) | S5 |
+| Insertion delay, SS | 350 ps clk_core, 420 ps divided | 313.9 ps clk_core, 291.1 ps clk_half, 314.7 ps clk_quarter | S5, `make clock_report` |
+| Skew within domains, SS | 80 ps (design target 60 ps) | 61.7, 50.6, 45.0, 7.4 ps (core, half, quarter, hclk) | S5, `make clock_report` |
+| Skew at crossing register pairs, SS | 80 ps | 58.1 ps worst (clk_quarter to clk_half) | S5, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 19.6 ps | S5 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps | 44.1 ps (through-bus stage 2) | S5 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | S5 |
+| DRC, LVS, routing | no violation | 0 beyond the stock markers, LVS clean, 0 router violations | S5 |
+| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S5 |
 | Starting utilization | 52 % | 52.21 % (core 223.5 x 147.4 um) | P8 floorplan |
-| Final utilization | none | 54.86 % | S4 |
-| SLVT share | at most 35 % | 0.04 % (24 of 68,424 logic cells) | S3, `make targets_final` |
-| Placed cells | about 52,000 planned, 104,000 ceiling | 68,599 placed, 63,377 synthesized | S4 |
-| Power, workload, SS | none | 48.2 mW, 23.6 mW of it in the macros (estimate) | S4 |
-| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S4 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S4 |
-| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | S3, `make scan_shift` |
-| Four-state reset run | no unknown control output | pass, both reset orders | S3, `make fourstate` |
+| Final utilization | none | 54.89 % | S5 |
+| SLVT share | at most 35 % | 0.02 % | S5, `make targets_final` |
+| Placed cells | about 52,000 planned, 104,000 ceiling | 68,723 placed, 63,377 synthesized | S5 |
+| Power, workload, SS | none | 48.2 mW, 23.6 mW of it in the macros (estimate) | S5 |
+| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S5 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S5 |
+| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | S5, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass, both reset orders | S5, `make fourstate` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the review table,
 the bit-exact reference model, the RTL (frozen at d5a4b01), the
 self-checking testbench, coverage and mutants above their bars, the
-functional and shift constraints, the flow from RTL to GDS with its ECO
-stages, and sign-off. Run S4 passed every check of `signoff run`:
-timing in both modes at SS, TT and FF, clocks, crossings, equivalence,
-gate-level simulation, power, IR drop, DRC, LVS and routing.
-`signoff/pending` is empty.
+functional and shift constraints, the flow from RTL to GDS, and
+sign-off. Shift-mode repair happens in its own stages: the scan output
+buffers and the scan enable tree at placement, shift hold after the
+clock tree, and on the routed database a functional ECO, then a shift
+ECO that repeats only while extraction shows a miss (two rounds in
+P11). Run S5 passed every check of `signoff run`: timing in both modes
+at SS, TT and FF, clocks, crossings, equivalence, gate-level
+simulation, power, IR drop, DRC, LVS, routing, the outline goals and
+the planted fault of the four-state check. `signoff/pending` is empty.
+`make signoff` compares a run with `runs/signoff.csv`, which S5
+renewed. The record of P11 is `runs/p11-shift-repair-in-stages.rst`.
 
-How the runs relate: `make signoff` run S3 on commit dc432ce passed
-every check but one, whose only fault was a pending row for the tie-net
-slew miss of run S2 that no longer failed. Its own scripts all passed:
-scan shift, four-state reset, clock report at SS and FF, and the
-floorplan, scan and SLVT targets. The row was removed and `signoff run`
-was repeated alone on the same build as S4, recorded in
-`runs/signoff.csv`. A `make signoff` that exits 0 from a clean
-checkout has not been run yet.
+Open:
 
-Open: the hand-off views are written by `make views` but have not been
-read back by a level above.
+- Skew within clk_core is 61.7 ps at SS (run S5) against the design
+  target of 60 ps (limit 80 ps). The latest sinks are the through-bus
+  stage 2 registers at the east edge, the earliest the half-band and
+  expansion registers near the middle. The same east-edge registers
+  set the clk_core port skew, 44.1 ps from the mean against a limit of
+  47.1 ps. clk_half, 61.1 ps in P10, now meets the target at 50.6 ps.
+- The hand-off views fail their read-back (`make views_check` on the views
+  of run S5, commit 1b66e12: 14 of 18 checks pass): pin names, directions and widths agree
+  among the LEF, the four Liberty views, the netlist and the pin order,
+  but the ports timed by clk_half and clk_quarter (Tx, Rx, decode
+  return, and the scan chains of those domains) have no arc to a clock
+  pin, because their clocks are generated inside the block; in shift
+  mode the views are written with test_mode held at 1, which stops the
+  clock at the divider gates.
+- The planted faults that need the layout (scan shift, clock report,
+  targets) run only with `signoff run --release`, which has not been
+  run.
 
 Known weaknesses:
 
@@ -80,11 +98,10 @@ Known weaknesses:
   needs 2,048 discarded windows, about 4 million clk_core cycles, far
   beyond the bench's time. At MEM_TAPS = 2 a second one survived, the
   reset value of the antenna 1 delay bypass flag, which no port showed.
-- The scan enable tree, the scan output buffers and the shift-mode hold
-  buffers are added by two ECO rounds on the routed database
-  (`flow/shift_eco.tcl`), because the placement and clock-tree stages
-  time the functional mode only. Moving them into the scan and
-  placement stages would save the two reroutes.
+- Each reroute on the routed database costs 8 to 10 minutes however
+  few nets it touches, so the routed ECO of P11 (four reroutes) took
+  longer than that of P10 (four reroutes) though it changed 71 % fewer
+  cells.
 - The SRAM and register-file timing views are typical only, so paths
   through them carry a 10 % derate and their figures, and the power and
   IR drop that include them, are estimates.
@@ -94,8 +111,6 @@ Known weaknesses:
 - With MEM_TAPS = 1 the built design has no memory tap beyond the
   first, so the window-edge case of the memory taps is tested in the
   reference model only.
-- Skew within clk_half is 61.1 ps (run S3) against the design target of
-  60 ps (the limit is 80 ps).
 
 ## Using it
 
@@ -117,6 +132,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make final` | functional ECO, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode and corner, netlist, SPEF and SDC in `build/flow/views` |
+| `make views_check` | reads the abstract and each Liberty view back in a fresh OpenROAD session, links them in a wrapper, and compares their pins with the netlist and the pin order; fails on a port without an arc to a clock pin |
 | `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
 | `make targets_final` | the floorplan, scan and SLVT targets on the final database |

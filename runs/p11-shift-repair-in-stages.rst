@@ -22,8 +22,8 @@ Changes
 - ``flow/cts_shift.tcl`` repairs shift-mode hold after the functional
   setup and hold repair of the tree stage (868 hold buffers), and the
   same make rule then times the functional mode again in a fresh
-  session (``flow/mode_report.tcl``). The functional figures did not
-  move.
+  session (``flow/mode_report.tcl``). The functional figures moved by
+  1.1 ps at most (hclk setup).
 - After routing, ``flow/func_eco.tcl`` repairs the functional mode on
   the extracted routes first, then ``flow/shift_eco.tcl`` repairs
   shift mode. The make rule repeats the shift round only while
@@ -32,11 +32,20 @@ Changes
 - ``flow/cts.tcl`` moves registers that the tree builder leaves on a
   branch net to the nearest leaf below it (see Clock tree).
 
+A first P11 run put the shift ECO directly after routing and the
+functional ECO in the final stage, as P10 did. One shift round with a
+5 ps margin left the scan input path ``scan_in[4]`` to
+``u_halfband.history[4][15]_reg`` at -1.4 ps at FF, and the functional
+ECO that followed would have moved it again without a shift check. That
+run was stopped in its final stage, the order was changed to functional
+first, and the shift margin was raised to 8 ps. Only the second run is
+counted below.
+
 Before and after
 ----------------
 
-Before is P10 on commit dc432ce (runs S3 and S4), after is P11 on the
-commit that records run S5. Runtimes are wall-clock seconds on 8
+Before is P10 on commit dc432ce (runs S3 and S4), after is P11 on commit
+1b66e12, which records run S5. Runtimes are wall-clock seconds on 8
 threads. Instances count new, resized and moved cells, so the
 legalizer's moves around each new buffer are included.
 

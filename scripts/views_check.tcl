@@ -33,7 +33,6 @@ set mode_clocks {func {clk_core hclk} shift clk_core}
 set arc_exceptions {
     func  test_mode  "held at 0 by case analysis"
     func  scan_en    "held at 0 by case analysis"
-    func  scan_in    "static in the functional mode and bounded by a max delay only, so the chains in the divided domains get no arc"
     func  scan_out   "held low while test_mode is low"
     shift test_mode  "held at 1 by case analysis"
     *     hburst     "ignored by the AHB-Lite slave, so it has no load"

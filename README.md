@@ -80,14 +80,16 @@ Open:
   expansion registers near the middle. The same east-edge registers
   set the clk_core port skew, 44.1 ps from the mean against a limit of
   47.1 ps. clk_half, 61.1 ps in P10, now meets the target at 50.6 ps.
-- The hand-off views fail their read-back (`make views_check` on the views
-  of run S5, commit 1b66e12: 14 of 18 checks pass): pin names, directions and widths agree
-  among the LEF, the four Liberty views, the netlist and the pin order,
-  but the ports timed by clk_half and clk_quarter (Tx, Rx, decode
-  return, and the scan chains of those domains) have no arc to a clock
-  pin, because their clocks are generated inside the block; in shift
-  mode the views are written with test_mode held at 1, which stops the
-  clock at the divider gates.
+- The hand-off views are written by `make views` and read back by
+  `make views_check` (18 of 18 checks pass on the final layout of run
+  S5, with the views of `flow/views.tcl` as committed after 8a74aa8:
+  pins agree among the LEF, the four Liberty views, the netlist and the
+  pin order, and every signal port has an arc to clk_core or hclk, with
+  26 ports excepted in func and 8 in shift, each with its reason in the
+  script). The views relate the ports of clk_half and clk_quarter to
+  clk_core, so the level above must apply the divided clocks' cycle
+  relation itself. A committed hand-off set, self-contained
+  constraints, integration notes and a release run are still to come.
 - The planted faults that need the layout (scan shift, clock report,
   targets) run only with `signoff run --release`, which has not been
   run.

@@ -82,7 +82,7 @@ Open:
   47.1 ps. clk_half, 61.1 ps in P10, now meets the target at 50.6 ps.
 - The hand-off views are written by `make views` and read back by
   `make views_check` (18 of 18 checks pass on the final layout of run
-  S5, with the views of `flow/views.tcl` as committed after 8a74aa8:
+  S5, with the views that `flow/views.tcl` writes as of commit 704231d:
   pins agree among the LEF, the four Liberty views, the netlist and the
   pin order, and every signal port has an arc to clk_core or hclk, with
   26 ports excepted in func and 8 in shift, each with its reason in the

@@ -1,69 +1,264 @@
-Integration notes
-=================
+Curlew-PIMC integration
+=======================
 
-This note is for you if you place ``curlew_pimc`` in the radio's
-digital front end. The block is built with ``MEM_TAPS`` = 1, which the
-first synthesis chose as the size nearest the planned 52,000 placed
-cells (62,052 at placement, against 80,465 at ``MEM_TAPS`` = 2).
+``curlew_pimc`` cancels the passive intermodulation that two transmit
+antennas leak into their receive paths. Four instances sit in the
+digital front end of an 8T8R FDD radio unit. Each is one flat ASAP7
+block that takes a Tx tap, cancels the estimate from the Rx stream,
+exchanges windows with the uplink decoder and is programmed over
+AHB-Lite. The function is given in the Curlew-PIMC specification and
+the ports and registers in the Curlew-PIMC interface. The block signed
+off in run S5 (SIGNOFF PASS) on the layout of commit 1b66e12.
 
 Clocks and alignment
 --------------------
 
-Drive ``clk_core`` from the sample PLL and ``hclk`` from the fabric. The
-block divides clk_core itself, so you give it no divided clock. Your
-logic must produce its own clk_half and clk_quarter edges on the same
-clk_core edges as the block's: the common edge is the fifth clk_core
-edge after the one that first samples ``align_pulse`` high. The
-``clk_phase`` output is 3 in the cycle before each common edge, which
-you can compare with your own phase counter.
+You drive ``clk_core`` at 1.0625 GHz (941 ps) and ``hclk`` at 250 MHz
+(4,000 ps), which is asynchronous to it. The block makes clk_half
+(1,882 ps) and clk_quarter (3,764 ps) itself, with two clock gates at
+the roots of their trees, both fed by clk_core and enabled from a
+two-bit phase counter. Every divided edge is therefore a clk_core edge,
+and every clk_quarter edge is also a clk_half edge (the common edge).
+Measured from the ``clk_core`` port, the
+mean insertion delays at SS in run S5 were 269.8 ps (clk_core),
+256.6 ps (clk_half) and 286.5 ps (clk_quarter), and 120.0 ps from the
+``hclk`` port.
 
-Ports on a divided clock are timed against that clock at the boundary:
-the Tx tap against clk_half, the Rx stream and the decode return
-against clk_quarter. Their budgets are in the interface description.
+The phase is set by ``align_pulse``. The common edge falls on the fifth
+clk_core rising edge after the edge that first samples the pulse high,
+and on every fourth edge after that. Your logic must keep its own count
+from the same pulse, and its divided clocks or clock enables must fall
+on the block's edges. The block drives its counter on ``clk_phase``,
+which is 1 or 3 in the cycle before a clk_half edge and 3 in the cycle
+before a common edge. Compare it with your own count to check the phase. A
+pulse that agrees with the running phase changes nothing. One that does
+not stretches a clk_half period to at most 3 clk_core cycles and a
+clk_quarter period to at most 7, and never shortens one. Until the first
+pulse after ``rst_n``, ``tx_tready``, ``dec_ready`` and ``rx_out_valid``
+are low and ``rx_in_valid`` is ignored.
 
-Constraints
+Through-bus
 -----------
 
-The constraints are in ``constraints/``, one file per mode. These
-exceptions are in them, each for the reason given:
+The 264-bit downlink bus of the other antenna group enters on ``dl_in``
+at the west edge and leaves on ``dl_out`` at the east edge. It passes
+only two clk_core registers, ``u_thru.stage1`` in a strip at the west
+edge and ``u_thru.stage2`` in a strip at the east edge. ``dl_out``
+equals ``dl_in`` exactly two clk_core cycles later, in every cycle and
+through ``rst_n`` too, because the stages have no reset. The logic that
+drives ``dl_in`` and the logic that takes ``dl_out`` must count both
+stages in their own latency, and each instance that the bus crosses
+adds two cycles. The first two words after power-up are unknown, and
+``dl_out`` carries shift data while ``scan_en`` is high.
 
-.. list-table::
-   :header-rows: 1
+Timing at the level above
+-------------------------
 
-   * - Exception
-     - Reason
-   * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path
-       -hold`` between hclk and clk_quarter
-     - the configuration handshake holds its data while its request
-       crosses on two-flop synchronizers
-   * - the same on ``rst_n``, which also has a clk_core input delay of 0
-     - ``rst_n`` is asynchronous and enters a two-flop synchronizer
-   * - the same on ``scan_in``, with a clk_core input delay of 0
-     - the scan flops time their scan input whether or not ``scan_en``
-       is high, so the chain heads need a bound in the functional mode
-   * - ``set_disable_timing`` on the unused input of the hclk clock mux
-     - the timer does not block the AND-OR cell's other input by case
-       analysis
+A Liberty timing model relates arcs only to clocks defined on its
+ports, and the views relate every signal port to ``clk_core`` or
+``hclk``. The arcs of the Tx tap, Rx stream and decode return ports
+reach their clk_half and clk_quarter registers through the divider
+gates, and your timer checks them over one clk_core cycle unless you
+give them the divided clock's relation. Apply a multicycle of 2
+clk_core cycles on the clk_half ports and 4 on the clk_quarter ports,
+with the hold check on the launch edge. Set it on the block's side of
+the path (``-end`` into the block, ``-start`` out of it), where it
+counts clk_core cycles whichever clock your side runs on. Name the
+outputs with ``-through``, because an output pin of a timing model is
+no path startpoint. For an instance ``u_pimc0``::
 
-There is no false path and no multicycle path among clk_core, clk_half
-and clk_quarter.
+   set tx_in [get_pins {u_pimc0/tx_tdata[*] u_pimc0/tx_tvalid}]
+   set_multicycle_path -setup 2 -end -to $tx_in
+   set_multicycle_path -hold 1 -end -to $tx_in
+   set_multicycle_path -setup 2 -start -through [get_pins u_pimc0/tx_tready]
+   set_multicycle_path -hold 1 -start -through [get_pins u_pimc0/tx_tready]
 
-Test
-----
+   set quarter_in [get_pins {u_pimc0/rx_in_data[*] u_pimc0/rx_in_valid u_pimc0/dec_data[*] u_pimc0/dec_valid}]
+   set quarter_out [get_pins {u_pimc0/rx_out_data[*] u_pimc0/rx_out_valid u_pimc0/dec_ready}]
+   set_multicycle_path -setup 4 -end -to $quarter_in
+   set_multicycle_path -hold 3 -end -to $quarter_in
+   set_multicycle_path -setup 4 -start -through $quarter_out
+   set_multicycle_path -hold 3 -start -through $quarter_out
 
-Hold ``test_mode`` low in functional use. In scan shift, ``test_mode``
-high opens both divider gates and puts the hclk tree on clk_core, so
-every flop runs from ``clk_core`` at 100 MHz, and ``scan_en`` selects
-the 16 chains from ``scan_in`` to ``scan_out``. The chains are stitched
-by placement, each within one functional clock domain: seven on
-clk_core, four on clk_half, four on clk_quarter and one on hclk.
-``scan_out`` is low while ``test_mode`` is low.
+These relations hold only while your side launches and captures on the
+block's divided edges, which the alignment above provides. Inside the
+block every port is timed against its own clock, with these budgets:
 
-Pins
-----
+======================================  ===========  ==========  ==============
+Ports                                   Clock        Delay (ps)  Relation above
+======================================  ===========  ==========  ==============
+``dl_in``, ``align_pulse``              clk_core     470 in      1 clk_core
+``dl_out``, ``clk_phase``               clk_core     470 out     1 clk_core
+``tx_tdata``, ``tx_tvalid``             clk_half     850 in      2 clk_core
+``tx_tready``                           clk_half     850 out     2 clk_core
+``rx_in_data``, ``rx_in_valid``         clk_quarter  1,500 in    4 clk_core
+``rx_out_data``, ``rx_out_valid``       clk_quarter  1,500 out   4 clk_core
+``dec_data``, ``dec_valid``             clk_quarter  2,000 in    4 clk_core
+``dec_ready``                           clk_quarter  1,900 out   4 clk_core
+AHB-Lite inputs and ``hresetn``         hclk         2,000 in    1 hclk
+``hrdata``, ``hreadyout``, ``hresp``    hclk         1,800 out   1 hclk
+======================================  ===========  ==========  ==============
 
-The flow writes the pin order of the placed block to
-``build/flow/pin_order.txt``. The Tx tap and ``dl_in`` are on the west
-edge, the Rx stream on the north edge (inputs in the west half, outputs
-in the east half), ``dl_out`` on the east edge, and the decode return,
-AHB-Lite, clocks, resets, alignment and test ports on the south edge.
+Each delay is the time your logic takes before an input or needs after
+an output, counted from the mean clock arrival at the block's registers
+of that clock. Every minimum delay is 0. Every clk_core port register
+lies within 44.1 ps of the mean at SS (run S5, limit 47.1 ps). The
+budgets assume a BUFx4_ASAP7_75t_L driving each input and 5 fF on each
+output.
+
+``rst_n`` is asynchronous and enters a two-flop synchronizer on
+clk_core. The block bounds it by 941 ps with clock latency ignored and
+has no hold check on it, and the func views give it a setup arc only.
+``scan_in`` is bounded the same way in the functional mode. In the
+shift mode every input other than ``clk_core`` and every output has
+3,000 ps against clk_core at 10,000 ps (100 MHz), and hclk is no clock.
+
+Resets
+------
+
+``rst_n`` is synchronized on clk_core and carried into the divided
+domains. ``hresetn`` must be released synchronously to hclk and resets
+the hclk flops directly. The specification fixes no order between the
+two, and the four-state reset run passed with either order in run S5.
+
+=============  =============================  ================================
+Reset          Minimum length                 Not reset
+=============  =============================  ================================
+``rst_n``      64 clk_core cycles, counted    through-bus, phase counter,
+               after the first alignment      AHB image (sent again when the
+               pulse                          reset ends)
+``hresetn``    8 hclk cycles                  datapath and its configuration
+both           the longer of the two
+=============  =============================  ================================
+
+At power-up you should:
+
+#. Start both clocks with ``rst_n`` and ``hresetn`` low.
+#. Give ``align_pulse``, then hold ``rst_n`` low for at least 64
+   clk_core cycles and ``hresetn`` for at least 8 hclk cycles.
+#. Wait five hclk cycles after releasing ``rst_n`` before an AHB access
+   that needs the datapath. Such an access ends with an ERROR response
+   while ``rst_n`` holds the datapath, and it waits while the image is
+   sent again, which takes up to 75 hclk cycles.
+#. Give ``align_pulse`` once more. A pulse inside ``rst_n`` sets the
+   clock phase, but the ports open only at the first pulse after it.
+
+The rules for each reset alone are in the Curlew-PIMC specification,
+Resets.
+
+Outline, pins and power
+-----------------------
+
+The die is 227.772 x 151.740 um with a core of 223.452 x 147.420 um,
+long side west to east (34,562.1 um2, aspect ratio 1.5011, run S5). The
+abstract obstructs M1 to M7 over the whole outline, and your routing
+can cross the block on M8 and above. ``flow/pin_order.tcl`` writes the pin
+order to ``build/flow/pin_order.txt``, one line per region with its
+ports in placement order. Each group is placed as one run at 0.096 um
+pitch, from south to north or west to east. The spans below are pin
+centres in the abstract of the run S5 layout (924 signal pins).
+
+================  =====================  ====  ==================================================
+Edge, layer       Span (um)              Pins  Ports in order
+================  =====================  ====  ==================================================
+West, M4          y 30.396 to 55.644     264   ``dl_in[0]`` to ``dl_in[263]``
+West, M4          y 89.340 to 95.580     66    ``tx_tdata[0]`` to ``[63]``, ``tx_tready``, ``tx_tvalid``
+North, M5         x 102.684 to 108.828   65    ``rx_in_data[0]`` to ``[63]``, ``rx_in_valid``
+North, M5         x 127.260 to 133.404   65    ``rx_out_data[0]`` to ``[63]``, ``rx_out_valid``
+East, M4          y 63.132 to 88.380     264   ``dl_out[0]`` to ``dl_out[263]``
+South, M5         x 30.780 to 33.948     34    ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+South, M5         x 83.772 to 92.796     95    AHB-Lite with ``hclk`` and ``hresetn``, by name
+South, M5         x 113.724 to 114.108   5     ``align_pulse``, ``clk_core``, ``clk_phase``, ``rst_n``
+South, M5         x 118.812 to 125.052   66    ``dec_data[0]`` to ``[63]``, ``dec_ready``, ``dec_valid``
+================  =====================  ====  ==================================================
+
+The power grid is set in ``flow/config.tcl`` and built by
+``flow/pdn.tcl``. M5 and M6 cover the whole core, SRAMs included, and
+the M7 straps are the block's supply pins (sizes in um):
+
+=======  ====================  =====  =========  =====  ======
+Layer    Use                   Width  Spacing    Pitch  Offset
+=======  ====================  =====  =========  =====  ======
+M1, M2   follow-pin rails      0.018             0.54   0
+M5       straps                0.12   0.072      5.4    0.3
+M6       straps                0.288  0.096      5.4    0.513
+M7       straps, supply pins   0.544  0.224      10.8   2.0
+=======  ====================  =====  =========  =====  ======
+
+In the abstract these are 22 VDD and 22 VSS vertical M7 pins from
+y = 2.151 to 149.589 um. In the westmost pair the VSS strap starts at
+x = 3.904 um and the VDD strap at x = 4.672 um, and the pairs repeat
+every 10.8 um, snapped to the M7 grid. Your grid must connect to them from above. Under the bench
+workload at SS the block draws 48.2 mW, 23.6 mW of it in the macros
+(run S5). The static IR drop at SS is 1.09 % (6.9 mV, run S5) against
+a limit of 3 % per rail. Both figures are estimates.
+
+Test mode and scan
+------------------
+
+Hold ``test_mode`` and ``scan_en`` low in functional use. With
+``test_mode`` high, the test enables of both divider gates are high and
+a clock mux puts clk_core on the hclk tree. Every flop then shifts on
+the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
+``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
+5,577 flops, each chain within one functional clock domain. The lengths
+below are from ``build/flow/reports/scan_chains.txt`` of the run S5
+layout, where ``make scan_shift`` shifted a pattern through every chain.
+The block has constraints for the functional and shift modes only.
+
+=============  ======  ==========  =====
+Domain         Chains  Length      Flops
+=============  ======  ==========  =====
+clk_core       0-7     360, 361    2,886
+clk_half       8-10    321, 322    965
+clk_quarter    11-14   375, 376    1,502
+hclk           15      224         224
+=============  ======  ==========  =====
+
+Views
+-----
+
+``make views`` writes the views from the final database into
+``build/flow/views``, and ``make views_check`` reads the abstract and
+each Liberty view back in a fresh OpenROAD session, links them in a
+wrapper and compares their pins with the netlist and the pin order. It
+passed 18 of 18 checks on the run S5 layout with the views as written
+since commit 704231d.
+
+==============================  ==========================================================
+View                            Use
+==============================  ==========================================================
+``curlew_pimc.gds``             layout for the chip merge (SRAM and register-file cells
+                                are empty, because the kit has abstracts only for them)
+``curlew_pimc.lef``             abstract for floorplan, placement and routing above
+``curlew_pimc_func_SS.lib``     functional setup
+``curlew_pimc_func_FF.lib``     functional hold
+``curlew_pimc_shift_SS.lib``    shift setup (``clk_core`` is the only clock pin)
+``curlew_pimc_shift_FF.lib``    shift hold
+``curlew_pimc.v``               final netlist, for gate-level simulation and LVS above
+``curlew_pimc.spef``            extracted parasitics, for flat timing with the netlist
+``curlew_pimc_func.sdc``        the block's own functional constraints
+``curlew_pimc_shift.sdc``       the block's own shift constraints
+==============================  ==========================================================
+
+``flow/views.tcl`` writes each Liberty view from its mode's
+constraints less the port drivers and the divided clocks, and keeps that
+SDC beside it as ``curlew_pimc_<mode>_<corner>.sdc``. ``test_mode`` has
+no arc in any view, nor have ``scan_en`` and ``scan_out`` in the func
+views, because they are constant there. ``hburst``, ``hprot`` and
+``htrans[0]`` have none either, because the AHB-Lite slave ignores them.
+The SDC files source the sign-off command's own Tcl file that defines
+``at_mean_arrival`` and are not yet self-contained.
+
+Estimates
+---------
+
+The SRAM and register-file macros (``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeregfile_64x64``) have typical timing views
+only. Their cell delays carry a 10 % derate in both modes, twice the
+5 % on every other cell and net, and any timing through them is an
+estimate, as are the power and IR drop that include them. The IR drop
+analysis takes 1.5, 0.9 and 0.6 mW for each 256x128, 256x64 and
+register-file macro, 10.8 mW for the ten, which is less than the
+23.6 mW that the power analysis puts in them.

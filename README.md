@@ -106,7 +106,10 @@ Known weaknesses:
   cells.
 - The SRAM and register-file timing views are typical only, so paths
   through them carry a 10 % derate and their figures, and the power and
-  IR drop that include them, are estimates.
+  IR drop that include them, are estimates. The IR drop analysis adds
+  10.8 mW for the ten macros (1.5, 0.9 and 0.6 mW each, as the
+  specification's power grid section sets), while run S5's power
+  figure puts 23.6 mW in them, so the 1.09 % drop may be optimistic.
 - The scan shift simulation has no delays. It proves the chains'
   connectivity, order and polarity, not their hold timing, which the
   shift mode of `signoff run` covers.

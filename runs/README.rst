@@ -166,3 +166,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p11-shift-repair-in-stages.rst``
+   * - P11, S6
+     - 1b66e12
+     - clean clone, ``make signoff`` from RTL to sign-off run S6 (SIGNOFF PASS, record check passed)
+     - 68,723
+     - 9,021
+     - equal to S5
+     - 0
+     - equal to S5
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p11-shift-repair-in-stages.rst``

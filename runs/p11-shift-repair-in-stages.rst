@@ -318,6 +318,48 @@ What limits each:
 - Shift setup is the scan enable tree: 18 cells from the port through
   the tree to the farthest SE pin, far inside the 10 ns shift period.
 
+Clean-clone run
+---------------
+
+Run S6 is one ``make signoff`` in a fresh clone of commit 1b66e12,
+with an empty build folder and an empty HOME, started at 19:42 and
+ended at 21:31 with exit 0. It rebuilt every stage from synthesis and
+repeated P11 to the digit: the same cell counts and slack at every
+stage, two shift ECO rounds again, and all 104 sign-off figures equal
+to S5's except the RTL simulation's runtime. ``signoff run`` ended
+SIGNOFF PASS with 29 checks passed and the record check applied (20 of
+20 figures within 2 % of ``runs/signoff.csv``); the lock check had no
+shared lock to compare in that folder and was not applicable. The own
+scripts passed as in S5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of S6
+     - Wall time (s)
+   * - synthesis, floorplan, power grid, scan
+     - 149 + 12 + 47 + 39
+   * - placement and its shift session
+     - 301 + 54
+   * - clock tree and its shift session
+     - 178 + 63 (and the functional report)
+   * - global and detailed route
+     - 1,655 (global route 160 of it)
+   * - functional ECO
+     - 653
+   * - shift ECO, rounds 1 and 2
+     - 664 + 591
+   * - final
+     - 564
+   * - GDS and views
+     - about 170
+   * - ``signoff run``
+     - about 920
+   * - own scripts
+     - about 180
+   * - whole ``make signoff``
+     - 6,529
+
 What went unchecked
 -------------------
 

@@ -26,7 +26,12 @@ The design is signed off: run S5, `make signoff RECORD=1` on the final
 layout of commit 1b66e12, ended SIGNOFF PASS (29 checks passed, the
 outline goals among them) and every own script passed. Figures are
 from S5 (RTL frozen at d5a4b01) unless the last column names another
-run. RUN_S6_SENTENCE
+run. Run S6, a single `make signoff` in a fresh clone of the same
+commit with an empty build folder and an empty HOME, rebuilt every
+result, ended SIGNOFF PASS with the record check applied (20 of 20
+figures within 2 % of `runs/signoff.csv`, and every sign-off figure
+equal to S5's but the RTL simulation time), passed every own script
+and exited 0, in 1 h 49 min.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -70,7 +75,7 @@ at SS, TT and FF, clocks, crossings, equivalence, gate-level
 simulation, power, IR drop, DRC, LVS, routing, the outline goals and
 the planted fault of the four-state check. `signoff/pending` is empty.
 `make signoff` compares a run with `runs/signoff.csv`, which S5
-renewed. The record of P11 is `runs/p11-shift-repair-in-stages.rst`.
+renewed and S6 matched from a clean clone. The record of P11 is `runs/p11-shift-repair-in-stages.rst`.
 
 Open:
 

@@ -138,7 +138,11 @@ sample older than the first after ``rst_n`` reads as zero.
 ``MEM_TAPS`` is a parameter of the top level and may be 1 to 3. The
 design is built with ``MEM_TAPS`` = 1, the value that comes nearest the
 planned 52,000 placed cells, so its FIR has memory tap 0 alone and eight
-coefficients.
+coefficients. Built that way it has 63,377 cells after synthesis and
+68,723 placed cells on the final layout (58,076 of them logic, the rest
+clock tree, repair, tie and scan buffers, in run S5), so the corrected
+size estimate for this configuration is about 69,000 placed cells, a
+third above the plan and within the 104,000 ceiling.
 
 A change of ``DELAY`` takes effect at one Rx index. The first 64 Rx
 samples after the change may carry basis samples written before it, so

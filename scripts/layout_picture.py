@@ -513,19 +513,20 @@ def main():
         count_text = str(counts[key])
         write(ink, count_text, legend_x + legend_px - 34 - 7 * len(count_text), row_y, 10)
         row_y += 16
-    for text in ("Clock tree = CTS buffers, root inverters,", "   macro clock buffers",
-                 "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells"):
-        write(ink, text, legend_x, row_y, 9)
-        row_y += 14
-    row_y += 8
+
+    def notes(lines, row_y):
+        for text in lines:
+            write(ink, text, legend_x, row_y, 9)
+            row_y += 14
+        return row_y + 8
+
+    row_y = notes(("Clock tree = CTS buffers, root inverters,", "   macro clock buffers",
+                   "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells"), row_y)
     write(ink, "Macros", legend_x, row_y, 11)
     row_y += 19
-    for text in ("BASIS = basis window SRAM 256x128,", "   written by windows, read by adaptation",
-                 "OUTPUT = output window SRAM 256x64,", "   Rx output and decode return",
-                 "DELAY A0, A1 = delay register file 64x64", "   per antenna, feeds the FIR"):
-        write(ink, text, legend_x, row_y, 9)
-        row_y += 14
-    row_y += 8
+    row_y = notes(("BASIS = basis window SRAM 256x128,", "   written by windows, read by adaptation",
+                   "OUTPUT = output window SRAM 256x64,", "   Rx output and decode return",
+                   "DELAY A0, A1 = delay register file 64x64", "   per antenna, feeds the FIR"), row_y)
     write(ink, "Pins", legend_x, row_y, 11)
     row_y += 19
     for number, (label, _, _) in enumerate(PIN_GROUPS):

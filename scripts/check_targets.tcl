@@ -1,5 +1,6 @@
 # Curlew-PIMC floorplan and scan targets
 source flow/config.tcl
+source scripts/checks.tcl
 
 set database $::env(CHECK_DB)
 if {![file exists $database]} {
@@ -9,19 +10,6 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-set passes 0
-
-proc judge {ok label detail} {
-    global failures passes
-    if {$ok} {
-        incr passes
-        puts "PASS $label: $detail"
-    } else {
-        incr failures
-        puts "FAIL $label: $detail"
-    }
-}
 
 proc um {value} {
     global dbu
@@ -427,5 +415,5 @@ set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
 judge [expr {$cells > 0 && $slvt_share <= $slvt_limit_pct}] "SLVT share" [format "%d of %d cells, %.2f %% (limit %.0f %%)" $slvt $cells $slvt_share $slvt_limit_pct]
 puts [format "utilization: %.2f %% of the core (cells, taps and macros)" [expr {100.0 * $used / ($core_width * $core_height)}]]
 
-puts "$passes passed, $failures failed"
-exit [expr {$failures ? 1 : 0}]
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

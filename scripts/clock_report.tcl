@@ -1,12 +1,6 @@
 # Curlew-PIMC clock tree report
 source flow/common.tcl
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source scripts/checks.tcl
 
 set database [setting CHECK_DB ""]
 set corner [setting CLOCK_CORNER $slow_corner]
@@ -97,7 +91,7 @@ proc record {line} {
     puts $handle $line
     puts $line
 }
-proc judge {value limit label} {
+proc judge_limit {value limit label} {
     global failures
     if {$limit ne "" && $value > $limit} {
         incr failures
@@ -120,8 +114,8 @@ foreach clock {clk_core clk_half clk_quarter hclk} {
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     record [format "%-12s %6d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] $low $mean $high [expr {$high - $low}]]
-    judge $high [dict get $insertion_limits $clock] "$clock insertion"
-    judge [expr {$high - $low}] $skew_limit "$clock skew"
+    judge_limit $high [dict get $insertion_limits $clock] "$clock insertion"
+    judge_limit [expr {$high - $low}] $skew_limit "$clock skew"
 }
 
 # Report skew at crossing register pairs
@@ -151,7 +145,7 @@ foreach {launch capture} {clk_core clk_half clk_half clk_quarter clk_core clk_qu
     set low [tcl::mathfunc::min {*}$skews]
     set high [tcl::mathfunc::max {*}$skews]
     record [format "%-26s %6d %10.1f %10.1f" $class [llength $skews] $low $high]
-    judge [expr {max(abs($low), abs($high))}] $skew_limit "$class skew"
+    judge_limit [expr {max(abs($low), abs($high))}] $skew_limit "$class skew"
 }
 close $handle
 

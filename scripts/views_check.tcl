@@ -3,13 +3,7 @@ if {![info exists ::env(FLOW_HOME)]} {
     set ::env(FLOW_HOME) /opt/orfs/flow
 }
 source flow/common.tcl
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source scripts/checks.tcl
 
 # Limit the threads
 # flow/common.tcl sets the flow's own count, which is more than this check may take.
@@ -40,19 +34,6 @@ set arc_exceptions {
     *     htrans[0]  "unused because the slave decodes a transfer from htrans[1] alone"
 }
 
-set passed 0
-set failed 0
-
-proc judge {ok label detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $label: $detail"
-    } else {
-        incr failed
-        puts "FAIL $label: $detail"
-    }
-}
 
 proc finish {label} {
     global passed failed

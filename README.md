@@ -73,7 +73,9 @@ ECO that repeats only while extraction shows a miss (two rounds in
 P11). Run S5 passed every check of `signoff run`: timing in both modes
 at SS, TT and FF, clocks, crossings, equivalence, gate-level
 simulation, power, IR drop, DRC, LVS, routing, the outline goals and
-the planted fault of the four-state check. `signoff/pending` is empty.
+the planted fault of the four-state check. `signoff/pending` holds
+no row of a sign-off check. It lists the open items below as the
+project's own rows, each with its figure.
 `make signoff` compares a run with `runs/signoff.csv`, which S5
 renewed and S6 matched from a clean clone. The record of P11 is `runs/p11-shift-repair-in-stages.rst`.
 
@@ -109,6 +111,13 @@ Known weaknesses:
   few nets it touches, so the routed ECO of P11 (four reroutes) took
   longer than that of P10 (four reroutes) though it changed 71 % fewer
   cells.
+- The routed-stage scripts (`flow/func_eco.tcl`, `flow/shift_eco.tcl`,
+  `flow/final.tcl`, `flow/route.tcl`) open with the same session set-up,
+  the two shift sessions end with the same legalization and report
+  lines, and `flow/final.tcl` repeats the miss test of the functional
+  repair with a zero margin. Shared procedures would sit in
+  `flow/common.tcl` or `flow/eco.tcl`, whose change reruns the signed-off
+  stages, so they are left for the next change to the flow.
 - The SRAM and register-file timing views are typical only, so paths
   through them carry a 10 % derate and their figures, and the power and
   IR drop that include them, are estimates. The IR drop analysis adds

@@ -52,7 +52,7 @@ and exited 0, in 1 h 49 min.
 | Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S5 |
 | Starting utilization | 52 % | 52.21 % (core 223.5 x 147.4 um) | P8 floorplan |
 | Final utilization | none | 54.89 % | S5 |
-| SLVT share | at most 35 % | 0.02 % | S5, `make targets_final` |
+| SLVT share | at most 35 % | 0.02 % (17 of 68,548 cells) | S5, `make targets_final` |
 | Placed cells | about 52,000 planned, 104,000 ceiling | 68,723 placed, 63,377 synthesized | S5 |
 | Power, workload, SS | none | 48.2 mW, 23.6 mW of it in the macros (estimate) | S5 |
 | Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S5 |

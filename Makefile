@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views views_check clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views handoff views_check release clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -89,7 +89,7 @@ $(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts.odb
 	REPORT_STAGE=cts_shift REPORT_MODE=func $(OPENROAD) -log $(FLOW)/cts_shift_func.log flow/mode_report.tcl
 
 $(FLOW)/route.inputs: FORCE
-	scripts/stamp.sh $@ flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/route.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts_shift.odb
 	$(OPENROAD) -log $(FLOW)/route.log flow/route.tcl
@@ -134,26 +134,48 @@ $(FLOW)/gds.inputs: FORCE
 $(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
 	flow/gds.sh
 
-# Hand-off views: abstract, Liberty per mode and corner (one session each), netlist, SPEF and SDC
+# Hand-off views: abstract, Liberty per mode and corner (one session each), constraints per mode with their port
+# timing, the pin table, and the netlist, SPEF and GDS (built, not committed)
 VIEW_DIR := $(FLOW)/views
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_$(mode)_$(corner).lib))
+VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
+HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv
 
 $(VIEW_DIR)/curlew_pimc_%.lib: $(FLOW)/final.odb flow/views.tcl constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_$*.log flow/views.tcl
 
-views: $(FLOW)/final.gds $(VIEW_LIBS)
+$(VIEW_DIR)/curlew_pimc.lef: $(VIEW_DIR)/curlew_pimc_func_SS.lib
+
+$(VIEW_DIR)/curlew_pimc_%.sdc: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl flow/ports.tcl constraints/curlew_pimc_%.sdc
+	mkdir -p $(VIEW_DIR)
+	HANDOFF_MODE=$* $(OPENROAD) -log $(VIEW_DIR)/handoff_$*.log flow/handoff.tcl
+
+$(VIEW_DIR)/curlew_pimc_%_ports.txt: $(VIEW_DIR)/curlew_pimc_%.sdc ;
+
+$(VIEW_DIR)/curlew_pimc_pins.csv: $(VIEW_DIR)/curlew_pimc_func_ports.txt $(VIEW_DIR)/curlew_pimc_shift_ports.txt flow/handoff.tcl
+	HANDOFF_MODE=pins $(OPENROAD) -log $(VIEW_DIR)/handoff_pins.log flow/handoff.tcl
+
+views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.csv
 	cp $(FLOW)/final.v $(VIEW_DIR)/curlew_pimc.v
 	cp $(FLOW)/final.spef $(VIEW_DIR)/curlew_pimc.spef
 	cp $(FLOW)/final.gds $(VIEW_DIR)/curlew_pimc.gds
-	cp constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
-# Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin order, and an arc on every port
+# Copy the views that integration reads into handoff/, to be committed; signoff's [[rebuilt]] compares them
+handoff: views
+	mkdir -p handoff
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
+
+# Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin table, an arc on every port, and
+# the hand-off constraints timing every port as the flow's constraints do
 views_check: views
 	mkdir -p build/views_check
 	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode timeout 1200 $(OPENROAD) -log build/views_check/handoff_$$mode.log scripts/handoff_check.tcl; \
+	done
 
 CLOCK_DB ?= $(FLOW)/final.odb
 CLOCK_SPEF ?= $(FLOW)/final.spef
@@ -188,14 +210,31 @@ bench:
 # Every step runs even after a failure, and the target fails if any did. The run is compared with the committed
 # record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
 RECORD ?= 0
+RELEASE ?= 0
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
+	    $(if $(filter 1,$(RELEASE)),--release) || status=1; \
+	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
 	echo "make signoff: exit $$status"; \
+	exit $$status
+
+# Release: the whole sign-off from a clean checkout of the committed HEAD, with nothing open
+# The clone has an empty build folder, so every result is rebuilt. Its log and stage runtimes stay in the clone.
+RELEASE_DIR ?= ../curlew_pimc_release
+release:
+	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the work tree has uncommitted changes"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	git clone --quiet --no-hardlinks . $(RELEASE_DIR)
+	cd $(RELEASE_DIR); \
+	git log -1 --format='release: commit %H' | tee release.log; \
+	start=$$(date +%s); \
+	set +e; $(MAKE) signoff RELEASE=1 2>&1 | tee -a release.log; status=$${PIPESTATUS[0]}; set -e; \
+	echo "release: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a release.log; \
 	exit $$status
 
 clean_flow:

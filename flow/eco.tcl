@@ -1,4 +1,59 @@
-# Curlew-PIMC ECO procedures
+# Curlew-PIMC procedures of the routing and ECO stages
+
+# Open a session on a tree-built database: the kit, the mode's constraints with propagated clocks, the wire RC
+# and routing layers, and the extraction at every corner where one is given
+proc open_routed_session {database mode {spef ""}} {
+    global signal_layers clock_layers corners
+    read_db $database
+    read_kit_libs
+    set ::clock_tree_built 1
+    if {$mode eq "shift"} {
+        read_shift_constraints
+    } else {
+        read_constraints constraints/curlew_pimc_$mode.sdc
+    }
+    set_propagated_clock [all_clocks]
+    set_flow_rc
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    if {$spef ne ""} {
+        annotate_spef $spef
+    }
+}
+
+proc annotate_spef {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Extract the routed wires, write them as SPEF and annotate every corner from that file
+# Timing straight after extract_parasitics read 130 ps better than through the SPEF, so the annotation does not
+# reach every scene. Write the database and its DEF first: extraction drops the router's patches.
+proc extract_to_spef {spef} {
+    global platform_dir
+    progress "extraction"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    annotate_spef $spef
+}
+
+# List the functional clocks whose setup at the slow corner is below zero or whose hold at the fast corner is
+# below the margin
+proc functional_misses {hold_margin} {
+    global scan_domains slow_corner fast_corner
+    set misses {}
+    foreach clock $scan_domains {
+        foreach {scene path_delay margin} [list $slow_corner max 0.0 $fast_corner min $hold_margin] {
+            set worst [lindex [clock_slack $clock $scene $path_delay] 0]
+            if {$worst < $margin} {
+                lappend misses "$clock $path_delay [format %.1f $worst]"
+            }
+        }
+    }
+    return $misses
+}
 
 # Record each instance's master and place
 proc instance_states {} {
@@ -54,17 +109,9 @@ proc reroute_changed {before label} {
 # Repair functional setup and hold where a clock misses its margin, and split shared tie cells
 # Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages. Returns the count of changed instances.
 proc repair_functional {label hold_margin} {
-    global scan_domains slow_corner fast_corner tie_low tie_high synth_dont_use
+    global tie_low tie_high synth_dont_use
     set block [ord::get_db_block]
-    set misses {}
-    foreach clock $scan_domains {
-        foreach {scene path_delay margin} [list $slow_corner max 0.0 $fast_corner min $hold_margin] {
-            set worst [lindex [clock_slack $clock $scene $path_delay] 0]
-            if {$worst < $margin} {
-                lappend misses "$clock $path_delay [format %.1f $worst]"
-            }
-        }
-    }
+    set misses [functional_misses $hold_margin]
     puts "$label: [llength $misses] clock and check pairs below their margin: $misses"
 
     # Find tie cells that drive more than one pin

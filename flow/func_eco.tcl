@@ -2,16 +2,7 @@
 source flow/common.tcl
 source flow/eco.tcl
 
-read_db $flow_dir/route.odb
-read_kit_libs
-set ::clock_tree_built 1
-read_constraints constraints/curlew_pimc_func.sdc
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-    read_spef -corner $corner $flow_dir/route.spef
-}
+open_routed_session $flow_dir/route.odb func $flow_dir/route.spef
 report_stage_timing func_eco_start
 
 # Repair the routed database where a clock misses its margin
@@ -21,11 +12,5 @@ report_stage_cells func_eco
 finish_stage func_eco
 
 # Extract for the shift ECO and report functional timing on it
-progress "extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/func_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $flow_dir/func_eco.spef
-}
+extract_to_spef $flow_dir/func_eco.spef
 report_stage_timing func_eco "changed_instances $changed"

@@ -1,13 +1,8 @@
 # Curlew-PIMC routing
 source flow/common.tcl
+source flow/eco.tcl
 
-read_db $flow_dir/cts_shift.odb
-read_kit_libs
-set ::clock_tree_built 1
-read_constraints constraints/curlew_pimc_func.sdc
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_routed_session $flow_dir/cts_shift.odb func
 check_constrained
 
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
@@ -85,15 +80,7 @@ puts "route: $violations DRC violations after detailed route"
 finish_stage route
 
 # Report timing per clock on extracted parasitics
-progress "extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-# Read the extraction back through SPEF
-# Timing straight after extract_parasitics read 130 ps better than this, so the annotation does not reach every scene.
-write_spef $flow_dir/route.spef
-read_spef $flow_dir/route.spef
-
+extract_to_spef $flow_dir/route.spef
 report_stage_timing route "drc_violations $violations"
 
 if {$violations > 0} {

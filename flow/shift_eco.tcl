@@ -4,16 +4,7 @@ source flow/eco.tcl
 
 # A round reads the database of the stage or round before it
 set from_stage $::env(ECO_FROM)
-read_db $flow_dir/$from_stage.odb
-read_kit_libs
-set ::clock_tree_built 1
-read_shift_constraints
-set_propagated_clock [all_clocks]
-set_flow_rc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-    read_spef -corner $corner $flow_dir/$from_stage.spef
-}
+open_routed_session $flow_dir/$from_stage.odb shift $flow_dir/$from_stage.spef
 report_shift_timing shift_eco_start
 
 # Repair what the extracted wires still show in shift mode
@@ -37,13 +28,7 @@ report_stage_cells shift_eco
 finish_stage shift_eco
 
 # Extract for the final stage and report shift timing on it
-progress "extraction"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/shift_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $flow_dir/shift_eco.spef
-}
+extract_to_spef $flow_dir/shift_eco.spef
 report_shift_timing shift_eco
 
 # Mark the misses that call for another round

@@ -13,7 +13,7 @@ set_thread_count $check_threads
 set views_dir [setting VIEWS_DIR $flow_dir/views]
 set block_lef [setting BLOCK_LEF $views_dir/curlew_pimc.lef]
 set netlist [setting NETLIST $views_dir/curlew_pimc.v]
-set pin_order [setting PIN_ORDER $flow_dir/pin_order.txt]
+set pin_order [setting PIN_ORDER $views_dir/curlew_pimc_pins.csv]
 set work_dir [setting VIEWS_CHECK_DIR build/views_check]
 set wrapper $work_dir/curlew_pimc_wrapper.v
 set view_names {func_SS func_FF shift_SS shift_FF}
@@ -224,33 +224,78 @@ if {$view eq ""} {
     progress "$label: netlist module curlew_pimc has [dict size $netlist_pins] ports"
     report_differences "netlist ports" [compare_pins "the netlist" $lef_pins $netlist_pins 1]
 
-    # Collect the pin order, each port once
+    # Collect the pin table, each port once, and check each pin's edge, layer and place against the LEF
     set handle [open $pin_order]
     set ordered {}
-    set regions 0
+    set places {}
+    set placed_pins {}
+    set header ""
     while {[gets $handle line] >= 0} {
         if {[string match "#*" $line] || [string trim $line] eq ""} continue
-        incr regions
-        lappend ordered {*}[lrange $line 1 end]
+        if {$header eq ""} {
+            set header $line
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 7} {
+            lappend places "unread line: $line"
+            continue
+        }
+        lassign $fields name direction edge layer x y clock
+        lappend ordered $name
+        dict set placed_pins $name [list $direction $edge $layer $x $y $clock]
     }
     close $handle
+    if {$header ne "pin,direction,edge,layer,x_um,y_um,clock"} {
+        judge 0 "pin table" "header '$header' is not pin,direction,edge,layer,x_um,y_um,clock"
+    }
     set order_pins {}
     foreach name $ordered {
         if {$name ni $supplies} {
-            add_bit order_pins $name any
+            add_bit order_pins $name [lindex [dict get $placed_pins $name] 0]
         }
     }
     set repeated [expr {[llength $ordered] - [llength [lsort -unique $ordered]]}]
-    progress "$label: pin order has [llength $ordered] ports in $regions regions"
-    set lef_names {}
-    dict for {base entry} $lef_pins {
-        dict set lef_names $base [list any [lindex $entry 1]]
-    }
-    set differences [compare_pins "the pin order" $lef_names $order_pins 0]
+    progress "$label: pin table has [llength $ordered] ports"
+    set differences [compare_pins "the pin table" $lef_pins $order_pins 1]
     if {$repeated} {
         lappend differences "$repeated ports are given more than once"
     }
-    report_differences "pin order" $differences
+    report_differences "pin table" $differences
+
+    # Each pin's centre lies in its LEF shape on the given layer, and that shape touches the given edge
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set clockless {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        if {$name in $supplies || ![dict exists $placed_pins $name]} continue
+        lassign [dict get $placed_pins $name] direction edge layer x y clock
+        if {$clock eq ""} {
+            lappend clockless $name
+        }
+        set px [expr {round($x * $dbu)}]
+        set py [expr {round($y * $dbu)}]
+        set found 0
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set box_layer [$box getTechLayer]
+                if {$box_layer eq "NULL" || [$box_layer getName] ne $layer} continue
+                if {$px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} continue
+                set touches [dict create left [expr {[$box xMin] == 0}] right [expr {[$box xMax] == $width}] \
+                                 bottom [expr {[$box yMin] == 0}] top [expr {[$box yMax] == $height}]]
+                if {[dict exists $touches $edge] && [dict get $touches $edge]} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            lappend places "$name: no $layer shape at $x, $y on the $edge edge"
+        }
+    }
+    report_differences "pin places" $places
+    judge [expr {![llength $clockless]}] "pin clocks" "[llength $clockless] pins without a clock entry"
 
     # Write the wrapper, one instance with every port brought out
     file mkdir $work_dir

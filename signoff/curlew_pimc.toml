@@ -74,6 +74,39 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
+# Hand-off views: each committed file equals the one that make views just built from the final database
+[[rebuilt]]
+committed = "handoff/curlew_pimc.lef"
+built = "build/flow/views/curlew_pimc.lef"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_func_SS.lib"
+built = "build/flow/views/curlew_pimc_func_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_func_FF.lib"
+built = "build/flow/views/curlew_pimc_func_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_shift_SS.lib"
+built = "build/flow/views/curlew_pimc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_shift_FF.lib"
+built = "build/flow/views/curlew_pimc_shift_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_func.sdc"
+built = "build/flow/views/curlew_pimc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_shift.sdc"
+built = "build/flow/views/curlew_pimc_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/curlew_pimc_pins.csv"
+built = "build/flow/views/curlew_pimc_pins.csv"
+
 # Own checks, each with a bad input
 [[fault]]
 name = "scan_enable_tied"

@@ -96,8 +96,33 @@ proc reroute_changed {before label} {
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/${label}_congestion.rpt
 
-    progress "detailed_route of [dict size $touched_nets] nets"
-    detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1
+    # A pin of an untouched instance can lose its access points to a new neighbour, which stops the router with
+    # DRT-1231 (run P12: u_rx.win_basis[101]_reg/SE beside new hold buffers). Its net's wires go too, and the
+    # router runs again, at most twice more.
+    for {set attempt 1} {1} {incr attempt} {
+        progress "detailed_route of [dict size $touched_nets] nets, attempt $attempt"
+        set command [list detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1]
+        if {![catch {tee -variable route_log $command} message]} {
+            break
+        }
+        set blocked [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"]
+        if {$attempt >= 3 || ![llength $blocked]} {
+            error $message
+        }
+        foreach {- pin_name} $blocked {
+            set pin_name [string map {\\ ""} $pin_name]
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            dict set touched_nets [$net getName] $net
+            puts "$label: $pin_name has no access point, so net [$net getName] is routed again too"
+        }
+    }
     set violations [detailed_route_num_drvs]
     puts "$label: $violations DRC violations after detailed route"
     if {$violations > 0} {

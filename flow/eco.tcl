@@ -39,17 +39,20 @@ proc extract_to_spef {spef} {
     annotate_spef $spef
 }
 
-# List the functional clocks whose setup at the slow corner is below zero or whose hold at the fast corner is
-# below the margin
-proc functional_misses {hold_margin} {
-    global scan_domains slow_corner fast_corner
+# List the functional clocks whose setup at the slow corner is below zero
+# Hold is not judged here. With both corners loaded, the fast corner takes the slow corner's delay from the clk_core
+# port to a divider gate for the capturing clock (run P12, u_delay.chain[0][61]_reg to u_rx.win_basis[61]_reg:
+# clk_quarter gate output at 77.7 ps against 32.0 with FF alone), so its hold misses are not real: -21.0 ps there
+# against +24.7 ps in a session with FF alone, which showed no hold miss on the routed database. Repairing them
+# put 333 buffers around the Rx window registers, and the reroute then stopped on pins without access points and
+# left 169 violations. Functional hold is repaired at the tree stage and judged by sign-off one corner at a time.
+proc functional_setup_misses {} {
+    global scan_domains slow_corner
     set misses {}
     foreach clock $scan_domains {
-        foreach {scene path_delay margin} [list $slow_corner max 0.0 $fast_corner min $hold_margin] {
-            set worst [lindex [clock_slack $clock $scene $path_delay] 0]
-            if {$worst < $margin} {
-                lappend misses "$clock $path_delay [format %.1f $worst]"
-            }
+        set worst [lindex [clock_slack $clock $slow_corner max] 0]
+        if {$worst < 0.0} {
+            lappend misses "$clock max [format %.1f $worst]"
         }
     }
     return $misses
@@ -96,9 +99,9 @@ proc reroute_changed {before label} {
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/${label}_congestion.rpt
 
-    # A pin of an untouched instance can lose its access points to a new neighbour, which stops the router with
-    # DRT-1231 (run P12: u_rx.win_basis[101]_reg/SE beside new hold buffers). Its net's wires go too, and the
-    # router runs again, at most twice more.
+    # A pin can lose its access points to a new neighbour, which stops the router with DRT-1231 (run P12:
+    # u_rx.win_basis[101]_reg/SE beside new hold buffers). The wires of every net on that instance and on its
+    # neighbours go too, and the router runs again, at most twice more.
     for {set attempt 1} {1} {incr attempt} {
         progress "detailed_route of [dict size $touched_nets] nets, attempt $attempt"
         set command [list detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1]
@@ -110,17 +113,40 @@ proc reroute_changed {before label} {
             error $message
         }
         foreach {- pin_name} $blocked {
-            set pin_name [string map {\\ ""} $pin_name]
+            # The router prints the database's name, brackets escaped
             set slash [string last / $pin_name]
             set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            if {$inst eq "NULL"} {
+                error "$label: no instance for $pin_name"
             }
-            dict set touched_nets [$net getName] $net
-            puts "$label: $pin_name has no access point, so net [$net getName] is routed again too"
+            # Every signal net of the instance and of the instances within 1 um of it is routed again
+            set box [$inst getBBox]
+            set reach [expr {[$block getDbUnitsPerMicron]}]
+            set near {}
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach &&
+                    [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+                    lappend near $other
+                }
+            }
+            set nets {}
+            set own_net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+            foreach neighbour $near {
+                foreach iterm [$neighbour getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    # Clock nets keep their wires, unless the blocked pin is on one
+                    if {[$net getSigType] eq "CLOCK" && $net ne $own_net} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
+                    dict set touched_nets [$net getName] $net
+                    lappend nets [$net getName]
+                }
+            }
+            puts "$label: $pin_name has no access point, so [llength [lsort -unique $nets]] nets on it and its neighbours are routed again"
         }
     }
     set violations [detailed_route_num_drvs]
@@ -131,13 +157,13 @@ proc reroute_changed {before label} {
     return $changed
 }
 
-# Repair functional setup and hold where a clock misses its margin, and split shared tie cells
-# Setup may use SLVT, hold uses LVT and RVT, as at the earlier stages. Returns the count of changed instances.
-proc repair_functional {label hold_margin} {
+# Repair functional setup where a clock misses, and split shared tie cells
+# Setup may use SLVT, as at the earlier stages. Returns the count of changed instances.
+proc repair_functional {label} {
     global tie_low tie_high synth_dont_use
     set block [ord::get_db_block]
-    set misses [functional_misses $hold_margin]
-    puts "$label: [llength $misses] clock and check pairs below their margin: $misses"
+    set misses [functional_setup_misses]
+    puts "$label: [llength $misses] clocks below zero setup slack: $misses"
 
     # Find tie cells that drive more than one pin
     foreach inst [$block getInsts] {
@@ -171,10 +197,6 @@ proc repair_functional {label hold_margin} {
     }
     set_dont_use [get_lib_cells $synth_dont_use]
     repair_timing -setup -verbose
-    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    unset_dont_use [get_lib_cells *_ASAP7_75t_R]
-    set_dont_use [get_lib_cells $synth_dont_use]
-    repair_timing -hold -hold_margin $hold_margin -verbose
     detailed_placement
     check_placement -verbose
     return [reroute_changed $before $label]

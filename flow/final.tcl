@@ -7,13 +7,12 @@ source flow/eco.tcl
 open_routed_session $flow_dir/shift_eco.odb func $flow_dir/shift_eco.spef
 report_stage_timing eco_start
 
-# Repair the functional mode only where the shift ECO left a miss
-# A clock within the functional ECO's 3 ps margin but above zero is left as it is, so the shift repair stays intact.
-set misses [functional_misses 0.0]
-puts "eco: [llength $misses] functional misses: $misses"
+# Repair functional setup only where the shift ECO left a miss
+set misses [functional_setup_misses]
+puts "eco: [llength $misses] functional setup misses: $misses"
 set changed 0
 if {[llength $misses]} {
-    set changed [repair_functional eco 3]
+    set changed [repair_functional eco]
 }
 
 # Fill every row

@@ -5,9 +5,8 @@ source flow/eco.tcl
 open_routed_session $flow_dir/route.odb func $flow_dir/route.spef
 report_stage_timing func_eco_start
 
-# Repair the routed database where a clock misses its margin
-# The hold margin covers the few picoseconds by which sign-off's own extraction may differ.
-set changed [repair_functional func_eco 3]
+# Repair the routed database where a clock misses setup
+set changed [repair_functional func_eco]
 report_stage_cells func_eco
 finish_stage func_eco
 

@@ -7,6 +7,21 @@ source flow/eco.tcl
 open_routed_session $flow_dir/shift_eco.odb func $flow_dir/shift_eco.spef
 report_stage_timing eco_start
 
+# Give no net an instance's name
+# A SPEF node is written as net:index, which a reader takes for an instance's pin where an instance has that name,
+# and drops (STA-1652). The clock-tree stage names each far-chain buffer and its output net alike, so those nets
+# are renamed here, before the final views and extraction.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+        error "final: net ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net, the name of an instance"
+}
+
 # Repair functional setup only where the shift ECO left a miss
 set misses [functional_setup_misses]
 puts "eco: [llength $misses] functional setup misses: $misses"

@@ -53,7 +53,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # of its clock at SS and FF on this layout. Mean arrival in ps at SS and FF:
 #   clk_core 267.6 and 163.4, reference u_halfband.history[9][9]_reg/CLK
 #   clk_half 240.6 and 167.6, reference u_fir.real_part[0][22]_reg/CLK
-#   clk_quarter 281.9 and 196.6, reference u_rx.estimate_held[39]_reg/CLK
+#   clk_quarter 281.9 and 196.5, reference u_rx.estimate_held[39]_reg/CLK
 #   hclk 120.0 and 69.6, reference u_cfg_cdc.held_wdata[31]_reg/CLK
 
 # Through-bus and alignment on clk_core

@@ -2,13 +2,15 @@ Curlew-PIMC integration
 =======================
 
 ``curlew_pimc`` cancels the passive intermodulation that two transmit
-antennas leak into their receive paths. Four instances sit in the
-digital front end of an 8T8R FDD radio unit. Each is one flat ASAP7
-block that takes a Tx tap, cancels the estimate from the Rx stream,
+antennas leak into their receive paths. It serves the digital front end
+of an 8T8R FDD radio unit, four instances per chip. Each is one flat
+ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
-the ports and registers in the Curlew-PIMC interface. The block signed
-off in run S5 (SIGNOFF PASS) on the layout of commit 1b66e12.
+the ports and registers in the Curlew-PIMC interface. Release 1.0
+is commit 4324024. Figures below are from run S8 on the build of that
+commit (``signoff run`` SIGNOFF PASS with every own script passing)
+unless another run is named.
 
 Clocks and alignment
 --------------------
@@ -20,8 +22,7 @@ the roots of their trees, both fed by clk_core and enabled from a
 two-bit phase counter. Every divided edge is therefore a clk_core edge,
 and every clk_quarter edge is also a clk_half edge (the common edge).
 Measured from the ``clk_core`` port, the
-mean insertion delays at SS in run S5 were 269.8 ps (clk_core),
-256.6 ps (clk_half) and 286.5 ps (clk_quarter), and 120.0 ps from the
+mean insertion delays at SS were 267.6 ps (clk_core), 258.2 ps (clk_half) and 301.2 ps (clk_quarter), and 120.0 ps from the
 ``hclk`` port.
 
 The phase is set by ``align_pulse``. The common edge falls on the fifth
@@ -102,7 +103,7 @@ AHB-Lite inputs and ``hresetn``         hclk         2,000 in    1 hclk
 Each delay is the time your logic takes before an input or needs after
 an output, counted from the mean clock arrival at the block's registers
 of that clock. Every minimum delay is 0. Every clk_core port register
-lies within 44.1 ps of the mean at SS (run S5, limit 47.1 ps). The
+lies within 10.5 ps of the mean at SS (limit 47.1 ps). The
 budgets assume a BUFx4_ASAP7_75t_L driving each input and 5 fF on each
 output.
 
@@ -119,7 +120,10 @@ Resets
 ``rst_n`` is synchronized on clk_core and carried into the divided
 domains. ``hresetn`` must be released synchronously to hclk and resets
 the hclk flops directly. The specification fixes no order between the
-two, and the four-state reset run passed with either order in run S5.
+two. The four-state reset run passed with either order. Its second
+order releases ``hresetn`` after about three hclk cycles and gives the
+first alignment pulse only after ``rst_n``, so it runs below the minimum
+lengths in the table, which it does not test.
 
 =============  =============================  ================================
 Reset          Minimum length                 Not reset
@@ -150,13 +154,14 @@ Outline, pins and power
 -----------------------
 
 The die is 227.772 x 151.740 um with a core of 223.452 x 147.420 um,
-long side west to east (34,562.1 um2, aspect ratio 1.5011, run S5). The
+long side west to east (34,562.1 um2, aspect ratio 1.5011). The
 abstract obstructs M1 to M7 over the whole outline, and your routing
-can cross the block on M8 and above. ``flow/pin_order.tcl`` writes the pin
-order to ``build/flow/pin_order.txt``, one line per region with its
-ports in placement order. Each group is placed as one run at 0.096 um
-pitch, from south to north or west to east. The spans below are pin
-centres in the abstract of the run S5 layout (924 signal pins).
+can cross the block on M8 and above. The pin table
+``handoff/curlew_pimc_pins.csv`` lists the 924 signal pins with
+direction, edge, layer, centre and clock, edge by edge (west, north,
+east, south) and along each edge from south to north or west to east.
+Each group is placed as one run at 0.096 um pitch. The spans below are
+pin centres in the abstract.
 
 ================  =====================  ====  ==================================================
 Edge, layer       Span (um)              Pins  Ports in order
@@ -189,8 +194,7 @@ In the abstract these are 22 VDD and 22 VSS vertical M7 pins from
 y = 2.151 to 149.589 um. In the westmost pair the VSS strap starts at
 x = 3.904 um and the VDD strap at x = 4.672 um, and the pairs repeat
 every 10.8 um, snapped to the M7 grid. Your grid must connect to them from above. Under the bench
-workload at SS the block draws 48.2 mW, 23.6 mW of it in the macros
-(run S5). The static IR drop at SS is 1.09 % (6.9 mV, run S5) against
+workload at SS the block draws 48.1 mW, 23.6 mW of it in the macros. The static IR drop at SS is 1.09 % (6.9 mV) against
 a limit of 3 % per rail. Both figures are estimates.
 
 Test mode and scan
@@ -203,7 +207,7 @@ the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
 5,577 flops, each chain within one functional clock domain. The lengths
-below are from ``build/flow/reports/scan_chains.txt`` of the run S5
+below are from ``build/flow/reports/scan_chains.txt`` of the release
 layout, where ``make scan_shift`` shifted a pattern through every chain.
 The block has constraints for the functional and shift modes only.
 
@@ -219,37 +223,58 @@ hclk           15      224         224
 Views
 -----
 
-``make views`` writes the views from the final database into
-``build/flow/views``, and ``make views_check`` reads the abstract and
-each Liberty view back in a fresh OpenROAD session, links them in a
-wrapper and compares their pins with the netlist and the pin order. It
-passed 18 of 18 checks on the run S5 layout with the views as written
-since commit 704231d.
+The views that you read are committed in ``handoff/``. ``make views``
+writes them from the final database into ``build/flow/views``, each
+with a first line that names its generator, and ``make handoff`` copies
+them into ``handoff/``. The sign-off run compares each committed file
+with the one just built (``[[rebuilt]]``), so the committed set is the
+one that the signed-off layout gives. GDS, netlist and SPEF are built by
+``make views`` and not committed.
 
-==============================  ==========================================================
-View                            Use
-==============================  ==========================================================
-``curlew_pimc.gds``             layout for the chip merge (SRAM and register-file cells
-                                are empty, because the kit has abstracts only for them)
-``curlew_pimc.lef``             abstract for floorplan, placement and routing above
-``curlew_pimc_func_SS.lib``     functional setup
-``curlew_pimc_func_FF.lib``     functional hold
-``curlew_pimc_shift_SS.lib``    shift setup (``clk_core`` is the only clock pin)
-``curlew_pimc_shift_FF.lib``    shift hold
-``curlew_pimc.v``               final netlist, for gate-level simulation and LVS above
-``curlew_pimc.spef``            extracted parasitics, for flat timing with the netlist
-``curlew_pimc_func.sdc``        the block's own functional constraints
-``curlew_pimc_shift.sdc``       the block's own shift constraints
-==============================  ==========================================================
+==================================  ==========================================================
+File                                Use
+==================================  ==========================================================
+``handoff/curlew_pimc.lef``         abstract for floorplan, placement and routing above: every
+                                    pin with its layer and shape, M1 to M7 obstructed, and the
+                                    M7 straps as the VDD and VSS pins
+``handoff/curlew_pimc_func_SS.lib`` functional setup
+``handoff/curlew_pimc_func_FF.lib`` functional hold
+``handoff/curlew_pimc_shift_SS.lib`` shift setup (``clk_core`` is the only clock pin)
+``handoff/curlew_pimc_shift_FF.lib`` shift hold
+``handoff/curlew_pimc_func.sdc``    the block's functional constraints, self-contained
+``handoff/curlew_pimc_shift.sdc``   the block's shift constraints, self-contained
+``handoff/curlew_pimc_pins.csv``    pin table: pin, direction, edge, layer, centre, clock
+``build/flow/views/curlew_pimc.gds``  layout for the chip merge (SRAM and register-file cells
+                                    are empty, because the kit has abstracts only for them)
+``build/flow/views/curlew_pimc.v``  final netlist, for gate-level simulation and LVS above
+``build/flow/views/curlew_pimc.spef`` extracted parasitics, for flat timing with the netlist
+==================================  ==========================================================
 
-``flow/views.tcl`` writes each Liberty view from its mode's
-constraints less the port drivers and the divided clocks, and keeps that
-SDC beside it as ``curlew_pimc_<mode>_<corner>.sdc``. ``test_mode`` has
-no arc in any view, nor have ``scan_en`` and ``scan_out`` in the func
-views, because they are constant there. ``hburst``, ``hprot`` and
-``htrans[0]`` have none either, because the AHB-Lite slave ignores them.
-The SDC files source the sign-off command's own Tcl file that defines
-``at_mean_arrival`` and are not yet self-contained.
+``flow/views.tcl`` writes each Liberty view in a session of its own,
+with one corner loaded, from its mode's constraints less the port
+drivers and the divided clocks. ``test_mode`` has no arc in any view,
+nor have ``scan_en`` and ``scan_out`` in the func views, because they
+are constant there. ``hburst``, ``hprot`` and ``htrans[0]`` have none
+either, because the AHB-Lite slave ignores them; the pin table gives
+these ports the clock ``none``.
+
+The constraints files are the block's own functional and shift
+constraints as the flow reads them, written out by ``flow/handoff.tcl``:
+every port delay is a number against a named reference register of its
+clock (``-reference_pin``), the register nearest that clock's mean
+arrival at SS and FF, whose mean arrivals are listed in a comment; no
+file is sourced, and every exception keeps its reason.
+``scripts/handoff_check.tcl`` times the final layout with them and
+fails unless every port has the clock and the worst setup and hold
+slack that the flow's own constraints give it.
+
+``make views_check`` reads the abstract and each Liberty view back in
+a fresh OpenROAD session, links them in a wrapper, and fails unless pin
+names, directions and bus widths agree among the LEF, the four Liberty
+views, the final netlist and the pin table, each pin in the table lies
+in its LEF shape on the given edge and layer, and every signal port has
+an arc to a clock pin; it then runs the constraints check for both
+modes. In the release run it passed 20 of 20 checks, and the constraints check passed in both modes.
 
 Estimates
 ---------
@@ -258,7 +283,8 @@ The SRAM and register-file macros (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeregfile_64x64``) have typical timing views
 only. Their cell delays carry a 10 % derate in both modes, twice the
 5 % on every other cell and net, and any timing through them is an
-estimate, as are the power and IR drop that include them. The IR drop
-analysis takes 1.5, 0.9 and 0.6 mW for each 256x128, 256x64 and
-register-file macro, 10.8 mW for the ten, which is less than the
-23.6 mW that the power analysis puts in them.
+estimate, as are the power and IR drop that include them. As the
+specification's power grid section sets, the IR drop analysis takes
+1.5, 0.9 and 0.6 mW for each 256x128, 256x64 and register-file macro,
+10.8 mW for the ten, which is less than the 23.6 mW that the power
+analysis takes from their Liberty views.

@@ -177,3 +177,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p11-shift-repair-in-stages.rst``
+   * - P12, S8
+     - 4324024
+     - GDS, hand-off set, sign-off run S8 (SIGNOFF PASS)
+     - 68,594
+     - 9,013
+     - +8.6, +8.5, +524.3, +1,247.3 (extracted); sign-off +8.5 at SS
+     - 0
+     - -20.1 (flow, two corners; see record), +4.9 (sign-off, shift)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p12-far-leaves-and-handoff.rst``

@@ -55,7 +55,7 @@ PREFIXES = {
 }
 
 # Names the flow gives to the cells it adds
-CLOCK_TREE_NAMES = re.compile(r"^clkbuf_\w+$|^clk_core_root_\w$|_clock_buffer$")
+CLOCK_TREE_NAMES = re.compile(r"^clkbuf_\w+$|^clk_core_root_\w$|^clk_core_far_\w+$|_clock_buffer$")
 FLOW_NAMES = re.compile(r"^(hold|load_slew|wire|rebuffer|clone|input|output|"
                         r"scan_en_buffer|scan_out_buffer_|scan_out_gate_|test_mode_buffer)\d+$")
 SYNTH_NAMES = re.compile(r"^_\d+_$")
@@ -520,7 +520,7 @@ def main():
             row_y += 14
         return row_y + 8
 
-    row_y = notes(("Clock tree = CTS buffers, root inverters,", "   macro clock buffers",
+    row_y = notes(("Clock tree = CTS buffers, root inverters,", "   far-leaf branch, macro clock buffers",
                    "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells"), row_y)
     write(ink, "Macros", legend_x, row_y, 11)
     row_y += 19

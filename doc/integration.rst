@@ -7,10 +7,10 @@ of an 8T8R FDD radio unit, four instances per chip. Each is one flat
 ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
-the ports and registers in the Curlew-PIMC interface. Release 1.0
-is commit 4324024. Figures below are from run S8 on the build of that
-commit (``signoff run`` SIGNOFF PASS with every own script passing)
-unless another run is named.
+the ports and registers in the Curlew-PIMC interface. This is release
+1.0: run R1, ``make release`` on commit 4324024, rebuilt every result
+from a clean checkout and ended SIGNOFF PASS with ``signoff run
+--release``. Figures below are from that run.
 
 Clocks and alignment
 --------------------
@@ -274,7 +274,7 @@ names, directions and bus widths agree among the LEF, the four Liberty
 views, the final netlist and the pin table, each pin in the table lies
 in its LEF shape on the given edge and layer, and every signal port has
 an arc to a clock pin; it then runs the constraints check for both
-modes. In the release run it passed 20 of 20 checks, and the constraints check passed in both modes.
+modes. In run R1 it passed 20 of 20 checks, and the constraints check passed in both modes.
 
 Estimates
 ---------

@@ -188,3 +188,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``p12-far-leaves-and-handoff.rst``
+   * - Release 1.0, R1
+     - 4324024
+     - clean clone, ``make release``: RTL to ``signoff run --release`` (SIGNOFF PASS, nothing open)
+     - 68,594
+     - 9,013
+     - equal to S8
+     - 0
+     - equal to S8
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.0.rst``

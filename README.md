@@ -12,13 +12,14 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.0, commit 4324024. Its build signed off in run S8
-(SIGNOFF PASS, every own script passing); the release run from a clean
-clone with `signoff run --release` (R1) is not recorded yet.
+This is release 1.0, commit 4324024, and it is signed off: run R1,
+`make release` from a clean clone of that commit, rebuilt every result
+and ended SIGNOFF PASS with `signoff run --release`, nothing open, and
+every own script passed.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of the P12 build (commit 4324024),
+The picture shows the final layout of release 1.0 (commit 4324024),
 drawn from its DEF without fill by `scripts/layout_picture.py`: cells
 coloured by unit, the SRAM field in the east half, the delay register
 files between the half-band and the FIR, and the pins on their edges.
@@ -33,44 +34,47 @@ and compared with the build by `signoff run` (`[[rebuilt]]`).
 
 ## Targets and results
 
-Release 1.0 is commit 4324024. Run S8, `signoff run --record` on the
-build of that commit's flow (the P12 build in the working folder), ended
-SIGNOFF PASS with 30 checks passed (rebuilt, outline goals and the
-four-state fault among them; frozen, antenna, levels and record not
+Run R1 is `make release` on commit 4324024: a clean clone with an
+empty build folder and an empty HOME, `make signoff RELEASE=1` there,
+1 h 48 min, exit 0. `signoff run --release` ended SIGNOFF PASS with 31
+checks passed (lock, rebuilt 8 of 8 on the committed hand-off set,
+faults 4 of 4 with the three that need the layout, record 20 of 20
+within 2 % of the record that 4324024 carried, run S5's; frozen, antenna and levels not
 applicable), and every own script passed: views read-back 20 of 20 and
 both constraints checks, scan shift, four-state in both orders, clock
-report at SS and FF, and targets 27 of 27. Figures are from S8 unless
-the last column names another run. The release run R1, `make release`
-on commit 4324024 with `signoff run --release` from a clean clone, was
-started and its result is not recorded here yet.
+report at SS and FF, and targets. Every figure below is from R1 unless
+the last column names another run; run S8 on the working build of the
+same commit gave every sign-off figure (but the RTL simulation time) and
+every clock figure equal to R1's. The
+record is `runs/release-1.0.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | S8, bench `test=workload` |
-| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | S8, bench `test=workload` |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | S8, bench `test=latency` |
-| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | S8, bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +8.5 / +255.5 / +303.8 ps | S8 |
-| Hold WNS, func, SS / TT / FF | 0 | +26.8 / +14.8 / +7.8 ps | S8 |
-| Setup and hold WNS, shift | 0 | setup +4,993 ps (SS), hold +12.4 / +13.7 / +4.9 ps (SS / TT / FF) | S8 |
-| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 278.2 ps clk_core, 292.7 ps clk_half, 331.2 ps clk_quarter | S8, `make clock_report` |
-| Skew within domains, SS (design target) | 80 ps (60) | 26.6, 50.9, 48.7, 7.7 ps (core, half, quarter, hclk) | S8, `make clock_report` |
-| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -33.3 to +28.3, half to quarter -51.0 to -12.6, core to quarter -35.7 to -17.4, half to core -16.8 to +15.5, quarter to half +22.2 to +72.6, quarter to core +42.5 to +50.9 ps | S8, `make clock_report` |
-| Clock-pin slew, TT | 60 ps | 20.2 ps | S8 |
-| Port register skew from the mean, clk_core, SS | 47.1 ps | 10.5 ps (through-bus stage 2; 44.1 ps in run S5) | S8 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | S8 |
-| DRC, LVS, routing | no violation | 0 beyond 23,004 stock markers, LVS clean, 0 router violations | S8 |
-| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S8 |
+| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | R1, bench `test=workload` |
+| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | R1, bench `test=workload` |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | R1, bench `test=latency` |
+| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | R1, bench, all runs |
+| Setup WNS, func, SS / TT / FF | 0 | +8.5 / +255.5 / +303.8 ps | R1 |
+| Hold WNS, func, SS / TT / FF | 0 | +26.8 / +14.8 / +7.8 ps | R1 |
+| Setup and hold WNS, shift | 0 | setup +4,993 ps (SS), hold +12.4 / +13.7 / +4.9 ps (SS / TT / FF) | R1 |
+| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 278.2 ps clk_core, 292.7 ps clk_half, 331.2 ps clk_quarter | R1, `make clock_report` |
+| Skew within domains, SS (design target) | 80 ps (60) | 26.6, 50.9, 48.7, 7.7 ps (core, half, quarter, hclk) | R1, `make clock_report` |
+| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -33.3 to +28.3, half to quarter -51.0 to -12.6, core to quarter -35.7 to -17.4, half to core -16.8 to +15.5, quarter to half +22.2 to +72.6, quarter to core +42.5 to +50.9 ps | R1, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 20.2 ps | R1 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps | 10.5 ps (through-bus stage 2; 44.1 ps in run S5) | R1 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | R1 |
+| DRC, LVS, routing | no violation | 0 beyond 23,004 stock markers, LVS clean, 0 router violations | R1 |
+| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | R1 |
 | Starting utilization | 52 % | 52.21 % (core 223.5 x 147.4 um) | P8 floorplan |
-| Final utilization | none | 54.86 % | S8 |
-| SLVT share | at most 35 % | 0.02 % | S8, `make targets_final` |
-| Placed cells | about 52,000 planned, 104,000 ceiling | 68,594 placed, 63,377 synthesized | S8 |
-| Power, workload, SS | none | 48.1 mW, 23.6 mW of it in the macros (estimate) | S8 |
-| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S8 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S8 |
-| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | S8, `make scan_shift` |
-| Four-state reset run | no unknown control output | pass, both reset orders | S8, `make fourstate` |
-| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | S8, `make views_check` |
+| Final utilization | none | 54.86 % | R1 |
+| SLVT share | at most 35 % | 0.02 % | R1, `make targets_final` |
+| Placed cells | about 52,000 planned, 104,000 ceiling | 68,594 placed, 63,377 synthesized | R1 |
+| Power, workload, SS | none | 48.1 mW, 23.6 mW of it in the macros (estimate) | R1 |
+| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | R1 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | R1 |
+| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | R1, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass, both reset orders | R1, `make fourstate` |
+| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | R1, `make views_check` |
 
 ## What is closed and what is open
 

@@ -3,7 +3,7 @@
 # Open a session on a tree-built database: the kit, the mode's constraints with propagated clocks, the wire RC
 # and routing layers, and the extraction at every corner where one is given
 proc open_routed_session {database mode {spef ""}} {
-    global signal_layers clock_layers corners
+    global signal_layers clock_layers
     read_db $database
     read_kit_libs
     set ::clock_tree_built 1

@@ -53,7 +53,7 @@ if {$mode eq "pins"} {
         set direction [string tolower [$bterm getIoType]]
         if {![dict exists $func $name]} {
             set clock clock
-        } elseif {[dict exists $func $name] && [lindex [dict get $func $name] 1] ne "-"} {
+        } elseif {[lindex [dict get $func $name] 1] ne "-"} {
             set clock [lindex [dict get $func $name] 1]
         } elseif {[dict exists $shift $name] && [lindex [dict get $shift $name] 1] ne "-"} {
             set clock "[lindex [dict get $shift $name] 1] (shift)"

@@ -11,7 +11,8 @@ Verdict
 -------
 
 ``signoff run --release``: SIGNOFF PASS, 31 checks passed, nothing
-open (``signoff/pending`` no longer exists), frozen, antenna and levels
+open (no ``signoff/pending`` at the release commit; a later commit lists
+the crossing design target there as the project's own row), frozen, antenna and levels
 not applicable. Among them: lock 2 of 2 against the shared limits (the
 clone sits beside the project folder), rebuilt 8 of 8 (the committed
 ``handoff/`` files equal the ones the run built), faults 4 of 4

@@ -83,8 +83,9 @@ the bit-exact reference model, the RTL (frozen at d5a4b01), the
 self-checking testbench, coverage and mutants above their bars, the
 functional and shift constraints, the flow from RTL to GDS, sign-off,
 the hand-off set with its read-back, and the integration notes.
-`signoff/pending` is gone: nothing is open in `signoff run`, and the
-limits and design targets within domains are met. The flow changes of
+Nothing was open in `signoff run` at the release, and every limit and
+the design targets within domains are met. `signoff/pending` holds one
+project row, the crossing design target below, with its figure. The flow changes of
 P12 (far clk_core leaves, setup-only routed ECO, slew margin, net
 names, hand-off set) are recorded in
 `runs/p12-far-leaves-and-handoff.rst`.
@@ -182,6 +183,6 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints |
 | `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits and the open item |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

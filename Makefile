@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_shift route func_eco shift_eco final gds views handoff views_check release clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -29,9 +29,11 @@ scan: $(FLOW)/scan.odb
 place: $(FLOW)/place.odb
 place_shift: $(FLOW)/place_shift.odb
 cts: $(FLOW)/cts.odb
+cts_hold: $(FLOW)/cts_hold.odb
 cts_shift: $(FLOW)/cts_shift.odb
 route: $(FLOW)/route.odb
 func_eco: $(FLOW)/func_eco.odb
+func_hold: $(FLOW)/func_hold.odb
 shift_eco: $(FLOW)/shift_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
@@ -80,11 +82,18 @@ $(FLOW)/cts.inputs: FORCE
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs $(FLOW)/place_shift.odb
 	$(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl
 
+$(FLOW)/cts_hold.inputs: FORCE
+	scripts/stamp.sh $@ flow/cts_hold.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+# Functional hold repair at the fast corner alone
+$(FLOW)/cts_hold.odb: $(FLOW)/cts_hold.inputs $(FLOW)/cts.odb
+	$(OPENROAD) -log $(FLOW)/cts_hold.log flow/cts_hold.tcl
+
 $(FLOW)/cts_shift.inputs: FORCE
 	scripts/stamp.sh $@ flow/cts_shift.tcl flow/mode_report.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 # Shift-mode hold repair after the tree, then the functional mode timed again
-$(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts.odb
+$(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts_hold.odb
 	$(OPENROAD) -log $(FLOW)/cts_shift.log flow/cts_shift.tcl
 	REPORT_STAGE=cts_shift REPORT_MODE=func $(OPENROAD) -log $(FLOW)/cts_shift_func.log flow/mode_report.tcl
 
@@ -105,12 +114,21 @@ $(FLOW)/func_eco.odb: $(FLOW)/func_eco.inputs $(FLOW)/route.odb $(FLOW)/route.sp
 
 $(FLOW)/func_eco.spef: $(FLOW)/func_eco.odb
 
+$(FLOW)/func_hold.inputs: FORCE
+	scripts/stamp.sh $@ flow/func_hold.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+# Functional hold repair of the extracted routes at the fast corner alone
+$(FLOW)/func_hold.odb: $(FLOW)/func_hold.inputs $(FLOW)/func_eco.odb $(FLOW)/func_eco.spef
+	$(OPENROAD) -log $(FLOW)/func_hold.log flow/func_hold.tcl
+
+$(FLOW)/func_hold.spef: $(FLOW)/func_hold.odb
+
 $(FLOW)/shift_eco.inputs: FORCE
 	scripts/stamp.sh $@ flow/shift_eco.tcl flow/eco.tcl $(FLOW_COMMON) $(SHIFT_SDC)
 
 # Shift-mode repair of what the extracted routes still show, in a second or third round only while misses remain
-$(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/func_eco.odb $(FLOW)/func_eco.spef
-	ECO_FROM=func_eco $(OPENROAD) -log $(FLOW)/shift_eco.log flow/shift_eco.tcl
+$(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/func_hold.odb $(FLOW)/func_hold.spef
+	ECO_FROM=func_hold $(OPENROAD) -log $(FLOW)/shift_eco.log flow/shift_eco.tcl
 	for round in 2 3; do \
 	    [ -s $(FLOW)/reports/shift_eco_misses.txt ] || exit 0; \
 	    ECO_FROM=shift_eco $(OPENROAD) -log $(FLOW)/shift_eco_$$round.log flow/shift_eco.tcl; \

@@ -256,3 +256,72 @@ proc report_shift_timing {label} {
     }
     close $handle
 }
+
+# Write functional hold slack per clock at the fast corner, in a session that loads that corner alone
+proc report_hold_timing {stage} {
+    global report_dir scan_domains fast_corner
+    set handle [open $report_dir/${stage}_timing.txt w]
+    puts $handle [format "%-12s %-6s %10s %12s" clock check wns_ps tns_ps]
+    foreach clock $scan_domains {
+        lassign [clock_slack $clock $fast_corner min] worst total
+        set line [format "%-12s %-6s %10.1f %12.1f" $clock hold $worst $total]
+        puts $handle $line
+        puts "$stage: $line"
+    }
+    close $handle
+    report_checks -scenes $fast_corner -path_delay min -group_path_count 1 > $report_dir/${stage}_hold.txt
+}
+
+# Open a session on a tree-built database
+# It loads the kit at every corner in the list, the mode's constraints with propagated clocks, the wire RC and
+# routing layers, and the extraction where one is given.
+proc open_session {database mode {spef ""}} {
+    global signal_layers clock_layers
+    read_db $database
+    read_kit_libs
+    set ::clock_tree_built 1
+    if {$mode eq "shift"} {
+        read_shift_constraints
+    } else {
+        read_constraints constraints/curlew_pimc_$mode.sdc
+    }
+    set_propagated_clock [all_clocks]
+    set_flow_rc
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    if {$spef ne ""} {
+        annotate_spef $spef
+    }
+}
+
+proc annotate_spef {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Write a shift-mode stage, time it on estimated or extracted wires, and list the corners that miss hold
+# The shift ECO runs another round while that list is not empty.
+proc end_shift_stage {stage {spef ""}} {
+    global report_dir corners
+    report_stage_cells $stage
+    finish_stage $stage
+    progress "timing reports"
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+    } else {
+        extract_to_spef $spef
+    }
+    report_shift_timing $stage
+    set misses {}
+    foreach corner $corners {
+        set worst [lindex [clock_slack clk_core $corner min] 0]
+        if {$worst < 0.0} {
+            lappend misses "$corner hold [format %.1f $worst]"
+        }
+    }
+    set handle [open $report_dir/${stage}_misses.txt w]
+    puts -nonewline $handle [join $misses \n]
+    close $handle
+    puts "$stage: [llength $misses] misses: $misses"
+}

@@ -194,7 +194,7 @@ if {[llength $far_leaves]} {
     set_propagated_clock [all_clocks]
     while 1 {
         set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] clk_core_far_chain_$stages]
-        set stage_net [odb::dbNet_create $block clk_core_far_chain_$stages]
+        set stage_net [odb::dbNet_create $block clk_core_far_link_$stages]
         $stage_net setSigType CLOCK
         [$stage findITerm A] connect $chain_in
         [$stage findITerm Y] connect $stage_net
@@ -268,14 +268,68 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Compare the domain means
-# The divided trees start one gate delay behind clk_core, so their registers should land within a few ps of the clk_core ones.
-progress "domain means"
+# Drive the divided roots
+# Each divider gate (ICGx2) drove 100 to 130 um of wire to its root buffer at 100 to 150 ps of slew, and that net's
+# routed delay differed from the placement estimate by up to 38 ps (clk_half, release 1.0), so domains balanced on
+# estimates came 43 ps apart after routing. A BUFx12 beside each gate now drives the wire.
+progress "divided root drivers"
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-foreach clock {clk_half clk_quarter} {
-    set lag [expr {[mean_clock_arrival $clock $slow_corner] - [mean_clock_arrival clk_core $slow_corner]}]
-    puts [format "%s registers %.1f ps after clk_core on average" $clock $lag]
+proc insert_root_stage {input_net load_iterm master name x y} {
+    global block db
+    set stage [odb::dbInst_create $block [$db findMaster $master] $name]
+    set stage_net [odb::dbNet_create $block ${name}_out]
+    $stage_net setSigType CLOCK
+    $load_iterm disconnect
+    [$stage findITerm A] connect $input_net
+    [$stage findITerm Y] connect $stage_net
+    $load_iterm connect $stage_net
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    return $stage
+}
+set root_stages [dict create]
+foreach gate_name $divider_gates clock {clk_half clk_quarter} {
+    set gate [$block findInst $gate_name]
+    set root_load [[$block findInst clkbuf_0_$clock] findITerm A]
+    lassign [$gate getLocation] gate_x gate_y
+    set drive [insert_root_stage [[$gate findITerm GCLK] getNet] $root_load BUFx12$cell_suffix ${clock}_drive \
+                   [expr {$gate_x + 540}] [expr {$gate_y + 270 * 4}]]
+    dict set root_stages $clock [list [[$drive findITerm A] getNet] [$drive findITerm A] $gate_x [expr {$gate_y + 270 * 8}]]
+}
+dict set root_stages clk_core [list [[[$block findInst clk_core_root_b] findITerm Y] getNet] \
+    [[$block findInst clkbuf_0_clk_core_tree] findITerm A] {*}[[$block findInst clkbuf_0_clk_core_tree] getLocation]]
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the domain means
+# The crossing pairs between clk_core, clk_half and clk_quarter want equal mean arrivals. Each early domain gets a
+# buffer ahead of its root at a time, beside the gate or the clk_core root, until it is within half a stage of the
+# latest one.
+progress "domain balance"
+set balance_limit 8
+for {set round 0} {$round < $balance_limit} {incr round} {
+    set means [dict create]
+    foreach clock {clk_core clk_half clk_quarter} {
+        dict set means $clock [mean_clock_arrival $clock $slow_corner]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "balance round %d: clk_core %.1f, clk_half %.1f, clk_quarter %.1f ps" $round \
+              [dict get $means clk_core] [dict get $means clk_half] [dict get $means clk_quarter]]
+    set added 0
+    dict for {clock mean} $means {
+        if {$mean > $latest - 8.0} continue
+        lassign [dict get $root_stages $clock] input_net load_iterm x y
+        set stage [insert_root_stage $input_net $load_iterm BUFx8$cell_suffix ${clock}_balance_$round $x $y]
+        dict set root_stages $clock [list [[$stage findITerm Y] getNet] $load_iterm $x [expr {$y + 270 * 2}]]
+        incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {$round == $balance_limit} {
+    error "domain balance: not within half a stage after $balance_limit rounds"
 }
 
 # Legalize the tree
@@ -297,13 +351,6 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $synth_dont_use]
 repair_timing -setup -verbose
-
-# Repair hold on LVT and RVT
-progress "repair_timing hold"
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells *_ASAP7_75t_R]
-set_dont_use [get_lib_cells $synth_dont_use]
-repair_timing -hold -hold_margin 10 -verbose
 
 # Legalize
 progress "detailed placement"

@@ -1,32 +1,5 @@
 # Curlew-PIMC procedures of the routing and ECO stages
 
-# Open a session on a tree-built database: the kit, the mode's constraints with propagated clocks, the wire RC
-# and routing layers, and the extraction at every corner where one is given
-proc open_routed_session {database mode {spef ""}} {
-    global signal_layers clock_layers
-    read_db $database
-    read_kit_libs
-    set ::clock_tree_built 1
-    if {$mode eq "shift"} {
-        read_shift_constraints
-    } else {
-        read_constraints constraints/curlew_pimc_$mode.sdc
-    }
-    set_propagated_clock [all_clocks]
-    set_flow_rc
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    if {$spef ne ""} {
-        annotate_spef $spef
-    }
-}
-
-proc annotate_spef {spef} {
-    global corners
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-}
-
 # Extract the routed wires, write them as SPEF and annotate every corner from that file
 # Timing straight after extract_parasitics read 130 ps better than through the SPEF, so the annotation does not
 # reach every scene. Write the database and its DEF first: extraction drops the router's patches.
@@ -40,12 +13,8 @@ proc extract_to_spef {spef} {
 }
 
 # List the functional clocks whose setup at the slow corner is below zero
-# Hold is not judged here. With both corners loaded, the fast corner takes the slow corner's delay from the clk_core
-# port to a divider gate for the capturing clock (run P12, u_delay.chain[0][61]_reg to u_rx.win_basis[61]_reg:
-# clk_quarter gate output at 77.7 ps against 32.0 with FF alone), so its hold misses are not real: -21.0 ps there
-# against +24.7 ps in a session with FF alone, which showed no hold miss on the routed database. Repairing them
-# put 333 buffers around the Rx window registers, and the reroute then stopped on pins without access points and
-# left 169 violations. Functional hold is repaired at the tree stage and judged by sign-off one corner at a time.
+# Hold is judged in sessions that load the fast corner alone (func_hold.tcl): with both corners loaded, the fast
+# corner takes the slow corner's delay from the clk_core port to a divider gate for the capturing clock.
 proc functional_setup_misses {} {
     global scan_domains slow_corner
     set misses {}

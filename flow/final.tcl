@@ -4,22 +4,21 @@ source flow/eco.tcl
 
 # Annotate the shift ECO stage's extraction
 # Extraction in this session would drop the router's patches from the database that is written below.
-open_routed_session $flow_dir/shift_eco.odb func $flow_dir/shift_eco.spef
+open_session $flow_dir/shift_eco.odb func $flow_dir/shift_eco.spef
 report_stage_timing eco_start
 
-# Give no net an instance's name
+# Check that no net has an instance's name
 # A SPEF node is written as net:index, which a reader takes for an instance's pin where an instance has that name,
-# and drops (STA-1652). The clock-tree stage names each far-chain buffer and its output net alike, so those nets
-# are renamed here, before the final views and extraction.
+# and drops (STA-1652).
 set block [ord::get_db_block]
+set clashes {}
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} {
-        error "final: net ${name}_net exists already"
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
     }
-    $net rename ${name}_net
-    puts "final: net $name renamed ${name}_net, the name of an instance"
+}
+if {[llength $clashes]} {
+    error "final: [llength $clashes] nets have an instance's name: [lrange $clashes 0 9]"
 }
 
 # Repair functional setup only where the shift ECO left a miss

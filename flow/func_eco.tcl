@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/eco.tcl
 
-open_routed_session $flow_dir/route.odb func $flow_dir/route.spef
+open_session $flow_dir/route.odb func $flow_dir/route.spef
 report_stage_timing func_eco_start
 
 # Repair the routed database where a clock misses setup

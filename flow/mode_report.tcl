@@ -3,27 +3,15 @@ source flow/common.tcl
 
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-read_db $flow_dir/$stage.odb
-read_kit_libs
-set ::clock_tree_built [expr {$stage ni {place place_shift}}]
-if {$mode eq "func"} {
-    read_constraints constraints/curlew_pimc_func.sdc
-} elseif {$mode eq "shift"} {
-    read_shift_constraints
-} else {
+if {$mode ni {func shift}} {
     error "unknown mode $mode"
 }
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-set_flow_rc
 
 # Annotate the extracted wires where the stage has them, else estimate them from placement
 if {[file exists $flow_dir/$stage.spef]} {
-    foreach corner $corners {
-        read_spef -corner $corner $flow_dir/$stage.spef
-    }
+    open_session $flow_dir/$stage.odb $mode $flow_dir/$stage.spef
 } else {
+    open_session $flow_dir/$stage.odb $mode
     estimate_parasitics -placement
 }
 

@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/eco.tcl
 
-open_routed_session $flow_dir/cts_shift.odb func
+open_session $flow_dir/cts_shift.odb func
 check_constrained
 
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
@@ -38,13 +38,6 @@ repair_design
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $synth_dont_use]
 repair_timing -setup -verbose
-
-# Repair hold on LVT and RVT
-progress "repair_timing hold"
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells *_ASAP7_75t_R]
-set_dont_use [get_lib_cells $synth_dont_use]
-repair_timing -hold -hold_margin 10 -verbose
 
 # Legalize and route the changes
 progress "incremental global_route"

@@ -107,6 +107,15 @@ built = "build/flow/views/curlew_pimc_shift.sdc"
 committed = "handoff/curlew_pimc_pins.csv"
 built = "build/flow/views/curlew_pimc_pins.csv"
 
+# Release 1.1 goals against release 1.0 (68,594 placed cells, 48.10 mW)
+[[goal]]
+figure = "placed_cells"
+max = 66500
+
+[[goal]]
+figure = "power_mw"
+max = 47.6
+
 # Own checks, each with a bad input
 [[fault]]
 name = "scan_enable_tied"

@@ -1,0 +1,5 @@
+create_clock -name clk -period 941 [get_ports clk]
+create_generated_clock -name gclk -source [get_ports clk] -edges {1 2 5} [get_pins gate/GCLK]
+set_input_delay 0 -clock clk [get_ports {en d}]
+set_output_delay 0 -clock gclk [get_ports q]
+set_propagated_clock [all_clocks]

@@ -7,6 +7,7 @@ set corner [setting CLOCK_CORNER $slow_corner]
 set core_limit [setting CORE_LIMIT_PS 350]
 set divided_limit [setting DIVIDED_LIMIT_PS 420]
 set skew_limit [setting SKEW_LIMIT_PS 80]
+set crossing_target [setting CROSSING_TARGET_PS 60]
 if {![file exists $database]} {
     puts "FAIL no database '$database'"
     exit 1
@@ -146,6 +147,10 @@ foreach {launch capture} {clk_core clk_half clk_half clk_quarter clk_core clk_qu
     set high [tcl::mathfunc::max {*}$skews]
     record [format "%-26s %6d %10.1f %10.1f" $class [llength $skews] $low $high]
     judge_limit [expr {max(abs($low), abs($high))}] $skew_limit "$class skew"
+    if {max(abs($low), abs($high)) > $crossing_target} {
+        incr failures
+        record [format "FAIL %s skew %.1f ps over the design target of %s ps" $class [expr {max(abs($low), abs($high))}] $crossing_target]
+    }
 }
 close $handle
 
@@ -153,4 +158,4 @@ if {$failures} {
     puts "clock_report: $failures limits exceeded at $corner"
     exit 1
 }
-puts "clock_report: every limit met at $corner"
+puts "clock_report: every limit and crossing target met at $corner"

@@ -657,4 +657,4 @@ the macro models. At freeze the testbench covers 99.05 % of lines and
 From then on an RTL change needs a reason from a report, a review row or
 a failing test, and the sign-off configuration's outline and
 utilization targets stay as built: a 3:2 core of 223.452 x 147.420 um
-(die 227.772 x 151.740 um) at a starting utilization of 52.21 %.
+(die 227.772 x 151.740 um) at a starting utilization of 52.24 %.

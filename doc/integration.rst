@@ -8,9 +8,9 @@ ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
 the ports and registers in the Curlew-PIMC interface. This is release
-1.0: run R1, ``make release`` on commit 4324024, rebuilt every result
-from a clean checkout and ended SIGNOFF PASS with ``signoff run
---release``. Figures below are from that run.
+1.1 (commit 5d89e2f). Figures below are from run S9, ``make signoff``
+on the working build of that commit, which ended SIGNOFF PASS. The
+release run from a clean checkout is recorded in the run records.
 
 Clocks and alignment
 --------------------
@@ -22,7 +22,7 @@ the roots of their trees, both fed by clk_core and enabled from a
 two-bit phase counter. Every divided edge is therefore a clk_core edge,
 and every clk_quarter edge is also a clk_half edge (the common edge).
 Measured from the ``clk_core`` port, the
-mean insertion delays at SS were 267.6 ps (clk_core), 258.2 ps (clk_half) and 301.2 ps (clk_quarter), and 120.0 ps from the
+mean insertion delays at SS were 261.6 ps (clk_core), 270.4 ps (clk_half) and 284.2 ps (clk_quarter), and 120.1 ps from the
 ``hclk`` port.
 
 The phase is set by ``align_pulse``. The common edge falls on the fifth
@@ -103,7 +103,7 @@ AHB-Lite inputs and ``hresetn``         hclk         2,000 in    1 hclk
 Each delay is the time your logic takes before an input or needs after
 an output, counted from the mean clock arrival at the block's registers
 of that clock. Every minimum delay is 0. Every clk_core port register
-lies within 10.5 ps of the mean at SS (limit 47.1 ps). The
+lies within 10.1 ps of the mean at SS (limit 47.1 ps). The
 budgets assume a BUFx4_ASAP7_75t_L driving each input and 5 fF on each
 output.
 
@@ -194,7 +194,7 @@ In the abstract these are 22 VDD and 22 VSS vertical M7 pins from
 y = 2.151 to 149.589 um. In the westmost pair the VSS strap starts at
 x = 3.904 um and the VDD strap at x = 4.672 um, and the pairs repeat
 every 10.8 um, snapped to the M7 grid. Your grid must connect to them from above. Under the bench
-workload at SS the block draws 48.1 mW, 23.6 mW of it in the macros. The static IR drop at SS is 1.09 % (6.9 mV) against
+workload at SS the block draws 47.5 mW, 23.6 mW of it in the macros. The static IR drop at SS is 1.09 % (6.9 mV) against
 a limit of 3 % per rail. Both figures are estimates.
 
 Test mode and scan
@@ -274,7 +274,7 @@ names, directions and bus widths agree among the LEF, the four Liberty
 views, the final netlist and the pin table, each pin in the table lies
 in its LEF shape on the given edge and layer, and every signal port has
 an arc to a clock pin; it then runs the constraints check for both
-modes. In run R1 it passed 20 of 20 checks, and the constraints check passed in both modes.
+modes. In run S9 it passed 20 of 20 checks, and the constraints check passed in both modes.
 
 Estimates
 ---------

@@ -199,3 +199,25 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``release-1.0.rst``
+   * - P13, S9
+     - 5d89e2f (flow of f922dae)
+     - GDS, hand-off set, sign-off run S9 (SIGNOFF PASS, goals met, record renewed)
+     - 64,709
+     - 8,775
+     - +16.1, +9.3, +593.6, +1,241.9 (extracted); sign-off +9.3 at SS
+     - 0
+     - +6.9 (FF alone, flow and sign-off)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``p13-hold-by-corner-and-divided-roots.rst``
+   * - P13, S10
+     - cc58d00
+     - routed functional ECO, stopped in the routed hold ECO
+     - 62,815 after the tree
+     -
+     - +14.5, -70.6, +591.4, +1,242.3 (extracted, after the ECO)
+     - -279.6 (clk_half)
+     - -5.0 (FF alone, before the routed hold ECO)
+     - 0
+     - 0 (router)
+     - ``p13-hold-by-corner-and-divided-roots.rst``

@@ -113,3 +113,174 @@ Changes
 - Every stage session opens through ``open_session`` in
   ``flow/common.tcl``; the two shift stages end through
   ``end_shift_stage``.
+
+Run S9
+------
+
+S9 is the full flow at the commit of these changes (``make views``),
+then ``make signoff RECORD=1`` on that build. It ended SIGNOFF PASS with
+30 checks passed, goals 8 of 8, and every own script passing. Stage
+runtimes at 8 threads (s): synth 146, floorplan 11, pdn 40, scan 40,
+place 331, place_shift 51, cts 194, cts_hold 50, cts_shift 50, route
+1,218, func_eco 580, func_hold 463, shift_eco 472 (one round), final
+495.
+
+Hold per stage, functional mode unless named, from the stage logs and
+from ``scripts/hold_by_corner.tcl`` on each stage database (ps, FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Hold cells added
+     - WNS, SS and FF loaded
+     - WNS, FF alone
+     - Misses, SS and FF / FF alone
+   * - cts (no hold repair)
+     - 0
+     - -83.3
+     - -62.4
+     - 1,029 / 930
+   * - cts_hold (FF alone, 10 ps margin)
+     - 1,282
+     - -10.8
+     - +10.0
+     - 55 / 0
+   * - cts_shift (shift, both corners)
+     - 262
+     - +10.0 (shift)
+     - +8.0 (shift)
+     - 0 / 0
+   * - groute (no hold repair)
+     - 0
+     - -14.1
+     - +2.1
+     - 24 / 0
+   * - route, func_eco
+     - 0
+     - -12.9
+     - -1.2
+     - 55 / 1
+   * - func_hold (FF alone, 3 ps margin)
+     - 7
+     - -12.9
+     - +3.5
+     - 54 / 0
+   * - shift_eco (shift, both corners)
+     - 17
+     - -11.3
+     - +6.8
+     - 50 / 0
+   * - final
+     - 0
+     - -11.4 (shift +6.9)
+     - +6.9 (shift +5.3)
+     - 50 / 0
+
+Sign-off, which times one corner a session, read +6.9 ps functional
+hold at FF on the final layout. The hold cells are 1,568 in all
+against 5,453 in release 1.0.
+
+Clock report at SS on the final layout (``make clock_report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain or class
+     - Release 1.0 (R1)
+     - Release 1.1 (S9)
+   * - clk_core mean, skew
+     - 267.6, 26.6 ps
+     - 261.6, 25.7 ps
+   * - clk_half mean, skew
+     - 258.2, 50.9 ps
+     - 270.4, 54.5 ps
+   * - clk_quarter mean, skew
+     - 301.2, 48.7 ps
+     - 284.2, 42.7 ps
+   * - core to half
+     - -33.3 to +28.3 ps
+     - -51.9 to +14.8 ps
+   * - half to quarter
+     - -51.0 to -12.6 ps
+     - -19.5 to +16.5 ps
+   * - quarter to half
+     - +22.2 to +72.6 ps
+     - -8.0 to +45.8 ps
+   * - quarter to core
+     - +42.5 to +50.9 ps
+     - +29.6 to +39.3 ps
+
+At FF every class lies within -35.5 and +28.2 ps. clk_quarter still
+came 23 ps after clk_core after routing where the tree stage's
+estimate had 5 ps (290.1 against 285.5 ps), so the balance on estimates
+is not exact; the remaining error sits inside the target.
+
+Power at SS on the workload fell from 48.10 to 47.54 mW: combinational
+14.47 to 13.92 mW (the hold cells among them), sequential 6.59 to 6.58, clock 3.48 to
+3.48, leakage 2.07 to 2.06, macros 23.56 in both.
+
+Repair buffers: attempt S10
+---------------------------
+
+``scripts/repair_buffers.py`` counts the buffers that repair_design and
+repair_timing add (names ``wire``, ``load_slew`` and the like) by the
+class of net they serve, with their power from the sign-off table. On
+release 1.0 and on S9 (count, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - S9
+   * - through-bus
+     - 791, 1.877
+     - 789, 1.854
+   * - scan enable
+     - 93, 0.015
+     - 93, 0.015
+   * - resets
+     - 19, 0.002
+     - 19, 0.002
+   * - high-fanout control
+     - 1,945, 1.686
+     - 1,940, 1.683
+   * - data
+     - 500, 0.382
+     - 503, 0.384
+   * - total
+     - 3,348, 3.962
+     - 3,344, 3.939
+
+Of the 1.0 buffers, 3,156 came from the placement stage's
+repair_design. The through-bus nets, each about 220 um long, carried two
+to four BUFx6f or BUFx12 repeaters at a median pitch of 52 um, put
+there by slew repair (a changed ``-max_wire_length`` left the count
+alone). The nets with more than 32 loads hung on weak drivers (SDFHx1,
+NAND2x1) as chains of BUFx6f, about ten loads each and up to 17 deep
+(``u_delay.g_antenna[0].access``: 860 loads, 51 buffers). Only 1.61 of
+the 3.96 mW leaves with a removed buffer, since its wire's switching
+power moves to the next driver.
+
+Run S10 (commit cc58d00) put one BUFx12f beside each through-bus
+source (264 nets) and one BUFx8 at the root of each signal net with more
+than 32 loads (487 nets) ahead of repair_design. Placement then added
+729 repair buffers against 3,156, and the stage gave 60,470 cells
+against 62,147 and +27.6 ps clk_core setup against +15.4. After the
+tree stage S10 had 62,815 cells against S9's 64,420. After routing,
+clk_half missed setup by 77.6 ps at SS, and the routed ECO's repair
+left -70.6 ps::
+
+    fanout_root_47212520/Y (BUFx10)   102 loads  100.80 fF   39.41
+    _080485_/Y (INVx2)                                      129.54
+    fanout_root_21712265/Y (BUFx16f)   92 loads   80.89 fF   37.60
+    _087154_/Y (OA211x2)                                    214.55
+    ...
+    slack (VIOLATED)                                        -70.60
+
+Each root buffer beside its driver met the slew limit while driving a
+net spread over the FIR, so repair_design left it, and the wire to the
+far loads cost 90 to 170 ps. S10 was stopped in the routed hold ECO and
+the change taken out (commit fae7186). A second attempt with the
+through-bus repeaters alone is recorded below where it was run.

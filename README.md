@@ -12,14 +12,43 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.0, commit 4324024, and it is signed off: run R1,
-`make release` from a clean clone of that commit, rebuilt every result
-and ended SIGNOFF PASS with `signoff run --release`, nothing open, and
-every own script passed.
+This is release 1.1, commit 5d89e2f. Run S9, `make views` and then
+`make signoff RECORD=1` on the working build of its flow, ended SIGNOFF
+PASS with every own script passing; the release run R2, `make release`
+from a clean clone of that commit, is recorded in
+`runs/release-1.1.rst`. Release 1.0 (commit 4324024, run R1,
+`runs/release-1.0.rst`) stays buildable from its commit.
+
+Release 1.1 keeps the RTL and the outline of 1.0 and changes the flow
+at three causes found in the 1.0 layout: functional hold is repaired in
+sessions that load the fast corner alone, since OpenSTA gives a
+generated clock the slow corner's latency at the fast one when both are
+loaded; hold repair may use the HB delay cells; and each divider gate
+has a buffer beside it to drive its root wire, with the domain means
+balanced at the clock-tree stage. `runs/p13-hold-by-corner-and-divided-roots.rst`
+records the causes, the changes and one attempt that failed.
+
+| Figure (SS unless named) | Release 1.0 (R1) | Release 1.1 (S9) |
+|---|---|---|
+| Placed cells | 68,594 | 64,709 |
+| Hold buffers (tree, shift, global route or routed ECO, shift ECO) | 5,453 (4,661, 540, 61, 191) | 1,568 (1,282, 262, 7, 17) |
+| Repair buffers, count and power | 3,348, 3.96 mW | 3,344, 3.94 mW |
+| Power, total | 48.10 mW | 47.54 mW |
+| Power outside the macros | 24.54 mW | 23.98 mW |
+| Power in the clock network | 3.48 mW | 3.48 mW |
+| Setup WNS, func, SS / TT / FF | +8.5 / +255.5 / +303.8 ps | +9.3 / +284.1 / +325.4 ps |
+| Hold WNS, func, SS / TT / FF | +26.8 / +14.8 / +7.8 ps | +20.1 / +14.3 / +6.9 ps |
+| Setup WNS, shift, SS | +4,993 ps | +4,918 ps |
+| Hold WNS, shift, SS / TT / FF | +12.4 / +13.7 / +4.9 ps | +20.1 / +14.3 / +6.9 ps |
+| Insertion max, core / half / quarter / hclk | 278.2 / 292.7 / 331.2 / 123.5 ps | 273.2 / 306.5 / 309.7 / 123.6 ps |
+| Skew within domains, core / half / quarter / hclk | 26.6 / 50.9 / 48.7 / 7.7 ps | 25.7 / 54.5 / 42.7 / 7.5 ps |
+| Crossing skew, worst class at SS | +72.6 ps (quarter to half) | -51.9 ps (core to half) |
+| Crossing skew, worst class at FF | +45.2 ps (quarter to half) | -35.5 ps (core to half) |
+| Starting / final utilization | 52.24 % / 54.86 % | 52.24 % / 54.14 % |
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of release 1.0 (commit 4324024),
+The picture shows the final layout of release 1.1 (run S9, commit 5d89e2f),
 drawn from its DEF without fill by `scripts/layout_picture.py`: cells
 coloured by unit, the SRAM field in the east half, the delay register
 files between the half-band and the FIR, and the pins on their edges.
@@ -34,47 +63,45 @@ and compared with the build by `signoff run` (`[[rebuilt]]`).
 
 ## Targets and results
 
-Run R1 is `make release` on commit 4324024: a clean clone with an
-empty build folder and an empty HOME, `make signoff RELEASE=1` there,
-1 h 48 min, exit 0. `signoff run --release` ended SIGNOFF PASS with 31
-checks passed (lock, rebuilt 8 of 8 on the committed hand-off set,
-faults 4 of 4 with the three that need the layout, record 20 of 20
-within 2 % of the record that 4324024 carried, run S5's; frozen, antenna and levels not
-applicable), and every own script passed: views read-back 20 of 20 and
+Run S9 is `make views` and `make signoff RECORD=1` on the working build
+of the flow at commit 5d89e2f. `signoff run --record` ended SIGNOFF
+PASS with 30 checks passed (lock, rebuilt 8 of 8 on the committed
+hand-off set, goals 8 of 8 with placed cells and power, faults 1 of 1;
+frozen, antenna and levels not applicable; the record was written, not
+compared), and every own script passed: views read-back 20 of 20 and
 both constraints checks, scan shift, four-state in both orders, clock
-report at SS and FF, and targets. Every figure below is from R1 unless
-the last column names another run; run S8 on the working build of the
-same commit gave every sign-off figure (but the RTL simulation time) and
-every clock figure equal to R1's. The
-record is `runs/release-1.0.rst`.
+report at SS and FF with the crossing design target, and targets. Every
+figure below is from S9 unless the last column names another run; the
+release run R2 on the same commit is recorded in `runs/release-1.1.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | R1, bench `test=workload` |
-| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | R1, bench `test=workload` |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | R1, bench `test=latency` |
-| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | R1, bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +8.5 / +255.5 / +303.8 ps | R1 |
-| Hold WNS, func, SS / TT / FF | 0 | +26.8 / +14.8 / +7.8 ps | R1 |
-| Setup and hold WNS, shift | 0 | setup +4,993 ps (SS), hold +12.4 / +13.7 / +4.9 ps (SS / TT / FF) | R1 |
-| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 278.2 ps clk_core, 292.7 ps clk_half, 331.2 ps clk_quarter | R1, `make clock_report` |
-| Skew within domains, SS (design target) | 80 ps (60) | 26.6, 50.9, 48.7, 7.7 ps (core, half, quarter, hclk) | R1, `make clock_report` |
-| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -33.3 to +28.3, half to quarter -51.0 to -12.6, core to quarter -35.7 to -17.4, half to core -16.8 to +15.5, quarter to half +22.2 to +72.6, quarter to core +42.5 to +50.9 ps | R1, `make clock_report` |
-| Clock-pin slew, TT | 60 ps | 20.2 ps | R1 |
-| Port register skew from the mean, clk_core, SS | 47.1 ps | 10.5 ps (through-bus stage 2; 44.1 ps in run S5) | R1 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | R1 |
-| DRC, LVS, routing | no violation | 0 beyond 23,004 stock markers, LVS clean, 0 router violations | R1 |
-| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | R1 |
-| Starting utilization | 52 % | 52.21 % (core 223.5 x 147.4 um) | P8 floorplan |
-| Final utilization | none | 54.86 % | R1 |
-| SLVT share | at most 35 % | 0.02 % | R1, `make targets_final` |
-| Placed cells | about 52,000 planned, 104,000 ceiling | 68,594 placed, 63,377 synthesized | R1 |
-| Power, workload, SS | none | 48.1 mW, 23.6 mW of it in the macros (estimate) | R1 |
-| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | R1 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | R1 |
-| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | R1, `make scan_shift` |
-| Four-state reset run | no unknown control output | pass, both reset orders | R1, `make fourstate` |
-| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | R1, `make views_check` |
+| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | S9, bench `test=workload` |
+| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | S9, bench `test=workload` |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | S9, bench `test=latency` |
+| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | S9, bench, all runs |
+| Setup WNS, func, SS / TT / FF | 0 | +9.3 / +284.1 / +325.4 ps | S9 |
+| Hold WNS, func, SS / TT / FF | 0 | +20.1 / +14.3 / +6.9 ps | S9 |
+| Setup and hold WNS, shift | 0 | setup +4,918 ps (SS), hold +20.1 / +14.3 / +6.9 ps (SS / TT / FF) | S9 |
+| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 273.2 ps clk_core, 306.5 ps clk_half, 309.7 ps clk_quarter | S9, `make clock_report` |
+| Skew within domains, SS (design target) | 80 ps (60) | 25.7, 54.5, 42.7, 7.5 ps (core, half, quarter, hclk) | S9, `make clock_report` |
+| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -51.9 to +14.8, half to quarter -19.5 to +16.5, core to quarter -21.5 to -4.3, half to core -2.1 to +29.1, quarter to half -8.0 to +45.8, quarter to core +29.6 to +39.3 ps | S9, `make clock_report` |
+| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -35.5 to +8.7, half to quarter -14.0 to +17.2, core to quarter -13.6 to -4.0, half to core +2.1 to +21.4, quarter to half -7.7 to +28.2, quarter to core +18.8 to +26.7 ps | S9, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 19.7 ps | S9 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps | 10.1 ps (through-bus stage 1) | S9 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV) | S9 |
+| DRC, LVS, routing | no violation | 0 beyond 22,367 stock markers, LVS clean, 0 router violations | S9 |
+| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S9 |
+| Starting utilization | 52 % | 52.24 % (core 223.5 x 147.4 um) | S9, floorplan report |
+| Final utilization | none | 54.14 % | S9 |
+| SLVT share | at most 35 % | 0.03 % | S9, `make targets_final` |
+| Placed cells | about 52,000 planned, 104,000 ceiling; release goal 66,500 | 64,709 placed, 63,377 synthesized | S9 |
+| Power, workload, SS | release goal 47.6 mW | 47.54 mW, 23.56 mW of it in the macros (estimate) | S9 |
+| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S9 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S9 |
+| Scan shift through 16 chains | no mismatch | pass, 5,577 flops | S9, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass, both reset orders | S9, `make fourstate` |
+| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | S9, `make views_check` |
 
 ## What is closed and what is open
 
@@ -82,48 +109,45 @@ Closed: the specification and interface description, the review table,
 the bit-exact reference model, the RTL (frozen at d5a4b01), the
 self-checking testbench, coverage and mutants above their bars, the
 functional and shift constraints, the flow from RTL to GDS, sign-off,
-the hand-off set with its read-back, and the integration notes.
-Nothing was open in `signoff run` at the release, and every limit and
-the design targets within domains are met. `signoff/pending` holds one
-project row, the crossing design target below, with its figure. The flow changes of
-P12 (far clk_core leaves, setup-only routed ECO, slew margin, net
-names, hand-off set) are recorded in
-`runs/p12-far-leaves-and-handoff.rst`.
+the hand-off set with its read-back, and the integration notes. In
+release 1.1 every limit, every design target within and between
+domains, and both release goals (placed cells, power) are met, and
+`signoff/pending` has no row.
 
 Open:
 
-- Skew at the clk_quarter to clk_half crossing pairs is +72.6 ps at SS
-  against the plan's 60 ps design target (limit 80 ps met; 58.1 ps in
-  run S5). Every clk_quarter sink came about 15 ps later than in S5
-  (mean 301.2 against 286.5 ps), while the tree at the clock-tree stage
-  was the same as P11's. The divider gate, an ICGx2, drives 98 um of
-  wire to its root buffer; the cause of the shift after routing was not
-  found.
+- The repair buffers were not reduced. One BUFx12f beside each
+  through-bus source and one BUFx8 at the root of each net with more
+  than 32 loads cut the placement stage's repair from 3,156 to 729
+  buffers (run S10), but a root buffer beside a weak driver then drove
+  92 loads over 81 fF of wire, and clk_half missed setup by 70.6 ps after
+  the routed ECO. Release 1.1 keeps repair_design's own buffering
+  (3,344 repair buffers, 3.94 mW). `runs/p13-hold-by-corner-and-divided-roots.rst`
+  gives the census by net class and the trial figures.
 
 Known weaknesses:
 
-- The flow's sessions load the slow and fast corners together, and
-  then the capturing path of a divided clock takes the slow corner's
-  delay from the clk_core port to its divider gate at the fast corner
-  too. Hold on clk_half to clk_quarter paths reads about 45 ps too
-  pessimistic there (P12: -21.0 ps against +24.7 ps with FF alone). The
-  routed ECO therefore repairs setup only, but the tree and global-route
-  stages still add hold buffers for misses that are not real.
+- OpenROAD 26Q2 gives a generated clock the slow corner's latency at
+  the fast corner when both are loaded (`tests/genclk_corners`). The
+  flow repairs functional hold with the fast corner alone, but its
+  two-corner stage reports still show false hold misses into clk_half
+  and clk_quarter (final stage: -11.4 ps against +6.9 ps with FF
+  alone), and they are read with that in mind.
+- The port budgets count from the register nearest the mean clock
+  arrival, which a session chooses over every corner it loads, so a
+  two-corner session reads port hold about 4 ps better in shift mode
+  than a single-corner one (release 1.0 layout, 6,055 endpoints).
+- The margin of the FF-only hold repair at the tree stage (10 ps)
+  rests on the 1.0 layout's change from estimates to extracted routes
+  within one clock (3 to 6 ps at the 1st percentile). Crossing and port
+  paths moved 15 to 34 ps there, through the clock arrivals that this
+  release balances. Run S9's routed hold ECO repaired 7 endpoints.
 - One mutant survives: bit 11 of the discard counter stuck at 0, which
   needs 2,048 discarded windows, about 4 million clk_core cycles, far
   beyond the bench's time. At MEM_TAPS = 2 a second one survived, the
   reset value of the antenna 1 delay bypass flag, which no port showed.
 - Each reroute on the routed database costs 8 to 10 minutes however
   few nets it touches.
-- The clock-tree stage names each far-chain buffer and its net alike;
-  the SPEF files of the routed stages therefore drop that net's nodes
-  when read (STA-1652), so the routed ECOs time the far branch without
-  its wire. The final stage renames the nets before its views and
-  extraction, so the sign-off and hand-off files are clean. Naming the
-  nets at the tree stage would rerun the signed-off flow.
-- The two shift-mode sessions (`flow/cts_shift.tcl`,
-  `flow/shift_eco.tcl`) end with the same legalization and report
-  lines.
 - The SRAM and register-file timing views are typical only, so paths
   through them carry a 10 % derate and their figures, and the power and
   IR drop that include them, are estimates. The IR drop analysis adds

@@ -7,8 +7,8 @@ row below is a fault that could be shown with a failing case, with the
 fix taken into the specification and the test or run that covers it.
 Rows R14 to R18 come from a second reading of the plan, and R19 from
 deriving the adaptation arithmetic. Rows R20 to R26 come from reading
-the release 1.0 layout, and are closed by release 1.1 (run R2) unless
-they name a row of ``signoff/pending``.
+the release 1.0 layout. Release 1.1 closes them, except R23 and R24,
+which stay open.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ they name a row of ``signoff/pending``.
      - Functional hold is repaired in sessions that load FF alone, at
        the tree stage and on the extracted routes. The fault is kept as
        a minimal case of the tool (``tests/genclk_corners``).
-     - run S10, ``scripts/hold_by_corner.tcl`` per stage
+     - run S9, ``scripts/hold_by_corner.tcl`` per stage
    * - R21
      - The hold margin of 10 ps at the tree and global-route stages was
        not derived, and every hold buffer was a BUFx2 of about 11 ps.
@@ -193,7 +193,7 @@ they name a row of ``signoff/pending``.
      - The margin rests on the measured change from tree-stage
        estimates to extracted routes (3 to 6 ps within one clock). The
        hold repair may use the HB delay cells.
-     - run S10 (hold buffers per stage)
+     - run S9 (hold cells per stage)
    * - R22
      - Each divider gate drove 100 to 130 um of wire to its root
        buffer, whose routed delay differed from the estimate by up to
@@ -203,30 +203,34 @@ they name a row of ``signoff/pending``.
      - moderate
      - A BUFx12 beside each gate drives the wire, and the tree stage
        balances the domain means by buffers ahead of the early roots.
-     - run R2, ``make clock_report`` at SS and FF
+     - run S9, ``make clock_report`` at SS and FF
    * - R23
      - Slew repair put two to four repeaters on every through-bus net
        (791 cells, 1.88 mW), where one beside the source serves.
      - minor
-     - One BUFx12f repeater beside each source before repair.
-     - run R2, ``scripts/repair_buffers.py``
+     - Open. One BUFx12f repeater beside each source before repair
+       was tried together with R24 and taken out with it.
+     - run S10, ``scripts/repair_buffers.py``
    * - R24
      - Slew repair built the loads of weak drivers with more than 32
        loads into chains of BUFx6f up to 17 deep (1,945 cells).
      - minor
-     - One BUFx8 at the root of each such net before repair.
-     - run R2, ``scripts/repair_buffers.py``
+     - Open. One BUFx8 at the root of each such net before repair
+       cut the placement stage's repair from 3,156 to 729 buffers, but
+       a root beside its driver then drove 92 loads over 81 fF, and
+       clk_half missed setup by 70.6 ps after routing.
+     - run S10, ``scripts/repair_buffers.py``
    * - R25
      - The far-chain nets of clk_core had their buffers' names, so the
        routed stages' SPEF readers dropped their nodes (STA-1652).
      - minor
      - The tree stage names them apart. The final stage fails on any
        net named like an instance.
-     - run S10 (no STA-1652 warning in the routed stages)
+     - run S9 (no STA-1652 warning in the routed stages)
    * - R26
      - The README gave the starting utilization of run P8 (52.21 %),
        while the release build's floorplan reports 52.24 %.
      - minor
      - The README and the specification give the floorplan report's
        figure.
-     - run R2, ``build/flow/reports/floorplan.txt``
+     - run S9, ``build/flow/reports/floorplan.txt``

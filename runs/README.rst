@@ -221,3 +221,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router)
      - ``p13-hold-by-corner-and-divided-roots.rst``
+   * - Release 1.1, R2
+     - 5d89e2f
+     - clean clone, ``make release``: RTL to ``signoff run --release`` (SIGNOFF PASS, nothing open, goals met)
+     - 64,709
+     - 8,775
+     - equal to S9
+     - 0
+     - equal to S9
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.1.rst``

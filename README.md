@@ -12,11 +12,12 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.1, commit 5d89e2f. Run S9, `make views` and then
-`make signoff RECORD=1` on the working build of its flow, ended SIGNOFF
-PASS with every own script passing; the release run R2, `make release`
-from a clean clone of that commit, is recorded in
-`runs/release-1.1.rst`. Release 1.0 (commit 4324024, run R1,
+This is release 1.1, commit 5d89e2f, and it is signed off: run R2,
+`make release` from a clean clone of that commit, rebuilt every result
+and ended SIGNOFF PASS with `signoff run --release`, nothing open, and
+every own script passed (`runs/release-1.1.rst`). R2's final layout is
+byte for byte that of run S9 on the working build, whose figures the
+tables below give. Release 1.0 (commit 4324024, run R1,
 `runs/release-1.0.rst`) stays buildable from its commit.
 
 Release 1.1 keeps the RTL and the outline of 1.0 and changes the flow
@@ -71,8 +72,12 @@ frozen, antenna and levels not applicable; the record was written, not
 compared), and every own script passed: views read-back 20 of 20 and
 both constraints checks, scan shift, four-state in both orders, clock
 report at SS and FF with the crossing design target, and targets. Every
-figure below is from S9 unless the last column names another run; the
-release run R2 on the same commit is recorded in `runs/release-1.1.rst`.
+figure below is from S9 unless the last column names another run. The
+release run R2 on the same commit gave 103 of the 104 sign-off figures
+equal to S9's (not the RTL simulation's runtime), the same final DEF and
+clock reports, and `signoff run --release` SIGNOFF PASS with 31 checks
+passed (lock 3 of 3, goals, faults 4 of 4, record 20 of 20 against
+S9's).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|

@@ -209,8 +209,10 @@ which stay open.
        (791 cells, 1.88 mW), where one beside the source serves.
      - minor
      - Open. One BUFx12f repeater beside each source before repair
-       was tried together with R24 and taken out with it.
-     - run S10, ``scripts/repair_buffers.py``
+       left 418 buffers on the class (run S11), but the power fell by
+       0.01 mW only, and one pin elsewhere read 329.1 ps of slew
+       against 320 ps, so it is not released.
+     - runs S10 and S11, ``scripts/repair_buffers.py``
    * - R24
      - Slew repair built the loads of weak drivers with more than 32
        loads into chains of BUFx6f up to 17 deep (1,945 cells).

@@ -232,3 +232,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``release-1.1.rst``
+   * - P13, S11
+     - a0a6d95 flow with the through-bus repeaters of cc58d00 (scratch build)
+     - GDS and views, partial sign-off (electrical failed: one pin at 329.1 ps slew)
+     - 64,339
+     - 8,751
+     - +18.9, +6.8, +596.7, +1,238.8 (extracted); sign-off +6.8 at SS
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - ``p13-hold-by-corner-and-divided-roots.rst``

@@ -282,5 +282,20 @@ left -70.6 ps::
 Each root buffer beside its driver met the slew limit while driving a
 net spread over the FIR, so repair_design left it, and the wire to the
 far loads cost 90 to 170 ps. S10 was stopped in the routed hold ECO and
-the change taken out (commit fae7186). A second attempt with the
-through-bus repeaters alone is recorded below where it was run.
+the change taken out (commit fae7186).
+
+Run S11 tried the through-bus repeaters alone (S9's flow with that
+part of cc58d00's placement stage, in a scratch build), ran the whole
+flow, and then ``signoff run --only
+size,placement,slack,corners,electrical,clocks,power,routing`` on it.
+Placement had 61,754 cells against S9's 62,147, the final layout 64,339
+placed cells against 64,709, and the through-bus class 418 buffers
+(264 of them the new repeaters) against 789. Power fell by 0.10 mW
+only, to 47.44 mW, since the class's wire switching stays (1.840
+against 1.854 mW). Setup at SS was +6.8 ps and hold at FF +8.1 ps, but
+the electrical check failed on one pin, ``_112536_/A`` at 329.1 ps of
+slew against 320 ps at SS, which the final stage's repair with a 5 %
+margin had not seen. S11 was not released, since it ended after R2 had
+started on S9's commit. Its census by class (count, mW): through-bus
+418, 1.840; scan enable 93, 0.015; resets 19, 0.002; high-fanout
+control 1,941, 1.682; data 502, 0.383; total 2,973, 3.922.

@@ -127,8 +127,12 @@ Open:
   buffers (run S10), but a root buffer beside a weak driver then drove
   92 loads over 81 fF of wire, and clk_half missed setup by 70.6 ps after
   the routed ECO. Release 1.1 keeps repair_design's own buffering
-  (3,344 repair buffers, 3.94 mW). `runs/p13-hold-by-corner-and-divided-roots.rst`
-  gives the census by net class and the trial figures.
+  (3,344 repair buffers, 3.94 mW). A second attempt with the
+  through-bus repeaters alone (run S11, not released) left 2,973
+  repair buffers, 64,339 placed cells and 47.44 mW, but one pin read
+  329.1 ps of slew against the 320 ps limit at SS.
+  `runs/p13-hold-by-corner-and-divided-roots.rst` gives the census by
+  net class and the trial figures.
 
 Known weaknesses:
 

@@ -185,10 +185,11 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
 | `make place` | synthesis, floorplan, power grid, scan, placement with tie, slew and setup repair, with a database per stage in `build/flow` |
 | `make place_shift` | scan output buffers and the scan enable tree, repaired with the shift constraints |
-| `make cts` | clock tree with functional setup and hold repair |
+| `make cts` | clock tree, a driver beside each divider gate, the domain means balanced, and functional setup repair |
+| `make cts_hold` | functional hold repair in a session with the FF corner alone |
 | `make cts_shift` | shift-mode hold repair on the built tree, then the functional mode timed again |
-| `make route` | global route with repair, and detailed route |
-| `make final` | functional ECO, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
+| `make route` | global route with setup repair, and detailed route |
+| `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode and corner, self-contained SDC per mode with its port timing, pin table, netlist and SPEF in `build/flow/views` |
 | `make handoff` | copies the abstract, the four Liberty views, the two SDC files and the pin table into `handoff/`, to be committed |
@@ -200,6 +201,8 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make signoff RECORD=1` | the same, with `signoff run --record`, which renews `runs/signoff.csv` after a change that moves the figures; commit the file |
 | `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release`: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
 | `make fourstate` | Icarus four-state reset run of the top |
+| `scripts/hold_by_corner.tcl` | the FF hold slack of every endpoint of a stage database, in a session with the corners given (`HOLD_DB`, `HOLD_SPEF`, `HOLD_MODE`, `HOLD_CORNERS`, `HOLD_OUT`) |
+| `scripts/repair_buffers.py` | repair buffers by net class with their power, from a netlist and the sign-off power table |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check and the target check |
@@ -212,10 +215,11 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `tb/` | top-level testbench and the macro and cell models it needs |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
+| `tests/genclk_corners/` | minimal case of a generated clock timed with one and with two corners loaded |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints |
 | `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configuration, locked limits and the open item |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

@@ -161,6 +161,17 @@ proc check_supplies {} {
     puts "every supply pin is connected"
 }
 
+# Legalize the placement and check rows, macros and supply pins
+proc legalize_stage {} {
+    progress "detailed placement"
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    global_connect
+    check_macros
+    check_supplies
+}
+
 proc check_grid {} {
     foreach net {VDD VSS} {
         check_power_grid -net $net

@@ -352,14 +352,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $synth_dont_use]
 repair_timing -setup -verbose
 
-# Legalize
-progress "detailed placement"
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_macros
-check_supplies
+legalize_stage
 
 # Report timing per clock, setup at the slow corner and hold at the fast one
 progress "timing reports"

@@ -20,13 +20,7 @@ set before [llength [get_cells hold*]]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 puts "cts_hold: [expr {[llength [get_cells hold*]] - $before}] hold buffers added"
 
-# Legalize
-progress "detailed placement"
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
+legalize_stage
 
 # Report hold at the fast corner
 progress "timing reports"

@@ -13,12 +13,6 @@ set_dont_use [get_lib_cells $synth_dont_use]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -verbose
 
-# Legalize
-progress "detailed placement"
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
+legalize_stage
 
 end_shift_stage cts_shift

@@ -47,14 +47,7 @@ repair_design
 progress "repair_timing"
 repair_timing -setup -verbose
 
-# Legalize
-progress "detailed placement"
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_macros
-check_supplies
+legalize_stage
 check_grid
 
 # Report timing per clock, setup at the slow corner and hold at the fast one

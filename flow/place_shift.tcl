@@ -31,13 +31,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 progress "repair_design in shift mode"
 repair_design -verbose
 
-# Legalize
-progress "detailed placement"
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
+legalize_stage
 
 # Report shift timing
 progress "timing reports"

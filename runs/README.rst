@@ -233,7 +233,7 @@ full sign-off run are in ``signoff.csv``.
      - 0 (router, sign-off drc)
      - ``release-1.1.rst``
    * - P13, S11
-     - a0a6d95 flow with the through-bus repeaters of cc58d00 (scratch build)
+     - 5d89e2f flow with the through-bus repeaters of cc58d00 (scratch build)
      - GDS and views, partial sign-off (electrical failed: one pin at 329.1 ps slew)
      - 64,339
      - 8,751

@@ -116,8 +116,9 @@ self-checking testbench, coverage and mutants above their bars, the
 functional and shift constraints, the flow from RTL to GDS, sign-off,
 the hand-off set with its read-back, and the integration notes. In
 release 1.1 every limit, every design target within and between
-domains, and both release goals (placed cells, power) are met, and
-`signoff/pending` has no row.
+domains, and both release goals (placed cells, power) are met. The
+release commit had no `signoff/pending`; a later commit lists there the
+one open item below, the repair-buffer reduction, with its figures.
 
 Open:
 
@@ -220,6 +221,6 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints |
 | `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits and the open item |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

@@ -97,4 +97,8 @@ Not run
 -------
 
 The stage reports of R2 other than the final DEF and the clock reports
-were not compared with S9's one by one.
+were not compared with S9's one by one. Commit 796466e, after the
+release, changed the flow only by folding the legalization steps into
+``legalize_stage``; the stages from placement to cts_shift were rerun
+with it from S9's scan database and gave equal timing and cell reports,
+and the routed stages were not rerun.

@@ -17,7 +17,10 @@ This is release 1.1, commit 5d89e2f, and it is signed off: run R2,
 and ended SIGNOFF PASS with `signoff run --release`, nothing open, and
 every own script passed (`runs/release-1.1.rst`). R2's final layout is
 byte for byte that of run S9 on the working build, whose figures the
-tables below give. Release 1.0 (commit 4324024, run R1,
+tables below give. After the release, commit 796466e folded the
+legalization steps of five stages into one procedure; a rerun of
+placement to the shift-mode tree stage gave reports equal to S9's, and
+the later stages were not rerun. Release 1.0 (commit 4324024, run R1,
 `runs/release-1.0.rst`) stays buildable from its commit.
 
 Release 1.1 keeps the RTL and the outline of 1.0 and changes the flow

@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final scan_shift early model bench fourstate signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -64,7 +64,7 @@ $(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/pdn.odb
 	$(OPENROAD) -log $(FLOW)/scan.log flow/scan.tcl
 
 $(FLOW)/place.inputs: FORCE
-	scripts/stamp.sh $@ flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs $(FLOW)/scan.odb
 	$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl
@@ -157,7 +157,7 @@ $(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
 VIEW_DIR := $(FLOW)/views
 VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_$(mode)_$(corner).lib))
 VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
-HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv
+HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv curlew_pimc_spares.csv
 
 $(VIEW_DIR)/curlew_pimc_%.lib: $(FLOW)/final.odb flow/views.tcl constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc
 	mkdir -p $(VIEW_DIR)
@@ -175,7 +175,19 @@ $(VIEW_DIR)/curlew_pimc_%_ports.txt: $(VIEW_DIR)/curlew_pimc_%.sdc ;
 $(VIEW_DIR)/curlew_pimc_pins.csv: $(VIEW_DIR)/curlew_pimc_func_ports.txt $(VIEW_DIR)/curlew_pimc_shift_ports.txt flow/handoff.tcl
 	HANDOFF_MODE=pins $(OPENROAD) -log $(VIEW_DIR)/handoff_pins.log flow/handoff.tcl
 
-views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.csv
+# Spare cell inventory of the final layout
+# Its verdict is judged by 'make spares', which make signoff runs, so a miss here does not stop the views.
+$(VIEW_DIR)/curlew_pimc_spares.csv: $(FLOW)/final.odb scripts/check_spares.tcl flow/config.tcl
+	mkdir -p $(VIEW_DIR)
+	CHECK_DB=$(FLOW)/final.odb SPARE_INVENTORY=$@ $(OPENROAD) -log $(VIEW_DIR)/spares.log scripts/check_spares.tcl \
+	    || echo "spares: the inventory's check failed, see make spares"
+	test -s $@
+
+# Spare cells: count, mix, open inputs and reach on the final layout
+spares: $(FLOW)/final.odb
+	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/spares.log scripts/check_spares.tcl
+
+views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.csv $(VIEW_DIR)/curlew_pimc_spares.csv
 	cp $(FLOW)/final.v $(VIEW_DIR)/curlew_pimc.v
 	cp $(FLOW)/final.spef $(VIEW_DIR)/curlew_pimc.spef
 	cp $(FLOW)/final.gds $(VIEW_DIR)/curlew_pimc.gds
@@ -194,6 +206,28 @@ views_check: views
 	for mode in func shift; do \
 	    HANDOFF_MODE=$$mode timeout 1200 $(OPENROAD) -log build/views_check/handoff_$$mode.log scripts/handoff_check.tcl; \
 	done
+
+# Metal-only ECO on spare cells, from the final database into its own folder, and its sign-off with [frozen]
+ECO := build/eco
+ECO_CONFIG := signoff/curlew_pimc_eco.toml
+
+$(ECO)/spare_trial.inputs: FORCE
+	mkdir -p $(ECO)
+	scripts/stamp.sh $@ eco/spare_trial.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(ECO)/final.odb: $(ECO)/spare_trial.inputs $(FLOW)/final.odb $(FLOW)/final.spef
+	$(OPENROAD) -log $(ECO)/spare_trial.log eco/spare_trial.tcl
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/gds.sh
+	GDS_DIR=$(ECO) flow/gds.sh
+
+eco_trial: $(ECO)/final.gds
+	CHECK_DB=$(ECO)/final.odb $(OPENROAD) -log $(ECO)/spares.log scripts/check_spares.tcl
+	CHECK_DB=$(ECO)/final.odb CHECK_SPEF=$(ECO)/final.spef CLOCK_CORNER=SS $(OPENROAD) -log $(ECO)/clock_report_SS.log scripts/clock_report.tcl
+	CHECK_DB=$(ECO)/final.odb CHECK_SPEF=$(ECO)/final.spef CLOCK_CORNER=FF $(OPENROAD) -log $(ECO)/clock_report_FF.log scripts/clock_report.tcl
+
+eco_signoff: eco_trial
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
 CLOCK_DB ?= $(FLOW)/final.odb
 CLOCK_SPEF ?= $(FLOW)/final.spef
@@ -231,8 +265,14 @@ RECORD ?= 0
 RELEASE ?= 0
 signoff: views
 	status=0; \
+	mkdir -p $(ECO); \
+	$(MAKE) eco_trial > $(ECO)/eco_trial.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
 	    $(if $(filter 1,$(RELEASE)),--release) || status=1; \
+	wait $$eco || { status=1; echo "make signoff: the ECO trial failed"; }; \
+	tail -n 40 $(ECO)/eco_trial.log; \
+	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \

@@ -87,11 +87,23 @@ proc check_constrained {} {
     set handle [open $report_dir/check_setup.txt w]
     puts $handle $setup_log
     close $handle
-    if {[string trim $setup_log] ne ""} {
+
+    # Pass over the spare flops, whose clock pins are tied low until an ECO takes them into use
+    set spares 0
+    set remaining {}
+    foreach line [split [string trim $setup_log] \n] {
+        if {[regexp {^\s+spare_\d+_flop_\d+/CLK$} $line]} {
+            incr spares
+        } else {
+            lappend remaining $line
+        }
+    }
+    set remaining [lsearch -all -inline -not -exact $remaining "Warning: There are $spares unclocked register/latch pins."]
+    if {[llength $remaining]} {
         puts [string range $setup_log 0 2000]
         error "check_setup is not clean, see $report_dir/check_setup.txt"
     }
-    puts "check_setup clean"
+    puts "check_setup clean apart from $spares spare flops"
 }
 
 proc block_instances {} {
@@ -140,6 +152,10 @@ proc check_macros {} {
     }
     puts "[expr {[llength $boxes] / 2}] macros placed legally"
 }
+
+# global_connect warns once for every dont_touch spare and tie (ODB-0383); their supplies are connected when they
+# are inserted, and check_supplies below counts every open supply pin.
+suppress_message ODB 383
 
 proc check_supplies {} {
     set open 0

@@ -89,3 +89,28 @@ set clock_wire_layer M5
 # The HB delay cells, which the synthesis list bars with every *xp* cell, cut the tree-stage hold repair of run
 # S9 from 2,866 BUFx2 to 1,282 cells at a 10 ps margin.
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Spare cells
+# Each cluster holds this mix, with its inputs on TIELO cells of the RVT flavour, which the flow's tie repair
+# (LVT) never splits. The grid follows the logic, and any logic cell farther than the placement reach from a
+# cluster gets a cluster of its own, which leaves room below the 25 um design target for later cells.
+set spare_mix {
+    inv2 INVx2 2
+    inv4 INVx4 1
+    buf2 BUFx2 1
+    buf4 BUFx4f 1
+    delay HB1xp67 1
+    nand NAND2x1 2
+    nor NOR2x1 2
+    aoi21 AOI21x1 1
+    oai21 OAI21x1 1
+    aoi22 AOI22x1 1
+    oai22 OAI22x1 1
+    flop SDFHx1 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pins_per_tie 8
+set spare_grid {9 6}
+set spare_grid_min_cells 40
+set spare_place_reach_um 20.0
+set spare_reach_um 25.0

@@ -39,7 +39,6 @@ proc instance_states {} {
 # Reroute every net on a new, resized or moved instance
 # Call after 'global_route -start_incremental', the edits and detailed_placement. Returns the count of changed instances.
 proc reroute_changed {before label} {
-    global report_dir
     set block [ord::get_db_block]
     set after [instance_states]
     set touched_nets {}
@@ -54,10 +53,19 @@ proc reroute_changed {before label} {
         }
     }
     puts "$label: $changed instances new, resized or moved; [dict size $touched_nets] nets to reroute"
+    reroute_nets $touched_nets $label
+    return $changed
+}
+
+# Route the given nets again, a dict of name and net
+# Call after 'global_route -start_incremental' and the edits.
+proc reroute_nets {touched_nets label} {
+    global report_dir
+    set block [ord::get_db_block]
     if {![dict size $touched_nets]} {
         global_route -end_incremental
         puts "$label: nothing to reroute"
-        return 0
+        return
     }
     dict for {name net} $touched_nets {
         set wire [$net getWire]
@@ -123,7 +131,6 @@ proc reroute_changed {before label} {
     if {$violations > 0} {
         error "the $label route left $violations DRC violations"
     }
-    return $changed
 }
 
 # Repair functional setup where a clock misses, and split shared tie cells
@@ -134,9 +141,9 @@ proc repair_functional {label} {
     set misses [functional_setup_misses]
     puts "$label: [llength $misses] clocks below zero setup slack: $misses"
 
-    # Find tie cells that drive more than one pin
+    # Find tie cells that drive more than one pin, apart from the spares' ties
     foreach inst [$block getInsts] {
-        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 2} {

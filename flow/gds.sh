@@ -2,7 +2,7 @@
 # Curlew-PIMC GDS merge
 set -eo pipefail
 
-flow_dir=build/flow
+flow_dir=${GDS_DIR:-build/flow}
 platform_dir=$FLOW_HOME/platforms/asap7
 lef_dir=$platform_dir/lef
 

@@ -36,6 +36,10 @@ foreach {cell port} [concat $tie_low $tie_high] {
     repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
 
+# Insert the spare cell clusters where the logic has settled
+progress "spare cells"
+source flow/spares.tcl
+
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -49,6 +53,13 @@ repair_timing -setup -verbose
 
 legalize_stage
 check_grid
+
+# Hold the spares where legalization put them, so that no later stage moves them
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Report timing per clock, setup at the slow corner and hold at the fast one
 progress "timing reports"

@@ -383,13 +383,19 @@ if {$scan_inserted} {
     }
     judge [expr {$chains == $scan_chain_count}] "scan chains" "$chains of $scan_chain_count stitched, each within one clock domain [lrange $bad_chains 0 3]"
 
+    # Spare flops stay out of the chains
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
-            incr scan_flops
+            if {[string match spare_* [$inst getName]]} {
+                incr spare_flops
+            } else {
+                incr scan_flops
+            }
         }
     }
-    judge [expr {[dict size $on_chain] == $scan_flops}] "scan coverage" "[dict size $on_chain] of $scan_flops scan flops on a chain"
+    judge [expr {[dict size $on_chain] == $scan_flops}] "scan coverage" "[dict size $on_chain] of $scan_flops scan flops on a chain, $spare_flops spare flops apart"
 }
 
 # Check the SLVT share and report utilization of the database as it stands

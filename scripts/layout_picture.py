@@ -32,6 +32,7 @@ UNITS = [
 FLOW_CLASSES = [
     ("clock_tree", "Clock tree", 0x8c8c8c),
     ("flow", "Flow buffers and ties", 0xc8c8c8),
+    ("spare", "Spare cells", 0xff0000),
 ]
 
 # Hierarchy prefix of a flat instance name to unit
@@ -237,6 +238,8 @@ def placed_box(x, y, orient, width, height):
 
 
 def name_class(name, master):
+    if name.startswith("spare_"):
+        return "spare"
     if CLOCK_TREE_NAMES.search(name):
         return "clock_tree"
     if FLOW_NAMES.match(name) or TIE_CELLS.match(master):

@@ -655,16 +655,20 @@ def main():
             say(f"chain {index:2d} {len(flops):5d} flops, inversions {inversions} ({state}), buffering cells {buffers}, "
                 f"{graph.name(flops[0])} to {graph.name(flops[-1])}")
 
-        # Check that every flop is on a chain
+        # Check that every flop is on a chain, apart from the spare flops, which stay out of the chains
         loose = []
+        spares = 0
         for index, (master, name, _) in enumerate(netlist.instances):
             cell = cells.get(master)
             if cell is not None and cell.kind in ("scan", "flop", "latch") and index not in owner:
-                loose.append(f"{plain(name)} ({master})")
+                if plain(name).startswith("spare_"):
+                    spares += 1
+                else:
+                    loose.append(f"{plain(name)} ({master})")
         if loose:
             raise Failure(f"{len(loose)} flops or latches are on no chain: {', '.join(loose[:5])}")
         total = sum(len(flops) for flops, _ in chains)
-        say(f"traced {len(chains)} chains, {total} flops, every flop on one chain")
+        say(f"traced {len(chains)} chains, {total} flops, every flop on one chain but {spares} spare flops")
 
         # Compare with the flow's own chain report
         if options.report and os.path.exists(options.report):

@@ -140,6 +140,14 @@ release = true
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
 [[fault]]
+name = "spare_clusters_removed"
+build = "openroad -exit -no_init tests/faults/spare_clusters_removed.tcl"
+command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_spares.tcl"
+says = "FAIL spare reach"
+release = true
+needs = ["build/flow/final.odb"]
+
+[[fault]]
 name = "chain_ends_on_sync"
 build = "openroad -exit -no_init tests/faults/chain_ends_on_sync.tcl"
 command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_targets.tcl"

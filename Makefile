@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -223,11 +223,24 @@ $(ECO)/final.gds: $(ECO)/final.odb flow/gds.sh
 
 eco_trial: $(ECO)/final.gds
 	CHECK_DB=$(ECO)/final.odb $(OPENROAD) -log $(ECO)/spares.log scripts/check_spares.tcl
-	CHECK_DB=$(ECO)/final.odb CHECK_SPEF=$(ECO)/final.spef CLOCK_CORNER=SS $(OPENROAD) -log $(ECO)/clock_report_SS.log scripts/clock_report.tcl
-	CHECK_DB=$(ECO)/final.odb CHECK_SPEF=$(ECO)/final.spef CLOCK_CORNER=FF $(OPENROAD) -log $(ECO)/clock_report_FF.log scripts/clock_report.tcl
+	for corner in SS FF; do \
+	    CHECK_DB=$(ECO)/final.odb CHECK_SPEF=$(ECO)/final.spef CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(ECO)/reports \
+	        $(OPENROAD) -log $(ECO)/clock_report_$$corner.log scripts/clock_report.tcl; \
+	done
+	python3 scripts/route_diff.py $(FLOW)/final.def $(ECO)/final.def | tee $(ECO)/reports/route_diff.txt
 
 eco_signoff: eco_trial
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+
+# IR drop with each macro at its Liberty power alone, beside the sign-off's, which adds the specification's
+# macro powers to Liberty's. Sign-off's own power and ir checks run on a copy of the configuration whose limits
+# lack those additions; the figure is for the record, and the sign-off verdict stays the full run's.
+IR_LIBERTY := build/ir_liberty
+ir_liberty: $(FLOW)/final.odb $(FLOW)/final.gds
+	mkdir -p $(IR_LIBERTY)
+	grep -v '^macro_mw' signoff/curlew_pimc.limits.toml > $(IR_LIBERTY)/liberty_macros.limits.toml
+	sed -e 's|^include = .*|include = "$(IR_LIBERTY)/liberty_macros.limits.toml"|' $(SIGNOFF_CONFIG) > $(IR_LIBERTY)/curlew_pimc.toml
+	signoff run $(IR_LIBERTY)/curlew_pimc.toml --only power,ir --out build/signoff/ir_liberty -j $(SIGNOFF_JOBS)
 
 CLOCK_DB ?= $(FLOW)/final.odb
 CLOCK_SPEF ?= $(FLOW)/final.spef

@@ -220,6 +220,52 @@ clk_quarter    11-14   375, 376    1,502
 hclk           15      224         224
 =============  ======  ==========  =====
 
+Spare cells and metal-only changes
+----------------------------------
+
+The layout carries 44 clusters of 15 spare cells, placed where the
+logic is, so that a change after the base layers are fixed can be made
+in metal alone. The specification's floorplan part gives the mix, the
+tie-off and the rules by which they are placed and kept. No logic cell
+lies farther than 25 um from a cluster. ``handoff/curlew_pimc_spares.csv``
+lists every spare and spare tie with its cell, centre (um), state and
+input nets; ``make spares`` checks the count, the mix, that no spare
+input is open, and the reach on the final layout.
+
+To pick spares for a change, take the cluster nearest the nets that you
+change, from the inventory, and use cells whose state is ``spare``. A
+spare gate's inputs sit on a tie net ``spare_<cluster>_low_<n>``; you
+move the inputs that you use onto the logic's nets and connect the
+output, and leave the unused inputs of a used gate tied. A spare flop
+gets its clock from the leaf net that clocks the registers it talks to,
+and keeps its scan enable and scan data tied low, so it stays out of
+the scan chains.
+
+A change is a script on the final database, as ``eco/spare_trial.tcl``
+is:
+
+#. Open the final database with its SPEF in a session of the mode
+   (``open_session`` in ``flow/common.tcl``).
+#. Start the incremental global route (``global_route
+   -start_incremental``).
+#. Clear dont_touch on each spare that you use and on the tie nets it
+   leaves, then disconnect and connect pins with ``dbITerm``; new nets
+   are created with ``dbNet_create``. Every net that gains or loses a
+   pin is collected.
+#. Route those nets again (``reroute_nets`` in ``flow/eco.tcl``): their
+   wires are destroyed, the global route is ended, and the detailed
+   router runs, again on the nets around any pin that loses its access
+   points.
+#. Write the database, DEF, netlist and SDC into the change's own
+   folder, extract its SPEF, and report timing.
+
+No cell is added, removed, moved or resized, and fill stays in place.
+The change has its own sign-off configuration,
+``signoff/curlew_pimc_eco.toml``, with the same limits and a ``[frozen]``
+table that starts from the base's final database and keeps
+``base_layers``, ``pins`` and ``outline``; ``make eco_signoff`` runs
+the change, its GDS, the spare and clock scripts, and that sign-off.
+
 Views
 -----
 
@@ -231,24 +277,35 @@ with the one just built (``[[rebuilt]]``), so the committed set is the
 one that the signed-off layout gives. GDS, netlist and SPEF are built by
 ``make views`` and not committed.
 
-==================================  ==========================================================
-File                                Use
-==================================  ==========================================================
-``handoff/curlew_pimc.lef``         abstract for floorplan, placement and routing above: every
-                                    pin with its layer and shape, M1 to M7 obstructed, and the
-                                    M7 straps as the VDD and VSS pins
-``handoff/curlew_pimc_func_SS.lib`` functional setup
-``handoff/curlew_pimc_func_FF.lib`` functional hold
-``handoff/curlew_pimc_shift_SS.lib`` shift setup (``clk_core`` is the only clock pin)
-``handoff/curlew_pimc_shift_FF.lib`` shift hold
-``handoff/curlew_pimc_func.sdc``    the block's functional constraints, self-contained
-``handoff/curlew_pimc_shift.sdc``   the block's shift constraints, self-contained
-``handoff/curlew_pimc_pins.csv``    pin table: pin, direction, edge, layer, centre, clock
-``build/flow/views/curlew_pimc.gds``  layout for the chip merge (SRAM and register-file cells
-                                    are empty, because the kit has abstracts only for them)
-``build/flow/views/curlew_pimc.v``  final netlist, for gate-level simulation and LVS above
-``build/flow/views/curlew_pimc.spef`` extracted parasitics, for flat timing with the netlist
-==================================  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``handoff/curlew_pimc.lef``
+     - abstract for floorplan, placement and routing above: every pin with its layer and shape, M1 to M7 obstructed, and the M7 straps as the VDD and VSS pins
+   * - ``handoff/curlew_pimc_func_SS.lib``
+     - functional setup
+   * - ``handoff/curlew_pimc_func_FF.lib``
+     - functional hold
+   * - ``handoff/curlew_pimc_shift_SS.lib``
+     - shift setup (``clk_core`` is the only clock pin)
+   * - ``handoff/curlew_pimc_shift_FF.lib``
+     - shift hold
+   * - ``handoff/curlew_pimc_func.sdc``
+     - the block's functional constraints, self-contained
+   * - ``handoff/curlew_pimc_shift.sdc``
+     - the block's shift constraints, self-contained
+   * - ``handoff/curlew_pimc_pins.csv``
+     - pin table: pin, direction, edge, layer, centre, clock
+   * - ``handoff/curlew_pimc_spares.csv``
+     - spare cell inventory: name, cell, centre, state, input nets
+   * - ``build/flow/views/curlew_pimc.gds``
+     - layout for the chip merge (SRAM and register-file cells are empty, because the kit has abstracts only for them)
+   * - ``build/flow/views/curlew_pimc.v``
+     - final netlist, for gate-level simulation and LVS above
+   * - ``build/flow/views/curlew_pimc.spef``
+     - extracted parasitics, for flat timing with the netlist
 
 ``flow/views.tcl`` writes each Liberty view in a session of its own,
 with one corner loaded, from its mode's constraints less the port
@@ -283,8 +340,9 @@ The SRAM and register-file macros (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeregfile_64x64``) have typical timing views
 only. Their cell delays carry a 10 % derate in both modes, twice the
 5 % on every other cell and net, and any timing through them is an
-estimate, as are the power and IR drop that include them. As the
-specification's power grid section sets, the IR drop analysis takes
-1.5, 0.9 and 0.6 mW for each 256x128, 256x64 and register-file macro,
-10.8 mW for the ten, which is less than the 23.6 mW that the power
-analysis takes from their Liberty views.
+estimate, as are the power and IR drop that include them. The power
+and IR drop analyses of the sign-off give each macro its Liberty power
+and add the specification's figure to it (1.5, 0.9 and 0.6 mW for each
+256x128, 256x64 and register-file macro), 23.6 mW for the ten, of which
+12.8 mW is Liberty's. With Liberty's power alone the drop is lower
+(``make ir_liberty``).

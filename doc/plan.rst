@@ -608,6 +608,98 @@ resets, alignment and test ports on the south edge.
 Macros are routing obstructions on M1 to M4, so M5 to M7 pass over
 them. Signal and supply routing ends at M7.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a logic change after the base
+layers are fixed can be made in metal alone. The spares are about 1 %
+of the placed cells. A late change in a block of this kind is a few
+gates in one unit (an inverted enable, a missed qualifier, a hold
+fix), and 1 % puts fifteen spares within 25 um of every logic cell at a
+cost of 0.3 % of the cell area and, from the Liberty leakage tables,
+about 0.01 mW at SS, since the spares never switch.
+
+Each cluster holds the same mix of LVT cells, at the drives of the logic
+that a change would join:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Typical use
+   * - ``inv2``
+     - INVx2
+     - 2
+     - inversion, or the pair as a buffer
+   * - ``inv4``
+     - INVx4
+     - 1
+     - a longer or wider net
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4f
+     - 1 each
+     - repeaters
+   * - ``delay``
+     - HB1xp67
+     - 1
+     - a hold fix, as the flow's own hold repair makes them
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - qualifiers and enables
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or terms and two-input multiplexers
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - a register or a pipeline stage
+
+The clusters follow the logic. After global placement the core is
+divided into a grid of 9 x 6 boxes (24.8 x 24.6 um). Every box with at
+least 40 logic cells gets a cluster at its centre or, where a macro and
+its halo cover the centre, at the centroid of the box's logic. Any logic
+cell still farther than 20 um from a cluster then gets a cluster at the
+centroid of the uncovered cells around it. No cluster lands on the SRAM
+field, and the channels and the east strip get clusters where their
+logic lies. The 5 um between the 20 um used here and the 25 um design
+target leave room for legalization and for the cells that the tree,
+hold and ECO stages add. The cells of a cluster are placed in two rows
+about its point, legalized with the logic and then held (placement
+status FIRM), so that no later stage moves them.
+
+Spares are named ``spare_<cluster>_<role>_<n>``. Every input, the flop's
+clock, data, scan data and scan enable included, is tied low through a
+TIELOx1 cell of the RVT flavour, eight pins to a tie cell, named
+``spare_<cluster>_tie_<n>`` on net ``spare_<cluster>_low_<n>``. Outputs
+are left open. The logic's own ties are LVT, and the flow splits every
+shared LVT tie, so the spare ties are a different cell to keep the
+repair from splitting them. The spare gates, their ties and the tie nets
+are dont_touch, so repair, buffer removal and the ECO stages pass them
+by. The spare flops cannot be dont_touch, because the tree builder stops
+on a dont_touch flop (ODB-0370). No stage removes a flop, and a flop
+whose clock pin sits on a tie net is not a sink of any tree.
+
+The spare flops stay out of the scan chains. A flop in a chain must be
+clocked, which would hang 44 idle sinks on the clock trees, and a spare
+taken into use later would change a chain's length under the test
+patterns. The scan shift simulation and the chain targets count them
+apart by name, and the flow's constraint check accepts their tied clock
+pins and nothing else unclocked.
+
+To use a spare flop, you move its clock pin from its tie net to the
+leaf net that clocks the registers it talks to, and leave its scan
+enable and scan data tied low. The leaf then drives one more pin
+(about 0.6 fF) and a few micrometres of wire, which delays that leaf's
+sinks by well under a picosecond, so the domain's skew stays as it was.
+The flop stays out of the chains and is not tested by scan. Where
+that coverage matters, its scan enable and scan data can be moved onto
+``scan_en`` and a chain net in the same change, and the pattern set
+must then follow the longer chain.
+
 Power grid
 ----------
 

@@ -2,6 +2,9 @@
 source flow/common.tcl
 source flow/eco.tcl
 
+# Run on six threads, since make signoff runs the sign-off command on eight beside this stage
+set_thread_count 6
+
 set base_dir $flow_dir
 set flow_dir build/eco
 set report_dir $flow_dir/reports

@@ -20,7 +20,24 @@ foreach inst [$block getInsts] {
     lappend logic_x [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend logic_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-puts "spares: [llength $logic_x] logic cells, [llength $keepouts] macro keep-outs"
+
+# Take the macros' signal pins as points to reach as well
+# The tree stage puts a clock buffer beside each macro clock pin and hold repair puts buffers beside its inputs,
+# and in run S12 two macro clock buffers above the output windows lay 28 and 32 um from the nearest cluster.
+set reach_x $logic_x
+set reach_y $logic_y
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend reach_x $x
+            lappend reach_y $y
+        }
+    }
+}
+puts "spares: [llength $logic_x] logic cells, [expr {[llength $reach_x] - [llength $logic_x]}] macro pins, [llength $keepouts] macro keep-outs"
 
 proc in_keepout {x y} {
     global keepouts
@@ -72,7 +89,7 @@ set grid_clusters [llength $clusters]
 # Each new cluster goes to the centroid of the uncovered cells within reach of the first one left.
 set reach [expr {$spare_place_reach_um * $dbu}]
 set distance {}
-foreach x $logic_x y $logic_y {
+foreach x $reach_x y $reach_y {
     set nearest 1e18
     foreach cluster $clusters {
         lassign $cluster cx cy
@@ -92,12 +109,12 @@ while {1} {
     if {[llength $clusters] >= 200} {
         error "spares: more than 200 clusters needed"
     }
-    set fx [lindex $logic_x $first]
-    set fy [lindex $logic_y $first]
+    set fx [lindex $reach_x $first]
+    set fy [lindex $reach_y $first]
     set count 0
     set sum_x 0.0
     set sum_y 0.0
-    foreach x $logic_x y $logic_y d $distance {
+    foreach x $reach_x y $reach_y d $distance {
         if {$d > $reach && hypot($x - $fx, $y - $fy) <= $reach} {
             incr count
             set sum_x [expr {$sum_x + $x}]
@@ -111,7 +128,7 @@ while {1} {
         set cy $fy
     }
     lappend clusters [list $cx $cy]
-    set distance [lmap x $logic_x y $logic_y d $distance {expr {min($d, hypot($x - $cx, $y - $cy))}}]
+    set distance [lmap x $reach_x y $reach_y d $distance {expr {min($d, hypot($x - $cx, $y - $cy))}}]
 }
 puts "spares: $grid_clusters clusters on the grid, [expr {[llength $clusters] - $grid_clusters}] more for reach"
 

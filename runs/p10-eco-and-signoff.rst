@@ -1,5 +1,5 @@
 P10: final stage, GDS and the first full sign-off runs
-=====================================================
+======================================================
 
 P10 reruns ``flow/route.tcl`` on the clock-tree database of commit
 f984d29, then adds the stages that end at GDS: ``flow/shift_eco.tcl``

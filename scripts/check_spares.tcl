@@ -133,8 +133,12 @@ foreach cell $logic {
         set worst_at [format "(%.1f, %.1f)" [um $x] [um $y]]
     }
 }
-judge [expr {[llength $centres] && [um $worst] <= $spare_reach_um}] "spare reach" \
-    [format "%d logic cells, farthest %.1f um from a cluster at %s (limit %.0f um)" [llength $logic] [um $worst] $worst_at $spare_reach_um]
+if {[llength $centres]} {
+    judge [expr {[um $worst] <= $spare_reach_um}] "spare reach" \
+        [format "%d logic cells, farthest %.1f um from a cluster at %s (limit %.0f um)" [llength $logic] [um $worst] $worst_at $spare_reach_um]
+} else {
+    judge 0 "spare reach" "no cluster"
+}
 
 # Write the inventory
 if {$inventory ne ""} {

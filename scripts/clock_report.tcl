@@ -8,6 +8,8 @@ set core_limit [setting CORE_LIMIT_PS 350]
 set divided_limit [setting DIVIDED_LIMIT_PS 420]
 set skew_limit [setting SKEW_LIMIT_PS 80]
 set crossing_target [setting CROSSING_TARGET_PS 60]
+set report_dir [setting CLOCK_REPORT_DIR $report_dir]
+file mkdir $report_dir
 if {![file exists $database]} {
     puts "FAIL no database '$database'"
     exit 1

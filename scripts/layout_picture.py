@@ -32,7 +32,7 @@ UNITS = [
 FLOW_CLASSES = [
     ("clock_tree", "Clock tree", 0x8c8c8c),
     ("flow", "Flow buffers and ties", 0xc8c8c8),
-    ("spare", "Spare cells", 0xff0000),
+    ("spare", "Spare cells and their ties", 0xff0000),
 ]
 
 # Hierarchy prefix of a flat instance name to unit
@@ -451,6 +451,18 @@ def main():
     for name, box in boxes.items():
         cell_layers[classes[name]].insert(box)
 
+    # Mark each spare cluster, which is too small to see at this scale
+    clusters = collections.defaultdict(db.Box)
+    for name, box in boxes.items():
+        if classes[name] == "spare":
+            clusters[name.split("_")[1]] += box
+    cluster_fill = layer(0xff0000)
+    cluster_ring = layer(0x000000)
+    for box in clusters.values():
+        mark = box.enlarged(round(3 * pixel), round(3 * pixel))
+        cluster_fill.insert(mark)
+        cluster_ring.insert(outline(mark, 1))
+
     # Draw macros with their labels
     macro_shapes = layer(0x202020)
     macro_text = layer(0x202020)
@@ -524,7 +536,8 @@ def main():
         return row_y + 8
 
     row_y = notes(("Clock tree = CTS buffers, root inverters,", "   far-leaf branch, macro clock buffers",
-                   "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells"), row_y)
+                   "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells",
+                   f"Spare cells = {len(clusters)} clusters, red squares"), row_y)
     write(ink, "Macros", legend_x, row_y, 11)
     row_y += 19
     row_y = notes(("BASIS = basis window SRAM 256x128,", "   written by windows, read by adaptation",

@@ -229,7 +229,7 @@ eco_trial: $(ECO)/final.gds
 	done
 	python3 scripts/route_diff.py $(FLOW)/final.def $(ECO)/final.def | tee $(ECO)/reports/route_diff.txt
 
-eco_signoff: eco_trial
+eco_signoff: $(ECO)/final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
 # IR drop with each macro at its Liberty power alone, beside the sign-off's, which adds the specification's
@@ -272,6 +272,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Full sign-off: every result rebuilt, the sign-off command, then the project's own checks
+# The spare-cell ECO trial runs beside the sign-off command, and its own sign-off beside the project's scripts.
 # Every step runs even after a failure, and the target fails if any did. The run is compared with the committed
 # record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
 RECORD ?= 0
@@ -284,13 +285,15 @@ signoff: views
 	    $(if $(filter 1,$(RELEASE)),--release) || status=1; \
 	wait $$eco || { status=1; echo "make signoff: the ECO trial failed"; }; \
 	tail -n 40 $(ECO)/eco_trial.log; \
-	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) eco_signoff > $(ECO)/eco_signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
+	wait $$eco || { status=1; echo "make signoff: the ECO sign-off failed"; }; \
+	cat $(ECO)/eco_signoff.log; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 

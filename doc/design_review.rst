@@ -8,7 +8,8 @@ fix taken into the specification and the test or run that covers it.
 Rows R14 to R18 come from a second reading of the plan, and R19 from
 deriving the adaptation arithmetic. Rows R20 to R26 come from reading
 the release 1.0 layout. Release 1.1 closes them, except R23 and R24,
-which stay open.
+which stay open. Rows R27 to R30 come from reading release 1.1 and its
+record, and release 1.2 closes them.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,51 @@ which stay open.
      - The README and the specification give the floorplan report's
        figure.
      - run S9, ``build/flow/reports/floorplan.txt``
+   * - R27
+     - The layout has no spare cells, so any change after the base
+       layers are fixed needs a new base for all four instances on the
+       chip.
+     - serious
+     - 45 clusters of 15 spares (675 cells, about 1 %), placed where the
+       logic and the macro pins are, tied low and protected, as the
+       specification's floorplan part sets. A metal-only change on them
+       is a scripted stage with its own sign-off and a ``[frozen]``
+       table.
+     - runs S13 and R3, ``make spares``; ECO trial E1,
+       ``make eco_signoff``
+   * - R28
+     - The README gives shift hold at SS, TT and FF equal to the
+       functional row, while the stage table of the 1.1 record gives
+       +5.3 ps for shift at FF alone on the same layout.
+     - minor
+     - Both rows are right, and they measure different things. The
+       sign-off's shift mode holds ``test_mode`` at 1, and its worst
+       hold path at each corner is the same path as the functional
+       mode's (at FF the output window's ``addr_in[0]`` from
+       ``u_window.writeback_index[1]_reg``, +6.9 ps in run S9). The
+       flow's shift sessions lift the case on ``test_mode`` so that
+       OpenSTA passes clock edges through the divider gates, and
+       there the worst endpoint was ``u_window.fetch_data[15]_reg/D``
+       (+5.3 ps). The release record names each mode's worst hold
+       path at FF from the sign-off's items.
+     - run S9 and release run R3, sign-off slack items
+   * - R29
+     - Commit 796466e, which legalizes five stages through one
+       procedure, was run from placement to the shift-mode tree stage
+       only.
+     - minor
+     - Release 1.2 is built in full with it.
+     - runs S13 and R3
+   * - R30
+     - The README called the IR drop possibly optimistic, since it
+       was thought to add only the specification's 10.8 mW for the
+       macros while the power figure took 23.6 mW from Liberty.
+     - minor
+     - The sign-off's power and IR analyses give each macro its
+       Liberty power and add the specification's figure to it
+       (23.6 mW for the ten, 12.8 mW of it Liberty's), read from the
+       sign-off's own scripts of run S9. The drop with Liberty's power
+       alone is lower (0.91 % against 1.09 % on the 1.1 layout), so
+       the sign-off's figure is the bound. ``make ir_liberty`` gives
+       the lower figure for the record.
+     - run S9 and scratch run I1; release run R3 and ``make ir_liberty``

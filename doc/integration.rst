@@ -223,7 +223,7 @@ hclk           15      224         224
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 44 clusters of 15 spare cells, placed where the
+The layout carries 45 clusters of 15 spare cells, placed where the
 logic is, so that a change after the base layers are fixed can be made
 in metal alone. The specification's floorplan part gives the mix, the
 tie-off and the rules by which they are placed and kept. No logic cell

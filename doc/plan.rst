@@ -662,8 +662,11 @@ The clusters follow the logic. After global placement the core is
 divided into a grid of 9 x 6 boxes (24.8 x 24.6 um). Every box with at
 least 40 logic cells gets a cluster at its centre or, where a macro and
 its halo cover the centre, at the centroid of the box's logic. Any logic
-cell still farther than 20 um from a cluster then gets a cluster at the
-centroid of the uncovered cells around it. No cluster lands on the SRAM
+cell, or macro pin, still farther than 20 um from a cluster then gets a
+cluster at the centroid of the uncovered points around it. The macro
+pins count because the tree stage puts a clock buffer beside each macro
+clock pin and hold repair puts buffers beside macro inputs, after the
+clusters are placed. No cluster lands on the SRAM
 field, and the channels and the east strip get clusters where their
 logic lies. The 5 um between the 20 um used here and the 25 um design
 target leave room for legalization and for the cells that the tree,
@@ -684,7 +687,7 @@ on a dont_touch flop (ODB-0370). No stage removes a flop, and a flop
 whose clock pin sits on a tie net is not a sink of any tree.
 
 The spare flops stay out of the scan chains. A flop in a chain must be
-clocked, which would hang 44 idle sinks on the clock trees, and a spare
+clocked, which would hang 45 idle sinks on the clock trees, and a spare
 taken into use later would change a chain's length under the test
 patterns. The scan shift simulation and the chain targets count them
 apart by name, and the flow's constraint check accepts their tied clock

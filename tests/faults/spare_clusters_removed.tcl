@@ -16,7 +16,14 @@ if {![llength $clusters]} {
     exit 1
 }
 
-# Remove their cells and tie nets
+# Remove their tie nets and cells
+set nets {}
+foreach net [$block getNets] {
+    if {[regexp {^spare_(\d+)_low_} [$net getName] -> tag] && $tag in $clusters} {
+        $net setDoNotTouch 0
+        lappend nets $net
+    }
+}
 set removed 0
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(\d+)_} [$inst getName] -> tag] && $tag in $clusters} {
@@ -25,11 +32,8 @@ foreach inst [$block getInsts] {
         incr removed
     }
 }
-foreach net [$block getNets] {
-    if {[regexp {^spare_(\d+)_low_} [$net getName] -> tag] && $tag in $clusters} {
-        $net setDoNotTouch 0
-        odb::dbNet_destroy $net
-    }
+foreach net $nets {
+    odb::dbNet_destroy $net
 }
 puts "spare_clusters_removed: [llength $clusters] clusters, $removed cells removed"
 write_db $database

@@ -247,7 +247,7 @@ record, and release 1.2 closes them.
        specification's floorplan part sets. A metal-only change on them
        is a scripted stage with its own sign-off and a ``[frozen]``
        table.
-     - runs S13 and R3, ``make spares``; ECO trial E1,
+     - runs S13 and R3, ``make spares``; ECO trial E2,
        ``make eco_signoff``
    * - R28
      - The README gives shift hold at SS, TT and FF equal to the
@@ -264,7 +264,7 @@ record, and release 1.2 closes them.
        there the worst endpoint was ``u_window.fetch_data[15]_reg/D``
        (+5.3 ps). The release record names each mode's worst hold
        path at FF from the sign-off's items.
-     - run S9 and release run R3, sign-off slack items
+     - runs S9 and S13, sign-off slack items
    * - R29
      - Commit 796466e, which legalizes five stages through one
        procedure, was run from placement to the shift-mode tree stage
@@ -284,4 +284,5 @@ record, and release 1.2 closes them.
        alone is lower (0.91 % against 1.09 % on the 1.1 layout), so
        the sign-off's figure is the bound. ``make ir_liberty`` gives
        the lower figure for the record.
-     - run S9 and scratch run I1; release run R3 and ``make ir_liberty``
+     - scratch run I1 on the S9 layout, run I2 (``make ir_liberty``)
+       on the S13 layout

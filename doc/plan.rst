@@ -696,8 +696,9 @@ pins and nothing else unclocked.
 To use a spare flop, you move its clock pin from its tie net to the
 leaf net that clocks the registers it talks to, and leave its scan
 enable and scan data tied low. The leaf then drives one more pin
-(about 0.6 fF) and a few micrometres of wire, which delays that leaf's
-sinks by well under a picosecond, so the domain's skew stays as it was.
+(about 0.6 fF) and a few micrometres of wire. In the ECO trial (run E2)
+this moved the latest hclk sink by 0.5 ps, from 123.7 to 124.2 ps at SS,
+and the domain's skew from 8.0 to 8.6 ps.
 The flop stays out of the chains and is not tested by scan. Where
 that coverage matters, its scan enable and scan data can be moved onto
 ``scan_en`` and a chain net in the same change, and the pattern set

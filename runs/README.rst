@@ -243,3 +243,86 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router)
      - ``p13-hold-by-corner-and-divided-roots.rst``
+   * - P14, S12
+     - e209617 (working build)
+     - final, views; sign-off stopped before mutants (every check run passed but rebuilt, the hand-off set not renewed); spare reach failed, 31.8 um
+     - 65,547
+     - -
+     - +5.4, +8.5, +590.9, +1,240.6 (extracted, final stage)
+     - 0
+     - met (sign-off slack check)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.2.rst``
+
+   * - P14, S13
+     - 72ae340 (working build)
+     - GDS, views, ``make signoff RECORD=1``: SIGNOFF PASS (30 passed), ECO trial SIGNOFF PASS (29), every own script passed
+     - 65,562
+     - 8,858
+     - +11.1, +4.5, +592.9, +1,232.4 (extracted); sign-off +4.5 at SS
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.2.rst``
+
+   * - E0
+     - 72ae340 script on S12's route database (scratch)
+     - ECO trial routed, 6 nets, 0 router violations
+     - as the base
+     - -
+     - unchanged
+     - 0
+     - -
+     - -
+     - 0 (router)
+     - ``eco-spare-trial.rst``
+
+   * - E1
+     - S12 final database
+     - ECO trial and its sign-off: 28 passed, record had no row yet
+     - as S12
+     - -
+     - unchanged from S12
+     - 0
+     - unchanged
+     - -
+     - 0 (router, sign-off drc)
+     - ``eco-spare-trial.rst``
+
+   * - E2
+     - S13 final database, in run S13
+     - ECO trial and its sign-off with ``[frozen]``: SIGNOFF PASS, 0 cells changed, 6 nets rerouted
+     - 65,562
+     - 8,858
+     - equal to S13
+     - 0
+     - +8.0 (sign-off, FF)
+     - -
+     - 0 (router, sign-off drc)
+     - ``eco-spare-trial.rst``
+
+   * - I1
+     - 5d89e2f layout of S9 (scratch configuration)
+     - sign-off power and ir with the macros at Liberty power alone: 36.74 mW, 0.91 %
+     - 64,709
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.2.rst``
+
+   * - Release 1.2, R3 (first)
+     - 40d302f
+     - stopped at the tree stage: the new fault's build was found broken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.2.rst``

@@ -281,8 +281,8 @@ record, and release 1.2 closes them.
        Liberty power and add the specification's figure to it
        (23.6 mW for the ten, 12.8 mW of it Liberty's), read from the
        sign-off's own scripts of run S9. The drop with Liberty's power
-       alone is lower (0.91 % against 1.09 % on the 1.1 layout), so
-       the sign-off's figure is the bound. ``make ir_liberty`` gives
-       the lower figure for the record.
+       alone is lower (0.91 % against 1.09 % on both the 1.1 and 1.2
+       layouts), so the sign-off's figure is the bound. ``make
+       ir_liberty`` gives the lower figure for the record.
      - scratch run I1 on the S9 layout, run I2 (``make ir_liberty``)
        on the S13 layout

@@ -8,8 +8,8 @@ ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
 the ports and registers in the Curlew-PIMC interface. This is release
-1.1 (commit 5d89e2f). Figures below are from run S9, ``make signoff``
-on the working build of that commit, which ended SIGNOFF PASS. The
+1.2 (commit 2e8baa5). Figures below are from run S13, ``make signoff``
+on the working build of its flow, which ended SIGNOFF PASS. The
 release run from a clean checkout is recorded in the run records.
 
 Clocks and alignment
@@ -206,7 +206,8 @@ a clock mux puts clk_core on the hclk tree. Every flop then shifts on
 the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
-5,577 flops, each chain within one functional clock domain. The lengths
+5,577 flops, each chain within one functional clock domain; the 45
+spare flops are on no chain. The lengths
 below are from ``build/flow/reports/scan_chains.txt`` of the release
 layout, where ``make scan_shift`` shifted a pattern through every chain.
 The block has constraints for the functional and shift modes only.
@@ -263,8 +264,21 @@ No cell is added, removed, moved or resized, and fill stays in place.
 The change has its own sign-off configuration,
 ``signoff/curlew_pimc_eco.toml``, with the same limits and a ``[frozen]``
 table that starts from the base's final database and keeps
-``base_layers``, ``pins`` and ``outline``; ``make eco_signoff`` runs
-the change, its GDS, the spare and clock scripts, and that sign-off.
+``base_layers``, ``pins`` and ``outline``; ``make eco_trial`` builds
+the change with its GDS and runs the spare check, the clock report and
+``scripts/route_diff.py`` on it, and ``make eco_signoff`` signs it off.
+
+The trial on release 1.2 (run E2) put two spare inverters of cluster 18
+into the data net of ``u_ahb.image_win_period[5]_reg`` and gave the
+cluster's flop the clock of that register's hclk leaf. It changed no
+cell, rerouted the 6 nets that gained or lost a pin and no other, with
+new wiring on M1 to M5, and took 11 minutes, most of it in the detailed
+router's start-up. The path through the pair gained 25.6 ps, the latest
+hclk sink moved by 0.5 ps, and every mode's worst slack stayed as it
+was. Its sign-off passed with ``[frozen]`` reporting no change to the
+base layers, pins or outline, and ``equiv`` proving the netlist equal
+to the synthesized one. A change that needs other wires moved, or a
+spare on a critical path, has not been tried.
 
 Views
 -----
@@ -331,7 +345,7 @@ names, directions and bus widths agree among the LEF, the four Liberty
 views, the final netlist and the pin table, each pin in the table lies
 in its LEF shape on the given edge and layer, and every signal port has
 an arc to a clock pin; it then runs the constraints check for both
-modes. In run S9 it passed 20 of 20 checks, and the constraints check passed in both modes.
+modes. In run S13 it passed 20 of 20 checks, and the constraints check passed in both modes.
 
 Estimates
 ---------

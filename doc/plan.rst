@@ -141,9 +141,10 @@ planned 52,000 placed cells, so its FIR has memory tap 0 alone and eight
 coefficients. Built that way it has 63,377 cells after synthesis and
 64,709 placed cells on the final layout of release 1.1 (58,076 of them
 logic, the rest clock tree, hold, repair, tie and scan buffers, in run
-S9; release 1.0 had 68,594), so the corrected size estimate for this
-configuration is about 65,000 placed cells, a quarter above the plan
-and within the 104,000 ceiling.
+S9; release 1.0 had 68,594), and 65,562 in release 1.2, whose 675
+spares and 180 spare ties come on top (run S13). The corrected size
+estimate for this configuration is about 65,000 placed cells, a quarter
+above the plan and within the 104,000 ceiling.
 
 A change of ``DELAY`` takes effect at one Rx index. The first 64 Rx
 samples after the change may carry basis samples written before it, so

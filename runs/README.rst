@@ -326,3 +326,14 @@ full sign-off run are in ``signoff.csv``.
      - -
      - -
      - ``release-1.2.rst``
+   * - I2
+     - 72ae340 flow, S13 layout, ``make ir_liberty``
+     - sign-off power and ir with the macros at Liberty power alone: 36.75 mW, 0.91 % (5.7 mV)
+     - 65,562
+     - 8,858
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.2.rst``

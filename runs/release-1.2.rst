@@ -120,7 +120,7 @@ func_hold 500, shift_eco 361 (last round), final 560.
      - 54.14 %
      - 54.39 %
 
-The spares and their ties are 855 cells and 0.25 % of the core. The
+The spares and their ties are 855 cells and 0.25 points of final utilization. The
 worst setup path at SS is the FIR path of 1.1
 (``u_delay.taps[33]_reg`` to ``u_fir.imag_part[0][69]_reg/D``), with no
 spare on it; it lost 4.8 ps to the placement around the clusters. The
@@ -192,7 +192,8 @@ of 1.09 % (6.9 mV) is the sign-off's figure and the larger one. With
 each macro at its Liberty power alone (``make ir_liberty``, which runs
 the sign-off's power and ir checks on a copy of the configuration
 without the macro powers) the total power is 36.74 mW and the drop
-0.91 % (5.7 mV) on the 1.1 layout (scratch run I1).
+0.91 % (5.7 mV) on the 1.1 layout (scratch run I1), and 36.75 mW and
+0.91 % (5.7 mV) on the S13 layout (run I2).
 
 Release run R3
 --------------

@@ -57,9 +57,9 @@ runs the trial and its sign-off every time.
 | Crossing skew, SS, half to core / quarter to half / quarter to core | -2.1..+29.1 / -8.0..+45.8 / +29.6..+39.3 ps | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps |
 | Crossing skew, FF, worst class | -35.5 ps (core to half) | -35.6 ps (core to half) |
 | Starting / final utilization | 52.24 % / 54.14 % | 52.24 % / 54.39 % |
-| Static IR drop, sign-off / macros at Liberty power alone | 1.09 % / 0.91 % (scratch run I1) | 1.09 % / see `runs/release-1.2.rst` |
+| Static IR drop, sign-off / macros at Liberty power alone | 1.09 % / 0.91 % (scratch run I1) | 1.09 % / 0.91 % (run I2, `make ir_liberty`) |
 
-The spares and their ties add 855 cells, 0.25 % of the core area and
+The spares and their ties add 855 cells, 0.25 points of final utilization and
 0.006 mW. The other figures moved by the perturbation of legalization
 around the clusters: the worst setup path is the same FIR path as in
 1.1 and lost 4.8 ps without a spare on it, and the largest move at the
@@ -195,8 +195,10 @@ Known weaknesses:
   through them carry a 10 % derate and their figures, and the power and
   IR drop that include them, are estimates. The sign-off's power and IR
   analyses give each macro its Liberty power plus the specification's
-  figure (1.5, 0.9 and 0.6 mW each), 23.6 mW for the ten; the drop with
-  Liberty's power alone is lower (`make ir_liberty`).
+  figure (1.5, 0.9 and 0.6 mW each), 23.6 mW for the ten, and give
+  1.09 %; with Liberty's power alone (12.8 mW) the drop is 0.91 % (run
+  I2, `make ir_liberty` on the S13 layout). The sign-off's is the larger
+  and the one that signs off.
 - The scan shift simulation has no delays. It proves the chains'
   connectivity, order and polarity, not their hold timing, which the
   shift mode of `signoff run` covers.

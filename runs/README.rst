@@ -337,3 +337,14 @@ full sign-off run are in ``signoff.csv``.
      - -
      - -
      - ``release-1.2.rst``
+   * - Release 1.2, R3
+     - 2e8baa5
+     - clean clone, ``make release``: RTL to ``signoff run --release`` (SIGNOFF PASS, nothing open, goals met) and the ECO trial's sign-off (SIGNOFF PASS)
+     - 65,562
+     - 8,858
+     - equal to S13
+     - 0
+     - equal to S13
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.2.rst``

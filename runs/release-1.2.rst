@@ -210,7 +210,34 @@ the spare check failed as it should:
     FAIL spare count: 225 spare cells in 15 clusters, 0.35 % of 64992 placed cells, with 60 tie cells
     FAIL spare reach: 64707 logic cells, farthest 136.7 um from a cluster at (2.5, 52.0) (limit 25 um)
 
-R3 is ``make release`` on commit 2e8baa5.
+R3 is ``make release`` on commit 2e8baa5: a clean clone beside the
+project folder, an empty build folder, and ``make signoff RELEASE=1``.
+It rebuilt every result from synthesis, and its final DEF and stage
+reports from placement to final equal S13's. The sign-off ended:
+
+::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      8 of 8 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS curlew_pimc: 31 passed; not applicable: frozen, antenna, levels
+
+103 of its 104 figures equal S13's (not the RTL simulation's runtime).
+The five faults include ``spare_clusters_removed``, which failed the
+spare check in the release's copy as it did by hand.
+The ECO trial in R3 gave a DEF equal to E2's, and its sign-off ended
+``SIGNOFF PASS curlew_pimc_eco: 30 passed`` with ``frozen`` 3 of 3 and
+``record`` 20 of 20 against E2's figures. Every own script passed:
+spares 4 of 4, views read-back 20 of 20 and both constraints checks,
+scan shift through 16 chains and 5,577 flops, the four-state run in
+both orders, the clock report at SS and FF, and the targets (25, 27 and
+27). ``make release`` took 7,616 s and exited 0. Stage runtimes (s):
+synthesis 153, floorplan 10, power grid 48, scan 35, place 292,
+place_shift 51, cts 163, cts_hold 37, cts_shift 39, global route 127,
+route 1,288, func_eco 59, func_hold 475, shift_eco 418 (third round),
+final 593.
 
 Not checked
 -----------

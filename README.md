@@ -17,9 +17,13 @@ clusters to the base layers, so that a later change can be made in
 metal alone, and tries such a change once. The RTL, the outline and
 the locked limits are those of 1.1. The figures below are from run S13,
 `make views` and `make signoff RECORD=1` on the working build of the
-flow of commit 72ae340, which the release commit keeps unchanged; the
-release run R3, `make release` from a clean clone of 2e8baa5, is
-recorded in `runs/release-1.2.rst`. Release 1.1 (commit 5d89e2f, run
+flow of commit 72ae340, which the release commit keeps unchanged. It
+is signed off: the release run R3, `make release` from a clean clone of
+2e8baa5, rebuilt every result, ended SIGNOFF PASS with `signoff run
+--release` (31 checks passed, nothing open, faults 5 of 5, record 20 of
+20 against S13) and SIGNOFF PASS on the ECO trial (30 passed), and
+every own script passed; its final and ECO DEFs are byte for byte
+S13's (`runs/release-1.2.rst`). Release 1.1 (commit 5d89e2f, run
 R2, `runs/release-1.1.rst`) and release 1.0 (commit 4324024, run R1)
 stay buildable from their commits.
 

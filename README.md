@@ -159,7 +159,8 @@ Open, in `signoff/pending` as the project's own row with its figures:
   buffers (run S10), but a root buffer beside a weak driver then drove
   92 loads over 81 fF of wire, and clk_half missed setup by 70.6 ps after
   the routed ECO. The releases keep repair_design's own buffering
-  (3,344 repair buffers, 3.94 mW in 1.1). A second attempt with the
+  (3,344 repair buffers, 3.94 mW in 1.1; 3,347 and 3.94 mW in 1.2, run
+  S13, `scripts/repair_buffers.py`). A second attempt with the
   through-bus repeaters alone (run S11, not released) left 2,973
   repair buffers, 64,339 placed cells and 47.44 mW, but one pin read
   329.1 ps of slew against the 320 ps limit at SS.

@@ -20,7 +20,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff clip_copy clip_synth clip_eco clip_views clip_checks clip_signoff clip signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -194,9 +194,10 @@ views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.
 	ls -l $(VIEW_DIR)
 
 # Copy the views that integration reads into handoff/, to be committed; signoff's [[rebuilt]] compares them
-handoff: views
+# The committed set is release 1.3's, from the clip change's layout (clip_views, defined below).
+handoff: views clip_views
 	mkdir -p handoff
-	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
+	cp $(addprefix $(CLIP_VIEWS)/,$(HANDOFF_FILES)) handoff/
 
 # Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin table, an arc on every port, and
 # the hand-off constraints timing every port as the flow's constraints do
@@ -231,6 +232,111 @@ eco_trial: $(ECO)/final.gds
 
 eco_signoff: $(ECO)/final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+
+# Release 1.3: the clip flag as a metal-only ECO on the 1.2 final database
+# eco/clip.patch holds the RTL, model and testbench change. It is applied to a copy of the committed files in
+# build/clip/src, whose own build folder is build/clip/out. There build/base links the 1.2 layout, build/flow/synth.v
+# is the patched RTL synthesized, and build/flow holds the changed layout, so the copy's sign-off configuration,
+# scripts and views read it by their usual paths. Every step in the copy is judged by content, not by date.
+CLIP := build/clip
+CLIP_SRC := $(CLIP)/src
+CLIP_OUT := $(CLIP)/out
+CLIP_FLOW := $(CLIP_OUT)/flow
+CLIP_VIEWS := $(CLIP_FLOW)/views
+CLIP_CONFIG := signoff/curlew_pimc_clip.toml
+CLIP_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CLIP_VIEWS)/curlew_pimc_$(mode)_$(corner).lib))
+CLIP_SDCS := $(CLIP_VIEWS)/curlew_pimc_func.sdc $(CLIP_VIEWS)/curlew_pimc_shift.sdc
+
+clip_copy:
+	rm -rf $(CLIP_SRC).new
+	mkdir -p $(CLIP_SRC).new $(CLIP_OUT)/base
+	git ls-files -z | xargs -0 cp --parents -t $(CLIP_SRC).new
+	patch -p1 -s -d $(CLIP_SRC).new < eco/clip.patch
+	ln -s ../out $(CLIP_SRC).new/build
+	rm -rf $(CLIP_SRC)
+	mv $(CLIP_SRC).new $(CLIP_SRC)
+	echo "clip: patched copy in $(CLIP_SRC)"
+
+clip_synth: clip_copy
+	$(MAKE) -C $(CLIP_SRC) synth
+
+$(CLIP_OUT)/base/final.odb: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.def
+	mkdir -p $(CLIP_OUT)/base
+	for file in final.odb final.spef final.def final.v; do ln -f $(FLOW)/$$file $(CLIP_OUT)/base/$$file; done
+
+# The change is redone when its script, the base layout or the patched RTL's netlist changes, not the testbench
+$(CLIP_FLOW)/clip.inputs: clip_synth FORCE
+	scripts/stamp.sh $@ eco/clip.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/final.odb $(CLIP_FLOW)/synth.v
+
+$(CLIP_FLOW)/final.odb: $(CLIP_FLOW)/clip.inputs $(CLIP_OUT)/base/final.odb
+	cd $(CLIP_SRC) && $(OPENROAD) -log build/flow/clip.log eco/clip.tcl
+
+$(CLIP_FLOW)/final.gds: $(CLIP_FLOW)/final.odb flow/gds.sh
+	cd $(CLIP_SRC) && GDS_DIR=build/flow flow/gds.sh
+
+clip_eco: $(CLIP_FLOW)/final.gds
+
+$(CLIP_VIEWS)/curlew_pimc_%.lib: $(CLIP_FLOW)/final.odb flow/views.tcl
+	mkdir -p $(CLIP_VIEWS)
+	cd $(CLIP_SRC) && VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) -log build/flow/views/curlew_pimc_$*.log flow/views.tcl
+
+$(CLIP_VIEWS)/curlew_pimc.lef: $(CLIP_VIEWS)/curlew_pimc_func_SS.lib
+
+$(CLIP_VIEWS)/curlew_pimc_%.sdc: $(CLIP_FLOW)/final.odb flow/handoff.tcl flow/ports.tcl
+	mkdir -p $(CLIP_VIEWS)
+	cd $(CLIP_SRC) && HANDOFF_MODE=$* $(OPENROAD) -log build/flow/views/handoff_$*.log flow/handoff.tcl
+
+$(CLIP_VIEWS)/curlew_pimc_%_ports.txt: $(CLIP_VIEWS)/curlew_pimc_%.sdc ;
+
+$(CLIP_VIEWS)/curlew_pimc_pins.csv: $(CLIP_VIEWS)/curlew_pimc_func_ports.txt $(CLIP_VIEWS)/curlew_pimc_shift_ports.txt flow/handoff.tcl
+	cd $(CLIP_SRC) && HANDOFF_MODE=pins $(OPENROAD) -log build/flow/views/handoff_pins.log flow/handoff.tcl
+
+$(CLIP_VIEWS)/curlew_pimc_spares.csv: $(CLIP_FLOW)/final.odb scripts/check_spares.tcl
+	mkdir -p $(CLIP_VIEWS)
+	cd $(CLIP_SRC) && SPARE_INVENTORY=build/flow/views/curlew_pimc_spares.csv $(OPENROAD) -log build/flow/views/spares.log \
+	    scripts/check_spares.tcl || echo "spares: the inventory's check failed, see make clip_checks"
+	test -s $@
+
+clip_views: $(CLIP_FLOW)/final.gds $(CLIP_LIBS) $(CLIP_SDCS) $(CLIP_VIEWS)/curlew_pimc_pins.csv $(CLIP_VIEWS)/curlew_pimc_spares.csv
+	cp $(CLIP_FLOW)/final.v $(CLIP_VIEWS)/curlew_pimc.v
+	cp $(CLIP_FLOW)/final.spef $(CLIP_VIEWS)/curlew_pimc.spef
+	cp $(CLIP_FLOW)/final.gds $(CLIP_VIEWS)/curlew_pimc.gds
+	ls -l $(CLIP_VIEWS)
+
+# The patched copy, its synthesis, the ECO and its views
+clip: clip_views
+	cd $(CLIP_SRC) && python3 scripts/route_diff.py build/base/final.def build/flow/final.def | tee build/flow/reports/route_diff.txt
+	for mode in func shift; do for corner in SS FF; do \
+	    (cd $(CLIP_SRC) && CLIP_MODE=$$mode CLIP_CORNER=$$corner $(OPENROAD) -log build/flow/clip_report_$${mode}_$$corner.log eco/clip_report.tcl); \
+	done; done
+
+# The project's own checks on the changed layout, in the copy
+clip_checks:
+	status=0; cd $(CLIP_SRC); \
+	CHECK_DB=build/flow/final.odb $(OPENROAD) -log build/flow/spares.log scripts/check_spares.tcl || status=1; \
+	mkdir -p build/views_check; \
+	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl || status=1; \
+	for mode in func shift; do \
+	    HANDOFF_MODE=$$mode timeout 1200 $(OPENROAD) -log build/views_check/handoff_$$mode.log scripts/handoff_check.tcl || status=1; \
+	done; \
+	scripts/scan_shift.sh build/flow/final.v || status=1; \
+	scripts/fourstate.sh || status=1; \
+	for corner in SS FF; do \
+	    CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=build/flow/reports \
+	        $(OPENROAD) -log build/flow/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	CHECK_DB=build/flow/final.odb $(OPENROAD) -log build/flow/targets_final.log scripts/check_targets.tcl || status=1; \
+	echo "clip_checks: exit $$status"; exit $$status
+
+# Sign-off of the change in the copy; with RECORD=1 its rows of runs/signoff.csv are copied back
+clip_signoff:
+	cd $(CLIP_SRC) && signoff run $(CLIP_CONFIG) --out build/signoff/clip -j $(SIGNOFF_JOBS) \
+	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
+	if [ "$(RECORD)" = 1 ]; then \
+	    { grep -v '^curlew_pimc_clip,' runs/signoff.csv; grep '^curlew_pimc_clip,' $(CLIP_SRC)/runs/signoff.csv; } > runs/signoff.csv.new; \
+	    mv runs/signoff.csv.new runs/signoff.csv; \
+	fi
 
 # IR drop with each macro at its Liberty power alone, beside the sign-off's, which adds the specification's
 # macro powers to Liberty's. Sign-off's own power and ir checks run on a copy of the configuration whose limits
@@ -271,29 +377,32 @@ fourstate:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
-# Full sign-off: every result rebuilt, the sign-off command, then the project's own checks
-# The spare-cell ECO trial runs beside the sign-off command, and its own sign-off beside the project's scripts.
-# Every step runs even after a failure, and the target fails if any did. The run is compared with the committed
-# record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
+# Full sign-off: every result rebuilt, the sign-off command, then the project's own checks, on the base layout and
+# on the clip flag change. The change is built beside the base sign-off and signed off beside the base's own
+# checks. The spare-cell trial of release 1.2 (make eco_trial eco_signoff) is left out: the clip change takes spares
+# into use in the same way and more, and the trial's record stays. Every step runs even after a failure, and the
+# target fails if any did. The run is compared with the committed record; after a change that moves the figures,
+# renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
 RECORD ?= 0
 RELEASE ?= 0
 signoff: views
 	status=0; \
-	mkdir -p $(ECO); \
-	$(MAKE) eco_trial > $(ECO)/eco_trial.log 2>&1 & eco=$$!; \
+	mkdir -p $(CLIP_OUT); \
+	$(MAKE) clip > $(CLIP_OUT)/clip_make.log 2>&1 & clip=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
 	    $(if $(filter 1,$(RELEASE)),--release) || status=1; \
-	wait $$eco || { status=1; echo "make signoff: the ECO trial failed"; }; \
-	tail -n 40 $(ECO)/eco_trial.log; \
-	$(MAKE) eco_signoff > $(ECO)/eco_signoff.log 2>&1 & eco=$$!; \
+	wait $$clip || { status=1; echo "make signoff: the clip change failed"; }; \
+	tail -n 40 $(CLIP_OUT)/clip_make.log; \
+	$(MAKE) clip_signoff > $(CLIP_OUT)/clip_signoff.log 2>&1 & clip=$$!; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
-	wait $$eco || { status=1; echo "make signoff: the ECO sign-off failed"; }; \
-	cat $(ECO)/eco_signoff.log; \
+	$(MAKE) clip_checks || status=1; \
+	wait $$clip || { status=1; echo "make signoff: the clip sign-off failed"; }; \
+	cat $(CLIP_OUT)/clip_signoff.log; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 

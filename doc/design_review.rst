@@ -9,7 +9,10 @@ Rows R14 to R18 come from a second reading of the plan, and R19 from
 deriving the adaptation arithmetic. Rows R20 to R26 come from reading
 the release 1.0 layout. Release 1.1 closes them, except R23 and R24,
 which stay open. Rows R27 to R30 come from reading release 1.1 and its
-record, and release 1.2 closes them.
+record, and release 1.2 closes them. Rows R31 to R35 come from reading
+the change request of the clip flag, and R36 to R42 from reviewing its
+specification text and ECO plan (Curlew-PIMC specification, Clip flag
+change) against the requirements; release 1.3 takes them in.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +289,116 @@ record, and release 1.2 closes them.
        ir_liberty`` gives the lower figure for the record.
      - scratch run I1 on the S9 layout, run I2 (``make ir_liberty``)
        on the S13 layout
+   * - R31
+     - One committed hand-off set compared by two configurations. The
+       changed layout's functional SDC gives the clk_core mean arrival
+       as 263.1 ps against 263.0 ps on the base layout, and the SDC is
+       compared as text, so one ``handoff/`` cannot equal both builds.
+     - major
+     - ``handoff/`` is the release 1.3 set, compared in full by the
+       clip configuration. The base configuration keeps the entries
+       that its build still equals (abstract, Liberty within the
+       comparison's tolerance, shift SDC, pin table) and leaves out the
+       functional SDC.
+     - ``rebuilt`` in both configurations, runs C2 and R4
+   * - R32
+     - The flag ORed into the response register's data input alone. On
+       an idle edge the register holds its value, so with the flag set
+       it would load a 1 into bit 4 and the next read of any register
+       would return it; equivalence fails on ``response[4]``.
+     - major
+     - The join is the data input OR (flag AND select AND load enable
+       AND NOT ``rst_quarter``).
+     - ``equiv`` (runs C0, C2 and R4); the 1.2 layout against the
+       patched netlist fails on ``u_cfg_cdc.response[4]_reg`` (run C0)
+   * - R33
+     - The event crosses about 140 um from the Rx unit to the response
+       register. An SDFHx1 or NAND2x1 driving that wire reads about
+       320 ps of slew at SS, at the limit.
+     - major
+     - The net is driven by a spare INVx4 and repeated by a spare
+       BUFx4f half way, about 70 um a segment; far-end slew 50.9 ps at
+       SS.
+     - ``electrical`` and ``eco/clip_report.tcl``, runs C1 and C2
+   * - R34
+     - A flag cleared only by the ``RUN`` = 0 write, which puts the
+       schedule in hold and discards the windows in flight, so gain
+       control could not re-arm it without stopping the canceller.
+     - major
+     - The flag is cleared by a ``STATUS`` read, with the ``RUN`` = 0
+       write and ``rst_n`` as further clears.
+     - ``+test=clip`` of the patched bench
+   * - R35
+     - The mutant draw covers the whole RTL (30 plus 20 mutants over
+       about 2,900 lines) and will seldom land on the dozen new lines,
+       so the bars can pass with the new function untested.
+     - major
+     - Five fault entries in the clip configuration plant the set
+       without the valid beat, the set over the clears, the read clear
+       not tied to the served read, the flag in bit 5 and a clear by
+       ``hresetn``; each must fail the patched bench.
+     - ``faults`` of the clip configuration, runs C2 and R4
+   * - R36
+     - Every ``STATUS`` read clears the flag. A driver that polls
+       ``STATUS`` for the busy or ``PAIR_ERR`` bits takes a set flag and
+       drops it, and the gain control never sees the clip.
+     - medium
+     - The interface description says that every ``STATUS`` read
+       clears the flag and that one agent should make all ``STATUS``
+       reads. A separate clear-on-read address needs decode gates in
+       the hclk unit and is left for a later release.
+     - none: a rule of use
+   * - R37
+     - A read in flight when ``rst_n`` takes hold can be served just
+       before the reset and end with OKAY after the reset has cleared
+       the response, so it returns 0 with OKAY. The interface
+       description said such an access always ends with ERROR.
+     - medium
+     - The row of requests that meet now gives both endings, the OKAY
+       one with any bits 0, and tells you to discard such a read. The
+       behaviour is release 1.2's and is not changed.
+     - the locked bench's ``+test=resets`` runs accept both endings;
+       no test forces the OKAY ending
+   * - R38
+     - The flag was said to read 0 in the first read after ``rst_n``.
+       A clip between the end of the reset and that read sets it.
+     - minor
+     - The text says that the flag leaves the reset at 0 and that a
+       later clip sets it again.
+     - ``+test=clip``, reads in the first cycle after each reset
+   * - R39
+     - "Clipped at 0x7FFF or 0x8000" reads as an output equal to a
+       limit. A difference of exactly -32768 gives 0x8000 without
+       clipping, and the RTL does not set the flag.
+     - minor
+     - The flag is set when the difference lies outside -32768 to
+       32767.
+     - ``+test=clip``, each lane high and low
+   * - R40
+     - "``hresetn`` alone does not clear the flag" against the row in
+       which a ``STATUS`` read cut short by ``hresetn`` clears it.
+     - minor
+     - The text says that ``hresetn`` clears it only through a read
+       that the datapath had already taken.
+     - ``+test=clip``, ``hresetn`` alone in mid-traffic
+   * - R41
+     - The flag register joins chain 11 between
+       ``u_cfg_cdc.win_period[5]_reg`` and ``u_cfg_cdc.response[18]_reg``,
+       which makes it the longest chain (377 against 375 to 376), one
+       more shift cycle a pattern, and flips that chain's parity.
+     - minor
+     - Kept: the ECO takes the nearest direct QN to SI hop of
+       clk_quarter flops and does not weigh chain lengths, and one
+       cycle in 441 was judged not worth another route. The
+       integration notes give the 1.3 chain table.
+     - ``make clip_checks`` (scan shift, chain targets), runs C2 and R4
+   * - R42
+     - Software cannot tell release 1.2 from 1.3: ``ID`` is the same,
+       and 1.2 reads ``CLIP`` as 0, so gain control on a 1.2 part never
+       sees a clip and has no sign of it.
+     - minor
+     - Not changed: a revision field would take tie changes on the
+       ``ID`` read path beyond the change request. The interface
+       description says that the release must be known from the part's
+       documentation.
+     - none

@@ -8,9 +8,23 @@ ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
 the ports and registers in the Curlew-PIMC interface. This is release
-1.2 (commit 2e8baa5). Figures below are from run S13, ``make signoff``
-on the working build of its flow, which ended SIGNOFF PASS. The
+1.3, release 1.2's layout with the clip flag added in metal alone.
+Figures below are from run S13 (the 1.2 layout) and run C2 (the change),
+``make signoff`` and ``make clip_signoff`` on the working build. The
 release run from a clean checkout is recorded in the run records.
+
+Release 1.3 changes these things for you against 1.2:
+
+* ``STATUS`` bit 4 is the clip flag (Curlew-PIMC interface, Clip flag),
+  and every ``STATUS`` read clears it.
+* The Liberty views differ by at most 0.92 ps (0.2 %) in an arc and
+  0.01 fF in a pin capacitance.
+* The functional SDC's budget notes give the clk_core mean arrival as
+  263.1 ps instead of 263.0 ps.
+* The spare inventory marks 22 spares in use.
+* Scan chain 11 is one flop longer (Test mode and scan, below).
+
+The ports, pins, outline, abstract and power grid are unchanged.
 
 Clocks and alignment
 --------------------
@@ -206,20 +220,26 @@ a clock mux puts clk_core on the hclk tree. Every flop then shifts on
 the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
-5,577 flops, each chain within one functional clock domain; the 45
-spare flops are on no chain. The lengths
+5,578 flops, each chain within one functional clock domain; the 44
+spare flops not in use are on no chain. The lengths
 below are from ``build/flow/reports/scan_chains.txt`` of the release
 layout, where ``make scan_shift`` shifted a pattern through every chain.
 The block has constraints for the functional and shift modes only.
 
-=============  ======  ==========  =====
-Domain         Chains  Length      Flops
-=============  ======  ==========  =====
-clk_core       0-7     360, 361    2,886
-clk_half       8-10    321, 322    965
-clk_quarter    11-14   375, 376    1,502
-hclk           15      224         224
-=============  ======  ==========  =====
+=============  ======  =============  =====
+Domain         Chains  Length         Flops
+=============  ======  =============  =====
+clk_core       0-7     360, 361       2,886
+clk_half       8-10    321, 322       965
+clk_quarter    11-14   375, 376, 377  1,503
+hclk           15      224            224
+=============  ======  =============  =====
+
+In release 1.3 the clip flag's register, a spare flop, sits on chain 11
+between ``u_cfg_cdc.win_period[5]_reg`` and ``u_cfg_cdc.response[18]_reg``,
+so chain 11 holds 377 flops and its inversion parity has flipped; the
+other chains are as in release 1.2, and a pattern needs 377 shift
+cycles.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -239,8 +259,9 @@ spare gate's inputs sit on a tie net ``spare_<cluster>_low_<n>``; you
 move the inputs that you use onto the logic's nets and connect the
 output, and leave the unused inputs of a used gate tied. A spare flop
 gets its clock from the leaf net that clocks the registers it talks to,
-and keeps its scan enable and scan data tied low, so it stays out of
-the scan chains.
+and, unless the change puts it into a chain as release 1.3 does, keeps
+its scan enable and scan data tied low, so it stays out of the scan
+chains.
 
 A change is a script on the final database, as ``eco/spare_trial.tcl``
 is:
@@ -279,6 +300,37 @@ was. Its sign-off passed with ``[frozen]`` reporting no change to the
 base layers, pins or outline, and ``equiv`` proving the netlist equal
 to the synthesized one. A change that needs other wires moved, or a
 spare on a critical path, has not been tried.
+
+Release 1.3 adds the clip flag (Curlew-PIMC specification, Clip flag
+change) in the same way, with what a change of function needs beyond
+the trial:
+
+#. The RTL, model and testbench change is a patch, ``eco/clip.patch``,
+   which ``make clip_copy`` applies to a copy of the project in
+   ``build/clip/src``. The copy's build folder holds the 1.2 layout in
+   ``build/base`` and the changed one in ``build/flow``, so its sign-off
+   configuration and scripts read them by their usual paths.
+#. The patched RTL is synthesized again (``make clip_synth``). No tool
+   computes the patch, so the gates are written by hand from the new
+   RTL and joined to nets that the script finds by query, each checked
+   for what it reaches. Equivalence against the new netlist then shows
+   that every joined net carries the signal it was taken for.
+#. A register that must hold its value is joined at its data input
+   with its load enable and reset, not by ORing the new term in.
+#. A net across the core gets spare repeaters, about 70 um apart.
+#. A spare flop taken into use joins a scan chain (scan data from a
+   chain flop's QN, its QN into the next flop's scan data, the next
+   flop's scan enable), so full scan is kept, and the chain targets
+   and the shift simulation count it on its chain.
+#. The change's own configuration, ``signoff/curlew_pimc_clip.toml``,
+   has goals of no cell added, removed, resized or moved, compares the
+   1.3 hand-off set, and carries fault entries that the patched bench
+   must catch.
+
+``make clip`` builds the copy, the synthesis, the change, its GDS and
+views and a timing report of the new paths per mode and corner
+(``eco/clip_report.tcl``); ``make clip_checks`` runs the project's own
+checks on the changed layout and ``make clip_signoff`` signs it off.
 
 Views
 -----

@@ -315,7 +315,7 @@ Register map
      - RO, datapath
      - 0
      - 0: ``ALIGNED``, 1: ``PAIR_ERR``, 2: ``SCHEDULED`` (origin seen),
-       3: correlator busy
+       3: correlator busy, 4: ``CLIP`` (release 1.3; reads 0 in 1.2)
    * - 0x028
      - ``WIN_COUNT``
      - RO, datapath
@@ -353,6 +353,43 @@ writing 0 to ``RUN`` clears every counter. ``STATUS.SCHEDULED`` is set at
 the schedule origin. The correlator busy bit is set from the edge that
 takes a buffer until its update is applied or the pass is abandoned.
 
+Clip flag
+~~~~~~~~~
+
+``STATUS.CLIP`` tells gain control that the cancelled output has
+saturated. It is set at the clk_quarter edge that loads a beat into
+``rx_out_data`` with ``rx_out_valid`` high when the difference of that
+beat lies outside -32768 to 32767 on any of the four lanes (antenna 0
+and 1, I and Q), so that the output was clipped to 0x7FFF or 0x8000. An
+output of exactly 0x7FFF or 0x8000 that needed no clipping does not set
+it. A beat that leaves with ``rx_out_valid`` low never sets it, although
+the zero that enters in its place clips against a held estimate of
+0x8000.
+
+The flag stays set until one of these clears it:
+
+* A read of ``STATUS``. The datapath takes the read at one clk_quarter
+  edge, returns the flag as it was before that edge, and clears it at
+  that edge. A clip at the same edge keeps the flag set, so no clip is
+  lost: it is seen by this read or by the next one. Every ``STATUS``
+  read clears the flag, whatever bit it was made for, so let one agent
+  (the gain control) make all ``STATUS`` reads and pass the other bits
+  on.
+* A write of 0 to ``RUN``. The flag is cleared at the edge that clears
+  the counters, whatever clips at that edge.
+* ``rst_n``. The flag is cleared at every clk_quarter edge of the
+  datapath reset and leaves the reset at 0. Only a clip after the reset
+  sets it again.
+
+``hresetn`` does not clear the flag, and neither does the image reload
+that follows it, which reads ``CTRL`` to ``DELAY`` only. A ``STATUS``
+read that ``hresetn`` cuts short clears it only if the datapath had
+already taken the read. An access refused with ERROR (a write, a wrong
+size or an unaligned address) does not reach the datapath and leaves the
+flag unchanged. Release 1.2 has no flag and reads bit 4 as 0, and the
+``ID`` register is the same in both releases, so a driver must know the
+release from the part's documentation.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -374,7 +411,10 @@ Requests that meet
    * - A read of a datapath register while ``rst_n`` holds it in reset
      - ERROR with ``hrdata`` = 0.
    * - ``rst_n`` while a handshake is in flight
-     - The access ends with ERROR, and a write has no effect.
+     - The access ends with ERROR, or, where the datapath had already
+       taken it, with OKAY. A read that ends with OKAY can return 0 in
+       any of its bits, and a write can take effect. Discard a read that
+       overlaps ``rst_n``.
    * - ``hresetn`` while a handshake is in flight
      - The datapath completes or ignores the transfer, according to
        whether its request had been seen. The held address and data
@@ -387,6 +427,23 @@ Requests that meet
    * - ``RUN`` written 0 with returns in flight
      - The hold state starts at once. Beats in flight are discarded,
        and so is every later beat until ``RUN`` is written 1.
+   * - A ``STATUS`` read and a clip at the edge that takes the read
+     - The read returns ``CLIP`` as it was before the edge, and the flag
+       stays set.
+   * - A ``RUN`` = 0 write and a clip at the edge that clears the
+       counters
+     - The flag is cleared.
+   * - ``rst_n`` and a clip
+     - The flag is cleared at every edge of the reset. This cannot be
+       seen at the ports: the last beat with ``rx_out_valid`` high is
+       loaded at edge *r* (Rx stream, above), and no valid beat leaves
+       until the next alignment pulse.
+   * - A ``STATUS`` read cut short by ``hresetn``
+     - The flag is cleared if the datapath had taken the read, and the
+       value is lost. Otherwise it is unchanged.
+   * - A ``STATUS`` access refused with ERROR (a write, a wrong size
+       or an unaligned address)
+     - The flag is unchanged.
    * - ``RUN`` written 1 while already 1
      - No effect.
    * - ``DELAY`` written during a window

@@ -499,6 +499,11 @@ and every return beat is accepted and discarded while the hold lasts.
 decoder, then write 1 to ``RUN``, so that no beat of an old window can
 reach a new one. The coefficients are kept across a hold.
 
+The hold state starts at the clk_quarter edge that takes the write.
+From that edge ``dec_ready`` is high, the counters read 0 and
+``STATUS.CLIP`` is clear. The hold state does not touch the Rx stream,
+and ``rx_out_valid`` follows ``rx_in_valid`` as usual.
+
 Resets
 ------
 
@@ -700,10 +705,87 @@ enable and scan data tied low. The leaf then drives one more pin
 (about 0.6 fF) and a few micrometres of wire. In the ECO trial (run E2)
 this moved the latest hclk sink by 0.5 ps, from 123.7 to 124.2 ps at SS,
 and the domain's skew from 8.0 to 8.6 ps.
-The flop stays out of the chains and is not tested by scan. Where
-that coverage matters, its scan enable and scan data can be moved onto
-``scan_en`` and a chain net in the same change, and the pattern set
-must then follow the longer chain.
+Left so, the flop stays out of the chains and is not tested by scan.
+A change that keeps full scan, as the clip flag change of release 1.3
+does, also puts the flop between two chain flops (scan data from one's
+QN, its QN into the other's scan data, the scan enable of the second),
+and the pattern set then follows the longer chain.
+
+Clip flag change
+~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS.CLIP`` (Curlew-PIMC interface, Clip flag) as a
+change in metal alone on the release 1.2 layout. The RTL change is a
+patch that adds a ``clipped`` output to the Rx unit (a valid beat at the
+subtractor whose difference leaves the 16-bit range on any lane) and the
+flag register with its clears in the configuration handshake unit, where
+the ``STATUS`` read is served. The patched RTL is synthesized again, and
+that netlist is the reference for equivalence. In gates the change is::
+
+    event     = received_valid and (clip lane 0 or 1 or 2 or 3)
+    read      = STATUS select and response load enable
+    flag_next = not clear and (event or (flag and not read))
+    D4_new    = D4 or (flag and read and not rst_quarter)
+
+where ``clear`` is ``rst_quarter`` or the ``RUN`` = 0 write, and ``D4``
+the data input of the response register of bit 4. The last term is
+gated by the load enable and the reset because the response register
+holds its value on idle edges; joining the flag without them would load
+it on every edge.
+
+The nets are found in the 1.2 netlist by query. Each lane's decisions
+are the two nets that drive the output multiplexers of at least ten of
+its fifteen low bits (positive overflow, and negative overflow
+inverted). ``received_valid`` comes inverted from its register's QN. The
+``STATUS`` select is the product of the three terms that gate
+``ALIGNED`` into the response of bit 0, each a function of the held
+index alone. The load enable is the AND of request seen, not
+acknowledged and not a write. The clear is the OR of ``rst_quarter``
+and ``flush`` nearest the flag, and the reset term a net of the
+``rst_quarter`` tree of the right polarity.
+
+The gates take 22 spares in four clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Cells
+     - Function
+   * - Beside lanes 0 and 1
+     - north, Rx unit
+     - 2 NOR2, NAND2, INVx2, AOI21, INVx4
+     - no clip in lanes 0 and 1, the valid event, and the driver of the
+       long join
+   * - Beside lanes 2 and 3
+     - north, Rx unit
+     - 2 NOR2, NAND2, INVx2
+     - no clip in lanes 2 and 3
+   * - Half way
+     - centre
+     - BUFx4f
+     - repeater of the long join
+   * - Beside the response register
+     - south, handshake unit
+     - 2 NAND2, 2 NOR2, 2 INVx2, INVx4, OAI21, AOI21, AOI22, SDFHx1
+     - the read, the flag register and its next state, and the join
+
+The Rx unit and the response register are about 140 um apart, so the
+event crosses the core as one net driven by an INVx4 and repeated by a
+BUFx4f half way, each segment about 70 um. The flag register takes its
+clock from the nearest clk_quarter leaf and joins a clk_quarter scan
+chain between the nearest pair of chain flops that hop directly from QN
+to SI, with the scan enable of the flop after it. That chain grows by
+one flop. No cell is added, removed, resized or moved.
+
+The change is signed off in its own configuration in the patched copy
+(``signoff/curlew_pimc_clip.toml``), with the same limits, modes,
+macros and crossings as the base, a ``[frozen]`` table that keeps the
+base layers, pins and outline of the 1.2 layout, goals of no cell
+added, removed, resized or moved, and the release goals on cells and
+power. The testbench of the copy tests the flag, and fault entries plant
+the errors that the mutant draw seldom reaches on so few lines.
 
 Power grid
 ----------

@@ -51,7 +51,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port budgets, from the mean clock arrival at the registers
 # Each budget counts from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock at SS and FF on this layout. Mean arrival in ps at SS and FF:
-#   clk_core 263.0 and 160.1, reference u_halfband.history[5][19]_reg/CLK
+#   clk_core 263.1 and 160.1, reference u_halfband.history[5][19]_reg/CLK
 #   clk_half 262.5 and 174.7, reference u_fir.shadow[93]_reg/CLK
 #   clk_quarter 277.1 and 182.7, reference u_rx.win_basis[20]_reg/CLK
 #   hclk 119.9 and 69.6, reference u_cfg_cdc.held_wdata[31]_reg/CLK

@@ -348,3 +348,36 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``release-1.2.rst``
+   * - C0
+     - (uncommitted ``eco/clip.tcl``), S13 final database
+     - clip flag spares connected without routing; ``signoff run --only equiv`` against the patched netlist: PASS 6 of 6 (the 1.2 layout fails on ``response[4]``)
+     - 65,562
+     - 8,858
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-clip.rst``
+   * - C1
+     - (uncommitted ``eco/clip.tcl``), S13 final database
+     - clip flag ECO routed, sign-off without the function group: 22 passed, frozen 0 changes
+     - 65,562
+     - 8,858
+     - equal to S13; new paths +2,886.7 or more
+     - 0
+     - +8.0 (sign-off, FF)
+     - -
+     - 0 (router, sign-off drc)
+     - ``eco-clip.rst``
+   * - C2
+     - (uncommitted, the make targets of 1.3), S13 final database
+     - ``make clip``, ``make clip_checks``, ``make clip_signoff RECORD=1``: SIGNOFF PASS (30 passed, faults 5 of 5, frozen 0 changes), own scripts all passed
+     - 65,562
+     - 8,858
+     - equal to S13; new paths +2,886.7 or more
+     - 0
+     - +8.0 (sign-off, FF)
+     - -
+     - 0 (router, sign-off drc)
+     - ``eco-clip.rst``

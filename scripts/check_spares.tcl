@@ -45,10 +45,6 @@ foreach inst [$block getInsts] {
     lappend logic [centre $inst]
 }
 set spare_total [tcl::mathop::+ 0 {*}[lmap {cluster insts} $spares {llength $insts}]]
-set share [expr {100.0 * $spare_total / max($placed, 1)}]
-judge [expr {$share >= 0.75 && $share <= 1.5}] "spare count" \
-    [format "%d spare cells in %d clusters, %.2f %% of %d placed cells, with %d tie cells" \
-        $spare_total [dict size $spares] $share $placed [tcl::mathop::+ 0 {*}[lmap {cluster insts} $ties {llength $insts}]]]
 
 # Check each cluster's mix
 set expected [dict create]
@@ -71,6 +67,7 @@ judge [expr {[dict size $spares] > 0 && ![llength $wrong]}] "spare mix" \
 # Check that no spare input is open, and count the spares taken into use
 # A spare is in use once its output drives a net or an input leaves the spare ties (a flop given a clock).
 set in_use 0
+set unused [dict create]
 set open_inputs {}
 set rows {}
 dict for {cluster insts} $spares {
@@ -99,6 +96,9 @@ dict for {cluster insts} $spares {
             lappend inputs "[$mterm getName]=$net_name"
         }
         incr in_use $used
+        if {!$used} {
+            dict lappend unused $cluster $inst
+        }
         lassign [centre $inst] x y
         lappend rows [list [$inst getName] [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] \
                           [expr {$used ? "in use" : "spare"}] [join $inputs " "]]
@@ -107,9 +107,16 @@ dict for {cluster insts} $spares {
 judge [expr {![llength $open_inputs]}] "spare inputs" \
     "[expr {$spare_total - $in_use}] spares unused and $in_use in use, [llength $open_inputs] open inputs [lrange $open_inputs 0 3]"
 
-# Measure the largest distance from a logic cell to the nearest cluster
+# Count the spares left for later changes against the placed cells
+set free_total [expr {$spare_total - $in_use}]
+set share [expr {100.0 * $free_total / max($placed, 1)}]
+judge [expr {$share >= 0.75 && $share <= 1.5}] "spare count" \
+    [format "%d spare cells in %d clusters, %d in use, %d free, %.2f %% of %d placed cells, with %d tie cells" \
+        $spare_total [dict size $spares] $in_use $free_total $share $placed [tcl::mathop::+ 0 {*}[lmap {cluster insts} $ties {llength $insts}]]]
+
+# Measure the largest distance from a logic cell to the nearest cluster with free spares
 set centres {}
-dict for {cluster insts} $spares {
+dict for {cluster insts} $unused {
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $insts {

@@ -383,19 +383,30 @@ if {$scan_inserted} {
     }
     judge [expr {$chains == $scan_chain_count}] "scan chains" "$chains of $scan_chain_count stitched, each within one clock domain [lrange $bad_chains 0 3]"
 
-    # Spare flops stay out of the chains
+    # Spare flops stay out of the chains until a change takes one into use, which then joins a chain
+    # A spare flop is in use once its clock leaves its tie net.
     set scan_flops 0
     set spare_flops 0
+    set used_spares 0
+    set missing {}
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            if {[string match spare_* [$inst getName]]} {
-                incr spare_flops
-            } else {
-                incr scan_flops
-            }
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[string match spare_* $name] && ($clock_net eq "NULL" || [regexp {^spare_\d+_low_\d+$} [$clock_net getName]])} {
+            incr spare_flops
+            continue
+        }
+        if {[string match spare_* $name]} {
+            incr used_spares
+        }
+        incr scan_flops
+        if {![dict exists $on_chain $name]} {
+            lappend missing $name
         }
     }
-    judge [expr {[dict size $on_chain] == $scan_flops}] "scan coverage" "[dict size $on_chain] of $scan_flops scan flops on a chain, $spare_flops spare flops apart"
+    judge [expr {[dict size $on_chain] == $scan_flops && ![llength $missing]}] "scan coverage" \
+        "[dict size $on_chain] of $scan_flops scan flops on a chain ($used_spares spare flops in use among them), $spare_flops spare flops apart [lrange $missing 0 3]"
 }
 
 # Check the SLVT share and report utilization of the database as it stands

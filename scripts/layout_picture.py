@@ -11,6 +11,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 GENERATOR = "scripts/layout_picture.py"
+CHANGE_NET_PREFIX = "clip_"
 
 # Units in data-flow order: legend label, colour
 UNITS = [
@@ -165,7 +166,7 @@ def read_def(path):
             lines = handle.read().split("\n")
     except OSError as error:
         fail(f"cannot read DEF {path}: {error}")
-    layout = {"design": None, "scale": None, "die": None, "rows": []}
+    layout = {"design": None, "scale": None, "die": None, "rows": [], "change_nets": []}
     for line in lines[:20000]:
         words = line.split()
         if not words:
@@ -219,6 +220,9 @@ def read_def(path):
         if text.startswith("- "):
             connections = []
             nets.append(connections)
+            # Keep the nets of the clip flag change, which the picture draws
+            if text.split()[1].startswith(CHANGE_NET_PREFIX):
+                layout["change_nets"].append(connections)
             text = text[2:].split(None, 1)[1] if len(text.split()) > 2 else ""
         if connections is None:
             continue
@@ -457,11 +461,25 @@ def main():
         if classes[name] == "spare":
             clusters[name.split("_")[1]] += box
     cluster_fill = layer(0xff0000)
+    used_fill = layer(0x00b0f0)
     cluster_ring = layer(0x000000)
-    for box in clusters.values():
+    used_clusters = {name.split("_")[1] for net in layout["change_nets"] for name, _ in net
+                     if name.startswith("spare_")}
+    for cluster, box in clusters.items():
         mark = box.enlarged(round(3 * pixel), round(3 * pixel))
-        cluster_fill.insert(mark)
+        (used_fill if cluster in used_clusters else cluster_fill).insert(mark)
         cluster_ring.insert(outline(mark, 1))
+
+    # Draw each net of the change from its pins to their centre
+    change_lines = layer(0x0050a0)
+    for net in layout["change_nets"]:
+        centres = [boxes[name].center() for name, _ in net if name in boxes]
+        if len(centres) < 2:
+            continue
+        middle = db.Point(sum(point.x for point in centres) // len(centres),
+                          sum(point.y for point in centres) // len(centres))
+        for point in centres:
+            change_lines.insert(db.Path([point, middle], round(1.5 * pixel)))
 
     # Draw macros with their labels
     macro_shapes = layer(0x202020)
@@ -538,6 +556,9 @@ def main():
     row_y = notes(("Clock tree = CTS buffers, root inverters,", "   far-leaf branch, macro clock buffers",
                    "Flow buffers = hold, repair, I/O and scan", "   buffers, scan output gates, tie cells",
                    f"Spare cells = {len(clusters)} clusters, red squares"), row_y)
+    if used_clusters:
+        row_y = notes((f"Clip flag change = {len(used_clusters)} clusters in use, blue",
+                       f"   squares, and its {len(layout['change_nets'])} nets, blue lines"), row_y)
     write(ink, "Macros", legend_x, row_y, 11)
     row_y += 19
     row_y = notes(("BASIS = basis window SRAM 256x128,", "   written by windows, read by adaptation",

@@ -655,13 +655,14 @@ def main():
             say(f"chain {index:2d} {len(flops):5d} flops, inversions {inversions} ({state}), buffering cells {buffers}, "
                 f"{graph.name(flops[0])} to {graph.name(flops[-1])}")
 
-        # Check that every flop is on a chain, apart from the spare flops, which stay out of the chains
+        # Check that every flop is on a chain, apart from the spare flops whose clock is still tied off
         loose = []
         spares = 0
         for index, (master, name, _) in enumerate(netlist.instances):
             cell = cells.get(master)
             if cell is not None and cell.kind in ("scan", "flop", "latch") and index not in owner:
-                if plain(name).startswith("spare_"):
+                clock = plain(graph.pins[index].get("CLK") or "")
+                if plain(name).startswith("spare_") and re.match(r"^spare_\d+_low_\d+$", clock):
                     spares += 1
                 else:
                     loose.append(f"{plain(name)} ({master})")

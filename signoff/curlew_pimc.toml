@@ -75,6 +75,10 @@ names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 # Hand-off views: each committed file equals the one that make views just built from the final database
+# The committed set is release 1.3's, built from the clip change's layout and compared in full by
+# signoff/curlew_pimc_clip.toml. The base layout's views equal it but for the functional SDC, compared as text,
+# whose budget notes give each clock's mean arrival (clk_core 263.0 ps at SS here against 263.1 ps on the changed
+# layout), so that entry is left out here.
 [[rebuilt]]
 committed = "handoff/curlew_pimc.lef"
 built = "build/flow/views/curlew_pimc.lef"
@@ -94,10 +98,6 @@ built = "build/flow/views/curlew_pimc_shift_SS.lib"
 [[rebuilt]]
 committed = "handoff/curlew_pimc_shift_FF.lib"
 built = "build/flow/views/curlew_pimc_shift_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/curlew_pimc_func.sdc"
-built = "build/flow/views/curlew_pimc_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/curlew_pimc_shift.sdc"

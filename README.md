@@ -12,144 +12,151 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.2, commit 2e8baa5. It adds 675 spare cells in 45
-clusters to the base layers, so that a later change can be made in
-metal alone, and tries such a change once. The RTL, the outline and
-the locked limits are those of 1.1. The figures below are from run S13,
-`make views` and `make signoff RECORD=1` on the working build of the
-flow of commit 72ae340, which the release commit keeps unchanged. It
-is signed off: the release run R3, `make release` from a clean clone of
-2e8baa5, rebuilt every result, ended SIGNOFF PASS with `signoff run
---release` (31 checks passed, nothing open, faults 5 of 5, record 20 of
-20 against S13) and SIGNOFF PASS on the ECO trial (30 passed), and
-every own script passed; its final and ECO DEFs are byte for byte
-S13's (`runs/release-1.2.rst`). Release 1.1 (commit 5d89e2f, run
-R2, `runs/release-1.1.rst`) and release 1.0 (commit 4324024, run R1)
-stay buildable from their commits.
+This is release 1.3. It adds a sticky clip flag to
+the release 1.2 layout as a change of function in metal alone: no cell
+is added, removed, resized or moved, and 22 of the 675 spare cells are
+taken into use. The base database is release 1.2's, rebuilt by `make`
+from the frozen RTL and flow. The figures below are from run C2, `make
+clip` and `make clip_signoff RECORD=1` on the working build (the 1.2
+layout of run S13), unless a row names another run. Its release run, `make release` from a clean clone, is
+recorded in the run records once made.
+Release 1.2 (commit 2e8baa5, runs S13 and R3, `runs/release-1.2.rst`),
+1.1 (commit 5d89e2f, run R2) and 1.0 (commit 4324024, run R1) stay
+buildable from their commits.
 
-The spare clusters are placed after global placement where the logic
-and the macro pins are, so that no logic cell lies farther than 25 um
-from one (18.9 um at most in S13). Each holds two INVx2, an INVx4, a
-BUFx2, a BUFx4f, an HB1xp67 delay cell, two NAND2x1, two NOR2x1, one
-each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, and an SDFHx1 flop, with
-every input tied low through RVT tie cells and the outputs open. The
-specification's floorplan part gives the rules; `make spares` checks
-the count, the mix, the tie-off and the reach on the final layout, and
-`handoff/curlew_pimc_spares.csv` lists every spare. The ECO trial
-(`eco/spare_trial.tcl`, run E2, `runs/eco-spare-trial.rst`) put a pair
-of spare inverters into a data net of the AHB unit and gave a spare flop
-the clock of the neighbouring hclk leaf, from the final database into
-`build/eco`. It changed no cell and rerouted 6 nets, and its own
-sign-off (`signoff/curlew_pimc_eco.toml`, `[frozen]` with
-`base_layers`, `pins` and `outline`) ended SIGNOFF PASS. `make signoff`
-runs the trial and its sign-off every time.
+The change: `STATUS` bit 4, `CLIP`, is set by a beat that leaves on
+`rx_out` with `rx_out_valid` high and whose subtraction clipped on any
+of the four lanes, and stays set until a `STATUS` read takes it (clear
+on read; a clip on the reading edge keeps it set), a write of 0 to `RUN`
+or `rst_n` clears it; `hresetn` alone does not. Gain control can so see
+that the cancelled output saturated and re-arm the flag without
+stopping the canceller. The interface description (Clip flag) gives
+every case, and release 1.2 reads the bit as 0. The RTL, model and
+testbench change is the patch `eco/clip.patch`, which `make` applies
+to a copy of the project, so that `rtl/`, `tb/` and the flow stay
+those of 1.2; `eco/clip.tcl` maps the resynthesized logic onto spares
+in four clusters (the lanes' clip decisions in the Rx unit, a repeater
+half way, the flag and the read join beside the handshake unit's
+response register), puts the flag's flop into a clk_quarter scan chain
+and reroutes the 51 nets that gained or lost a pin
+(`runs/eco-clip.rst`). Its own configuration,
+`signoff/curlew_pimc_clip.toml`, signs it off in the copy with the
+locked limits, a `[frozen]` table that keeps the 1.2 base layers, pins
+and outline, goals of no cell changed, and five planted faults on the
+new lines that the patched bench must catch.
 
-| Figure (SS unless named) | Release 1.1 (S9, 5d89e2f) | Release 1.2 (S13) |
+| Figure (SS unless named) | Release 1.2 (S13) | Release 1.3 (C2) |
 |---|---|---|
-| Placed cells (goal 66,500) | 64,709 | 65,562, of them 675 spares and 180 spare ties |
-| Hold buffers (tree, shift, routed ECO, shift ECO) | 1,568 (1,282, 262, 7, 17) | 1,563 (1,273, 268, 4, 18) |
-| Power, total (goal 47.6 mW) | 47.54 mW | 47.55 mW |
-| Power outside the macros | 23.98 mW | 23.99 mW, 0.006 mW of it in the spares |
-| Power in the clock network | 3.48 mW | 3.48 mW |
-| Setup WNS, func, SS / TT / FF | +9.3 / +284.1 / +325.4 ps | +4.5 / +282.6 / +327.0 ps |
-| Hold WNS, func, SS / TT / FF | +20.1 / +14.3 / +6.9 ps | +21.3 / +13.5 / +8.0 ps |
-| Setup WNS, shift, SS / TT / FF | +4,918 / +5,193 / +5,331 ps | +4,890 / +5,163 / +5,303 ps |
-| Hold WNS, shift, SS / TT / FF | +20.1 / +14.3 / +6.9 ps | +21.0 / +13.5 / +8.0 ps |
-| Insertion max, core / half / quarter / hclk | 273.2 / 306.5 / 309.7 / 123.6 ps | 273.7 / 307.3 / 309.9 / 123.7 ps |
-| Skew within domains, core / half / quarter / hclk | 25.7 / 54.5 / 42.7 / 7.5 ps | 26.0 / 55.2 / 42.8 / 8.0 ps |
-| Crossing skew, SS, core to half / half to quarter / core to quarter | -51.9..+14.8 / -19.5..+16.5 / -21.5..-4.3 ps | -52.0..+14.9 / -21.1..+17.0 / -23.8..-5.3 ps |
-| Crossing skew, SS, half to core / quarter to half / quarter to core | -2.1..+29.1 / -8.0..+45.8 / +29.6..+39.3 ps | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps |
-| Crossing skew, FF, worst class | -35.5 ps (core to half) | -35.6 ps (core to half) |
-| Starting / final utilization | 52.24 % / 54.14 % | 52.24 % / 54.39 % |
-| Static IR drop, sign-off / macros at Liberty power alone | 1.09 % / 0.91 % (scratch run I1) | 1.09 % / 0.91 % (run I2, `make ir_liberty`) |
+| Placed cells (goal 66,500) / spares in use | 65,562 / 0 of 675 | 65,562 / 22 of 675 |
+| Cells added, removed, resized, moved | - | 0, 0, 0, 0 |
+| Nets rerouted (new wiring by layer) | - | 51 (M1 48, M2 49, M3 49, M4 39, M5 8, M6 1 nets) |
+| Power, workload (goal 47.6 mW) | 47.55 mW | 47.55 mW (47.553), patched workload |
+| Setup WNS, func, SS / TT / FF | +4.5 / +282.6 / +327.0 ps | +4.5 / +282.6 / +327.0 ps |
+| Hold WNS, func, SS / TT / FF | +21.3 / +13.5 / +8.0 ps | +21.3 / +13.5 / +8.0 ps |
+| Setup WNS, shift, SS / TT / FF | +4,890 / +5,163 / +5,303 ps | +4,890 / +5,163 / +5,301 ps |
+| Hold WNS, shift, SS / TT / FF | +21.0 / +13.5 / +8.0 ps | +21.0 / +13.5 / +8.0 ps |
+| New paths, worst setup / hold, func SS and FF | - | +2,886.7 ps (flag D, SS) / +19.8 ps (flag SI, FF) |
+| clk_quarter insertion min / max, skew | 267.1 / 309.9 ps, 42.8 ps (1,510 sinks) | 267.1 / 309.9 ps, 42.8 ps (1,511 sinks; the flag at 303.6 ps) |
+| Crossings SS: core to half / half to quarter / core to quarter | -52.0..+14.9 / -21.1..+17.0 / -23.8..-5.3 ps | -52.1..+14.8 / -21.1..+17.1 / -23.8..-5.3 ps |
+| Crossings SS: half to core / quarter to half / quarter to core | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps |
+| Crossings FF, worst class | -35.6 ps (core to half) | -35.7 ps (core to half) |
+| Scan chains, clk_quarter | 375, 376 (1,502 flops) | 375, 376, 377 (1,503 flops) |
+| Static IR drop | 1.09 % | 1.09 % |
 
-The spares and their ties add 855 cells, 0.25 points of final utilization and
-0.006 mW. The other figures moved by the perturbation of legalization
-around the clusters: the worst setup path is the same FIR path as in
-1.1 and lost 4.8 ps without a spare on it, and the largest move at the
-crossings, 8.3 ps in the half-to-core class, stays within the 60 ps
-design target. The 1.1 row of shift hold was right: the sign-off's
-shift mode holds `test_mode` at 1 and times the same worst hold paths
-as the functional mode at TT and FF (at FF in 1.2 the scan path
-`u_delay.chain[1][164]_reg` to `u_delay.chain[1][168]_reg/SI`, +8.0 ps,
-in both modes); the +5.3 ps of the 1.1 record's stage table is the
-flow's own shift session, which lifts the case on `test_mode`.
+The new paths have 2.9 ns of setup slack or more, so the change moved
+no mode's worst slack; the long join from the Rx unit to the response
+register reads 50.9 ps of slew at its far end. The spare count, mix and
+reach still hold on the free spares (653, 0.99 % of the placed cells,
+farthest logic cell 18.9 um from a cluster with free spares).
 
 ![Final layout](doc/layout.png)
 
-The picture shows the final layout of run S13, drawn from its DEF
+The picture shows the changed layout of run C2, drawn from its DEF
 without fill by `scripts/layout_picture.py`: cells coloured by unit,
-each spare cluster marked by a red square, the SRAM field in the east
-half, the delay register files between the half-band and the FIR, and
+each spare cluster marked by a red square, the four clusters that the
+clip flag change uses in blue with its new nets as blue lines from
+their pins, the SRAM field in the east half, the delay register files between the half-band and the FIR, and
 the pins on their edges. Logic that synthesis left without a unit name
 takes the unit of the registers it feeds.
 
 The hand-off set for chip integration is in `handoff/`: the abstract,
 the Liberty views per mode at SS and FF, the constraints per mode, the
-pin table and the spare-cell inventory, each generated by `make views`
-from the final database and compared with the build by `signoff run`
-(`[[rebuilt]]`). `doc/integration.rst` says how to use them and how to
+pin table and the spare-cell inventory with the spares in use marked.
+It is release 1.3's, generated from the changed layout (`make
+clip_views`, copied by `make handoff`) and compared in full with that
+build by the clip configuration (`[[rebuilt]]`, 9 of 9). The base
+configuration compares the entries that the 1.2 layout still gives
+(abstract, Liberty within the comparison's tolerance, shift SDC, pin
+table); its functional SDC differs in one note, the clk_core mean
+arrival (263.0 against 263.1 ps), so that entry is left out there. `doc/integration.rst` says how to use them and how to
 make a metal-only change on the spares.
 
 ## Targets and results
 
-Run S13 is `make views` and `make signoff RECORD=1` on the working build
-of the flow at commit 72ae340 (the flow of release commit 2e8baa5).
-`signoff run --record` ended SIGNOFF PASS with 30 checks passed (lock
-3 of 3, rebuilt 8 of 8 on the committed hand-off set, goals 8 of 8 with
-placed cells and power, faults 1 of 1; frozen, antenna and levels not
-applicable; the record was written, not compared). The ECO trial's
-sign-off in the same run ended SIGNOFF PASS with 29 checks passed,
-frozen among them. Every own script passed: spares 4 of 4, views
-read-back 20 of 20 and both constraints checks, scan shift, four-state
-in both orders, clock report at SS and FF with the crossing design
-target, and targets. Every figure below is from S13 unless the last
-column names another run.
+The base layout is run S13's: `make views` and `make signoff RECORD=1`
+on the working build of the flow at commit 72ae340 (the flow of
+releases 1.2 and 1.3), SIGNOFF PASS with 30 checks passed. Run C2 is
+`make clip`, `make clip_checks` and `make clip_signoff RECORD=1` on that
+build with the 1.3 files: the clip configuration's `signoff run
+--record` in the patched copy ended SIGNOFF PASS with 30 checks passed
+(rebuilt 9 of 9, frozen 3 of 3 with 0 changes, goals 12 of 12, faults
+5 of 5, equivalence and the rtl check against the patched RTL, bench
+12 of 12 runs on the patched bench, gate simulation of the changed
+netlist; lock, antenna, levels and record not applicable, the record
+written), and every own script passed on the changed layout (spares 4
+of 4, views read-back 20 of 20 and both constraints checks, scan shift
+through 16 chains and 5,578 flops, four-state in both orders on the
+patched RTL, clock report at SS and FF with the crossing target, targets
+27 of 27). Every figure below is from C2 unless the
+last column names another run; the base layout's equal S13's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | S13, bench `test=workload` |
-| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | S13, bench `test=workload` |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | S13, bench `test=latency` |
+| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | C2, patched bench `test=workload` |
+| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | C2, patched bench `test=workload` |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | C2, patched bench `test=latency` |
 | Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | S13, bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +4.5 / +282.6 / +327.0 ps | S13 |
-| Hold WNS, func, SS / TT / FF | 0 | +21.3 / +13.5 / +8.0 ps | S13 |
-| Setup and hold WNS, shift | 0 | setup +4,890 / +5,163 / +5,303 ps, hold +21.0 / +13.5 / +8.0 ps (SS / TT / FF) | S13 |
-| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 273.7 ps clk_core, 307.3 ps clk_half, 309.9 ps clk_quarter | S13, `make clock_report` |
-| Skew within domains, SS (design target) | 80 ps (60) | 26.0, 55.2, 42.8, 8.0 ps (core, half, quarter, hclk) | S13, `make clock_report` |
-| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -52.0 to +14.9, half to quarter -21.1 to +17.0, core to quarter -23.8 to -5.3, half to core -4.1 to +37.4, quarter to half -7.9 to +46.6, quarter to core +30.9 to +39.6 ps | S13, `make clock_report` |
-| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -35.6 to +8.9, half to quarter -14.4 to +18.2, core to quarter -14.6 to -3.9, half to core +1.3 to +26.6, quarter to half -8.1 to +28.4, quarter to core +19.4 to +26.4 ps | S13, `make clock_report` |
-| Clock-pin slew, TT | 60 ps | 20.3 ps | S13 |
-| Port register skew from the mean, clk_core, SS | 47.1 ps | 9.4 ps (through-bus stage 1) | S13 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV), macros at Liberty power plus the specification's | S13 |
-| DRC, LVS, routing | no violation | 0 beyond 22,593 stock markers, LVS clean, 0 router violations | S13 |
+| Setup WNS, func, SS / TT / FF | 0 | +4.5 / +282.6 / +327.0 ps | C2 |
+| Hold WNS, func, SS / TT / FF | 0 | +21.3 / +13.5 / +8.0 ps | C2 |
+| Setup and hold WNS, shift | 0 | setup +4,890 / +5,163 / +5,301 ps, hold +21.0 / +13.5 / +8.0 ps (SS / TT / FF) | C2 |
+| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 273.7 ps clk_core, 307.4 ps clk_half, 309.9 ps clk_quarter | C2, `make clip_checks` |
+| Skew within domains, SS (design target) | 80 ps (60) | 26.0, 55.3, 42.8, 8.1 ps (core, half, quarter, hclk) | C2, `make clip_checks` |
+| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -52.1 to +14.8, half to quarter -21.1 to +17.1, core to quarter -23.8 to -5.3, half to core -4.1 to +37.4, quarter to half -7.9 to +46.6, quarter to core +30.9 to +39.6 ps | C2, `make clip_checks` |
+| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -35.7 to +8.9, half to quarter -14.4 to +18.3, core to quarter -14.6 to -3.9, half to core +1.3 to +26.6, quarter to half -8.1 to +28.4, quarter to core +19.4 to +26.5 ps | C2, `make clip_checks` |
+| Clock-pin slew, TT | 60 ps | 20.3 ps | C2 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps | 9.4 ps (through-bus stage 1) | C2 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV), macros at Liberty power plus the specification's | C2 |
+| DRC, LVS, routing | no violation | 0 beyond 22,593 stock markers, LVS clean, 0 router violations | C2 |
 | Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S13 |
 | Starting utilization | 52 % | 52.24 % (core 223.5 x 147.4 um) | S13, floorplan report |
 | Final utilization | none | 54.39 % | S13 |
 | SLVT share | at most 35 % | 0.02 % (16 of 65,207 cells) | S13, `make targets_final` |
 | Placed cells | about 52,000 planned, 104,000 ceiling; release goal 66,500 | 65,562 placed, 63,377 synthesized | S13 |
-| Power, workload, SS | release goal 47.6 mW | 47.55 mW, 23.56 mW of it in the macros (estimate) | S13 |
-| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 675 in 45 clusters (1.03 %), farthest logic cell 18.9 um | S13, `make spares` |
-| Metal-only ECO trial | `[frozen]` base layers, pins and outline | 0 cells changed, 6 nets rerouted, SIGNOFF PASS | S13, run E2, `make eco_signoff` |
-| Coverage, lines and branches | 90 % | 99.05 %, 98.57 % | S13 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S13 |
-| Scan shift through 16 chains | no mismatch | pass, 5,577 flops (45 spare flops stay out of the chains) | S13, `make scan_shift` |
-| Four-state reset run | no unknown control output | pass, both reset orders | S13, `make fourstate` |
-| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | S13, `make views_check` |
+| Power, workload, SS | release goal 47.6 mW | 47.55 mW (47.553), 23.56 mW of it in the macros (estimate) | C2, patched bench `test=workload` |
+| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 675 in 45 clusters, 22 in use, 653 free (1.00 %), farthest logic cell 18.9 um from a cluster with free spares | C2, `make clip_checks` |
+| Clip flag change in metal alone | `[frozen]` base layers, pins and outline; no cell added, removed, resized or moved | 0 changes, 0 cells changed, 51 nets rerouted, SIGNOFF PASS | C2, `make clip_signoff` |
+| Metal-only ECO trial of 1.2 | as above | 0 cells changed, 6 nets rerouted, SIGNOFF PASS | S13, run E2 |
+| Coverage, lines and branches | 90 % | 99.06 %, 98.59 % (patched RTL and bench); 99.05 %, 98.57 % (1.2) | C2; S13 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (patched; one mutant landed on the new lines and was caught); the same on 1.2 | C2; S13 |
+| Planted faults on the new lines | each caught by the patched bench | 5 of 5 | C2 |
+| Scan shift through 16 chains | no mismatch | pass, 5,578 flops with the flag's flop on chain 11 (44 spare flops stay out) | C2, `make clip_checks` |
+| Four-state reset run | no unknown control output | pass, both reset orders, patched RTL | C2, `make clip_checks` |
+| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | C2, `make clip_checks` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the review table,
-the bit-exact reference model, the RTL (frozen at d5a4b01), the
-self-checking testbench, coverage and mutants above their bars, the
-functional and shift constraints, the flow from RTL to GDS with spare
-cells, sign-off, the metal-only ECO procedure with one trial signed off,
-the hand-off set with its read-back, and the integration notes. In
-release 1.2 every limit, every design target within and between
-domains, the spare-cell targets and both release goals (placed cells,
-power) are met. Review rows R27 to R30 (spares, the shift hold row, the
-post-release legalization change, the IR drop's macro power) are
-closed by runs S13 and E2.
+the bit-exact reference model, the RTL (frozen at d5a4b01, with the
+1.3 change as a patch), the self-checking testbench and its patched
+copy, coverage and mutants above their bars in both, the functional and
+shift constraints, the flow from RTL to GDS with spare cells, sign-off,
+the metal-only ECO procedure with a change of function signed off, the
+hand-off set with its read-back, and the integration notes. In release
+1.3 every limit, every design target within and between domains, the
+spare-cell targets, both release goals (placed cells, power) and the
+change's own goals are met. Review rows R31 to R42 of the clip flag
+change are taken in (R36, R37 and R42 as rules or text, R41 kept with
+its reason).
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -171,11 +178,23 @@ Known weaknesses:
 
 - The power goal is met by 0.05 mW (47.55 against 47.6 mW), so any
   change that adds cells or activity must be measured against it.
-- A spare flop taken into use stays out of the scan chains unless the
-  change also moves its scan pins onto a chain, which the trial did not
-  try. The ECO trial changed one data net and one clock leaf only; a
-  change that needs the router to move other wires, or a spare gate on
-  a critical path, has not been tried.
+- The clip flag change joined nets that had 2.9 ns of slack or more and
+  needed no wire but its own moved; a change on a critical path, or one
+  that needs the router to move other wires, has not been tried.
+- The patched bench cannot see the reset's priority over a clip at the
+  ports (the last valid beat leaves before the reset's later edges
+  clear the flag), so a fault that lets a clip win over `rst_n` alone
+  is not caught; the planted fault that lets it win over both clears is
+  caught through the `RUN` = 0 sweep. The RUN = 0 clearing edge is
+  taken by the bench as the edge where `dec_ready` rises.
+- Every `STATUS` read clears the flag, so one agent must make all
+  `STATUS` reads (interface description); software cannot tell release
+  1.2 from 1.3 by a register (review R42).
+- The flag's flop makes chain 11 the longest (377 flops against 375 and
+  376), one more shift cycle a pattern (review R41).
+- The bench's `$readmemh` only warns when a case file is missing, and
+  the vector replays would then compare zeros with zeros; the runs read
+  the files from the project root, as sign-off runs them.
 - OpenROAD 26Q2 gives a generated clock the slow corner's latency at
   the fast corner when both are loaded (`tests/genclk_corners`). The
   flow repairs functional hold with the fast corner alone, but its
@@ -195,7 +214,8 @@ Known weaknesses:
   beyond the bench's time. At MEM_TAPS = 2 a second one survived, the
   reset value of the antenna 1 delay bypass flag, which no port showed.
 - Each reroute on the routed database costs 8 to 10 minutes however
-  few nets it touches; the ECO trial's 6 nets took 10 minutes.
+  few nets it touches; the ECO trial's 6 nets took 10 minutes and the
+  clip flag change's 51 nets 9 minutes.
 - The SRAM and register-file timing views are typical only, so paths
   through them carry a 10 % derate and their figures, and the power and
   IR drop that include them, are estimates. The sign-off's power and IR
@@ -237,20 +257,24 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
 | `make targets_final` | the floorplan, scan and SLVT targets on the final database |
-| `make signoff` | every result rebuilt, `signoff run` compared with the committed record `runs/signoff.csv` with the ECO trial beside it, then the ECO's sign-off beside the spare, views read-back, scan shift, four-state, clock and target scripts; fails if any step fails |
-| `make signoff RECORD=1` | the same, with `signoff run --record`, which renews `runs/signoff.csv` after a change that moves the figures; commit the file |
-| `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release`: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
+| `make signoff` | every result rebuilt, `signoff run` compared with the committed record `runs/signoff.csv` with the clip flag change built beside it (`make clip`), then the change's sign-off (`make clip_signoff`) beside the spare, views read-back, scan shift, four-state, clock and target scripts on the base layout and on the changed one (`make clip_checks`); fails if any step fails |
+| `make signoff RECORD=1` | the same, with `signoff run --record` in both configurations, which renews `runs/signoff.csv` after a change that moves the figures (the change's rows are copied back from the copy); commit the file |
+| `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release` in both configurations: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
+| `make clip_copy` | a copy of the tracked files in `build/clip/src` with `eco/clip.patch` applied; its build folder is `build/clip/out` |
+| `make clip` | the copy, the patched RTL synthesized, the clip flag change from the final database (`eco/clip.tcl`), its GDS and views in the copy's `build/flow`, the routing difference and the new paths' timing per mode and corner (`eco/clip_report.tcl`) |
+| `make clip_checks` | the spare, views read-back, scan shift, four-state, clock and target scripts on the changed layout, in the copy |
+| `make clip_signoff` | `signoff run signoff/curlew_pimc_clip.toml` in the copy |
 | `make fourstate` | Icarus four-state reset run of the top |
 | `scripts/hold_by_corner.tcl` | the FF hold slack of every endpoint of a stage database, in a session with the corners given (`HOLD_DB`, `HOLD_SPEF`, `HOLD_MODE`, `HOLD_CORNERS`, `HOLD_OUT`) |
 | `scripts/repair_buffers.py` | repair buffers by net class with their power, from a netlist and the sign-off power table |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make spares` | the spare cells' count, mix, tie-off and reach on the final layout |
-| `make eco_trial` | the metal-only ECO on spare cells from the final database into `build/eco`, with its GDS, spare check, clock report and routing difference |
-| `make eco_signoff` | the sign-off of the ECO with `signoff/curlew_pimc_eco.toml` and its `[frozen]` table |
+| `make eco_trial` | the function-neutral ECO trial of release 1.2 from the final database into `build/eco`, with its GDS, spare check, clock report and routing difference; no longer part of `make signoff` |
+| `make eco_signoff` | the sign-off of that trial with `signoff/curlew_pimc_eco.toml` and its `[frozen]` table |
 | `make ir_liberty` | the sign-off's power and IR checks on a copy of the configuration without the specification's macro powers, for the drop with Liberty's macro power alone (a figure, not a verdict) |
 | `scripts/route_diff.py` | nets whose pins or wiring differ between two DEFs, and the layers of the new wiring |
 | `make early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check and the target check |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check and the target check, and beside the flow the patched bench of the clip flag change in its copy |
 
 ## Layout of the repository
 
@@ -263,9 +287,9 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `tests/genclk_corners/` | minimal case of a generated clock timed with one and with two corners loaded |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints, and the spare-cell insertion |
-| `eco/` | the metal-only ECO trial on spare cells |
+| `eco/` | the clip flag change: its patch, ECO and timing report scripts and the faults planted on its new lines; the ECO trial of release 1.2 |
 | `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table, spare-cell inventory |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configurations of the block and of the ECO trial, locked limits and the open item |
+| `signoff/` | sign-off configurations of the block, of the clip flag change and of the ECO trial, locked limits and the open item |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

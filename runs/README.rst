@@ -381,3 +381,14 @@ full sign-off run are in ``signoff.csv``.
      - -
      - 0 (router, sign-off drc)
      - ``eco-clip.rst``
+   * - Release 1.3, R4
+     - 284997c
+     - clean clone, ``make release``: base ``signoff run --release`` SIGNOFF PASS (31 passed, nothing open) and the clip configuration's SIGNOFF PASS (31 passed, nothing open, faults 5 of 5), own scripts on both layouts passed
+     - 65,562
+     - 8,858
+     - equal to S13 and C2
+     - 0
+     - equal to S13
+     - 0
+     - 0 (router, sign-off drc)
+     - ``release-1.3.rst``

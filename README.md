@@ -12,17 +12,22 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.3. It adds a sticky clip flag to
-the release 1.2 layout as a change of function in metal alone: no cell
-is added, removed, resized or moved, and 22 of the 675 spare cells are
+This is release 1.3, commit 284997c. It adds a sticky clip flag to the
+release 1.2 layout as a change of function in metal alone: no cell is
+added, removed, resized or moved, and 22 of the 675 spare cells are
 taken into use. The base database is release 1.2's, rebuilt by `make`
 from the frozen RTL and flow. The figures below are from run C2, `make
 clip` and `make clip_signoff RECORD=1` on the working build (the 1.2
-layout of run S13), unless a row names another run. Its release run, `make release` from a clean clone, is
-recorded in the run records once made.
-Release 1.2 (commit 2e8baa5, runs S13 and R3, `runs/release-1.2.rst`),
-1.1 (commit 5d89e2f, run R2) and 1.0 (commit 4324024, run R1) stay
-buildable from their commits.
+layout of run S13), unless a row names another run. It is signed off:
+the release run R4, `make release` from a clean clone of 284997c,
+rebuilt every result in 7,324 s and ended SIGNOFF PASS with `--release`
+in both configurations (base: 31 passed, nothing open, faults 5 of 5,
+record 20 of 20; clip change: 31 passed, nothing open, frozen 0 changes,
+faults 5 of 5, record 20 of 20), every own script passing on both
+layouts; its final and changed DEFs are byte for byte those of S13 and
+C2 (`runs/release-1.3.rst`). Release 1.2 (commit 2e8baa5, runs S13 and
+R3, `runs/release-1.2.rst`), 1.1 (commit 5d89e2f, run R2) and 1.0
+(commit 4324024, run R1) stay buildable from their commits.
 
 The change: `STATUS` bit 4, `CLIP`, is set by a beat that leaves on
 `rx_out` with `rx_out_valid` high and whose subtraction clipped on any
@@ -66,7 +71,7 @@ new lines that the patched bench must catch.
 The new paths have 2.9 ns of setup slack or more, so the change moved
 no mode's worst slack; the long join from the Rx unit to the response
 register reads 50.9 ps of slew at its far end. The spare count, mix and
-reach still hold on the free spares (653, 0.99 % of the placed cells,
+reach still hold on the free spares (653, 1.00 % of the placed cells,
 farthest logic cell 18.9 um from a cluster with free spares).
 
 ![Final layout](doc/layout.png)
@@ -252,7 +257,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode and corner, self-contained SDC per mode with its port timing, pin table, netlist and SPEF in `build/flow/views` |
-| `make handoff` | copies the abstract, the four Liberty views, the two SDC files and the pin table into `handoff/`, to be committed |
+| `make handoff` | copies the release 1.3 set (abstract, four Liberty views, two SDC files, pin table and spare inventory) from the changed layout's views into `handoff/`, to be committed |
 | `make views_check` | reads the abstract and each Liberty view back in a fresh OpenROAD session, links them in a wrapper, and compares their pins with the netlist and the pin table (edge, layer and place too); fails on a port without an arc to a clock pin; then times the final layout with each hand-off SDC and fails unless every port's clock and slack equal those under the flow's constraints |
 | `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |

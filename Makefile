@@ -214,7 +214,7 @@ ECO_CONFIG := signoff/curlew_pimc_eco.toml
 
 $(ECO)/spare_trial.inputs: FORCE
 	mkdir -p $(ECO)
-	scripts/stamp.sh $@ eco/spare_trial.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ eco/spare_trial.tcl eco/common.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(ECO)/final.odb: $(ECO)/spare_trial.inputs $(FLOW)/final.odb $(FLOW)/final.spef
 	$(OPENROAD) -log $(ECO)/spare_trial.log eco/spare_trial.tcl
@@ -266,7 +266,7 @@ $(CLIP_OUT)/base/final.odb: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.d
 
 # The change is redone when its script, the base layout or the patched RTL's netlist changes, not the testbench
 $(CLIP_FLOW)/clip.inputs: clip_synth FORCE
-	scripts/stamp.sh $@ eco/clip.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/final.odb $(CLIP_FLOW)/synth.v
+	scripts/stamp.sh $@ eco/clip.tcl eco/common.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/final.odb $(CLIP_FLOW)/synth.v
 
 $(CLIP_FLOW)/final.odb: $(CLIP_FLOW)/clip.inputs $(CLIP_OUT)/base/final.odb
 	cd $(CLIP_SRC) && $(OPENROAD) -log build/flow/clip.log eco/clip.tcl

@@ -271,7 +271,8 @@ is:
 #. Start the incremental global route (``global_route
    -start_incremental``).
 #. Clear dont_touch on each spare that you use and on the tie nets it
-   leaves, then disconnect and connect pins with ``dbITerm``; new nets
+   leaves, then disconnect and connect pins with ``dbITerm``
+   (``move_pin`` in ``eco/common.tcl``); new nets
    are created with ``dbNet_create``. Every net that gains or loses a
    pin is collected.
 #. Route those nets again (``reroute_nets`` in ``flow/eco.tcl``): their

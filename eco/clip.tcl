@@ -3,6 +3,7 @@
 # receives the changed one.
 source flow/common.tcl
 source flow/eco.tcl
+source eco/common.tcl
 
 # Run on six threads, since make signoff runs the base sign-off on eight beside this stage
 set_thread_count 6
@@ -312,15 +313,7 @@ proc clear_nets {} {
     return $found
 }
 
-# Find free spare cells
-proc spare_free {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return 0
-        }
-    }
-    return 1
-}
+# Find the nearest cluster whose given spares are free
 set taken [dict create]
 proc nearest_cluster {point roles} {
     global taken
@@ -440,22 +433,6 @@ progress "connect"
 if {!$logic_only} {
     global_route -start_incremental
 }
-set touched [dict create]
-set used {}
-proc move_pin {inst pin net} {
-    global touched used
-    $inst setDoNotTouch 0
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        $old setDoNotTouch 0
-        dict set touched [$old getName] $old
-    }
-    $iterm disconnect
-    $iterm connect $net
-    dict set touched [$net getName] $net
-    lappend used [$inst getName]
-}
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} {
@@ -467,56 +444,31 @@ proc spare {tag role} {
     return [find_inst spare_${tag}_$role]
 }
 
-# Lanes 0 and 1: no clip = no positive overflow and no negative overflow
-lassign [lindex $lanes 0] positive_0 negative_low_0
-lassign [lindex $lanes 1] positive_1 negative_low_1
-set positive_none_low [new_net clip_positive_none_01]
-set negative_any_low [new_net clip_negative_any_01]
-set positive_any_low [new_net clip_positive_any_01]
-set none_low [new_net clip_none_01]
-move_pin [spare $lanes_low nor_1] A $positive_0
-move_pin [spare $lanes_low nor_1] B $positive_1
-move_pin [spare $lanes_low nor_1] Y $positive_none_low
-move_pin [spare $lanes_low nand_1] A $negative_low_0
-move_pin [spare $lanes_low nand_1] B $negative_low_1
-move_pin [spare $lanes_low nand_1] Y $negative_any_low
-move_pin [spare $lanes_low inv2_1] A $positive_none_low
-move_pin [spare $lanes_low inv2_1] Y $positive_any_low
-move_pin [spare $lanes_low nor_2] A $positive_any_low
-move_pin [spare $lanes_low nor_2] B $negative_any_low
-move_pin [spare $lanes_low nor_2] Y $none_low
-
-# Lanes 2 and 3 alike
-lassign [lindex $lanes 2] positive_2 negative_low_2
-lassign [lindex $lanes 3] positive_3 negative_low_3
-set positive_none_high [new_net clip_positive_none_23]
-set negative_any_high [new_net clip_negative_any_23]
-set positive_any_high [new_net clip_positive_any_23]
-set none_high [new_net clip_none_23]
-move_pin [spare $lanes_high nor_1] A $positive_2
-move_pin [spare $lanes_high nor_1] B $positive_3
-move_pin [spare $lanes_high nor_1] Y $positive_none_high
-move_pin [spare $lanes_high nand_1] A $negative_low_2
-move_pin [spare $lanes_high nand_1] B $negative_low_3
-move_pin [spare $lanes_high nand_1] Y $negative_any_high
-move_pin [spare $lanes_high inv2_1] A $positive_none_high
-move_pin [spare $lanes_high inv2_1] Y $positive_any_high
-move_pin [spare $lanes_high nor_2] A $positive_any_high
-move_pin [spare $lanes_high nor_2] B $negative_any_high
-move_pin [spare $lanes_high nor_2] Y $none_high
+# No clip in a pair of lanes: no positive overflow and no negative overflow
+# Returns the net that is high when neither lane clipped.
+proc lane_pair {tag lanes suffix} {
+    lassign [lindex $lanes 0] positive_a negative_low_a
+    lassign [lindex $lanes 1] positive_b negative_low_b
+    set positive_none [new_net clip_positive_none_$suffix]
+    set negative_any [new_net clip_negative_any_$suffix]
+    set positive_any [new_net clip_positive_any_$suffix]
+    set none [new_net clip_none_$suffix]
+    connect_pins [spare $tag nor_1] A $positive_a B $positive_b Y $positive_none
+    connect_pins [spare $tag nand_1] A $negative_low_a B $negative_low_b Y $negative_any
+    connect_pins [spare $tag inv2_1] A $positive_none Y $positive_any
+    connect_pins [spare $tag nor_2] A $positive_any B $negative_any Y $none
+    return $none
+}
+set none_low [lane_pair $lanes_low [lrange $lanes 0 1] 01]
+set none_high [lane_pair $lanes_high [lrange $lanes 2 3] 23]
 
 # A valid beat that clipped, inverted at the start of the long join and buffered half way
 set clip_event [new_net clip_event]
 set clip_event_low_north [new_net clip_event_low_north]
 set clip_event_low [new_net clip_event_low]
-move_pin [spare $lanes_low aoi21_1] A1 $none_low
-move_pin [spare $lanes_low aoi21_1] A2 $none_high
-move_pin [spare $lanes_low aoi21_1] B $not_valid
-move_pin [spare $lanes_low aoi21_1] Y $clip_event
-move_pin [spare $lanes_low inv4_1] A $clip_event
-move_pin [spare $lanes_low inv4_1] Y $clip_event_low_north
-move_pin [spare $middle buf4_1] A $clip_event_low_north
-move_pin [spare $middle buf4_1] Y $clip_event_low
+connect_pins [spare $lanes_low aoi21_1] A1 $none_low A2 $none_high B $not_valid Y $clip_event
+connect_pins [spare $lanes_low inv4_1] A $clip_event Y $clip_event_low_north
+connect_pins [spare $middle buf4_1] A $clip_event_low_north Y $clip_event_low
 
 # STATUS read taken: select and load enable
 lassign $select_nets select_a select_b select_c
@@ -524,17 +476,10 @@ set select_low_ab [new_net clip_select_low_ab]
 set select_low_c [new_net clip_select_low_c]
 set status_read [new_net clip_status_read]
 set status_read_low [new_net clip_status_read_low]
-move_pin [spare $south nand_1] A $select_a
-move_pin [spare $south nand_1] B $select_b
-move_pin [spare $south nand_1] Y $select_low_ab
-move_pin [spare $south nand_2] A $select_c
-move_pin [spare $south nand_2] B $load_enable
-move_pin [spare $south nand_2] Y $select_low_c
-move_pin [spare $south nor_1] A $select_low_ab
-move_pin [spare $south nor_1] B $select_low_c
-move_pin [spare $south nor_1] Y $status_read
-move_pin [spare $south inv2_1] A $status_read
-move_pin [spare $south inv2_1] Y $status_read_low
+connect_pins [spare $south nand_1] A $select_a B $select_b Y $select_low_ab
+connect_pins [spare $south nand_2] A $select_c B $load_enable Y $select_low_c
+connect_pins [spare $south nor_1] A $select_low_ab B $select_low_c Y $status_read
+connect_pins [spare $south inv2_1] A $status_read Y $status_read_low
 
 # The flag: cleared by the clear, set by a clip, else cleared by a STATUS read that finds it set
 set flag_low [new_net clip_flag_low]
@@ -542,43 +487,25 @@ set flag_read [new_net clip_flag_read]
 set flag_kept [new_net clip_flag_kept]
 set flag_kept_low [new_net clip_flag_kept_low]
 set flag_next [new_net clip_flag_next]
-move_pin [spare $south nor_2] A $status_read_low
-move_pin [spare $south nor_2] B $flag_low
-move_pin [spare $south nor_2] Y $flag_read
-move_pin [spare $south oai21_1] A1 $flag_low
-move_pin [spare $south oai21_1] A2 $flag_read
-move_pin [spare $south oai21_1] B $clip_event_low
-move_pin [spare $south oai21_1] Y $flag_kept
-move_pin [spare $south inv2_2] A $flag_kept
-move_pin [spare $south inv2_2] Y $flag_kept_low
-move_pin [spare $south aoi22_1] A1 $flag_kept_low
-move_pin [spare $south aoi22_1] A2 $flag_kept_low
-move_pin [spare $south aoi22_1] B1 $clear
-move_pin [spare $south aoi22_1] B2 $clear
-move_pin [spare $south aoi22_1] Y $flag_next
+connect_pins [spare $south nor_2] A $status_read_low B $flag_low Y $flag_read
+connect_pins [spare $south oai21_1] A1 $flag_low A2 $flag_read B $clip_event_low Y $flag_kept
+connect_pins [spare $south inv2_2] A $flag_kept Y $flag_kept_low
+connect_pins [spare $south aoi22_1] A1 $flag_kept_low A2 $flag_kept_low B1 $clear B2 $clear Y $flag_next
 
 # The register, in the chain between its neighbours
-move_pin $flop D $flag_next
-move_pin $flop CLK $leaf
-move_pin $flop SE $scan_enable
-move_pin $flop SI [pin_net $chain_before QN]
-move_pin $flop QN $flag_low
+connect_pins $flop D $flag_next CLK $leaf SE $scan_enable SI [pin_net $chain_before QN] QN $flag_low
 move_pin $chain_after SI $flag_low
 
 # Join the response of bit 4: D or (flag and select and load enable and not reset)
 set response_low [new_net clip_response_low]
 set response_next [new_net clip_response_next]
-move_pin [spare $south aoi21_1] A1 $flag_read
-move_pin [spare $south aoi21_1] A2 $not_reset
-move_pin [spare $south aoi21_1] B $response_data
-move_pin [spare $south aoi21_1] Y $response_low
-move_pin [spare $south inv4_1] A $response_low
-move_pin [spare $south inv4_1] Y $response_next
+connect_pins [spare $south aoi21_1] A1 $flag_read A2 $not_reset B $response_data Y $response_low
+connect_pins [spare $south inv4_1] A $response_low Y $response_next
 move_pin $response D $response_next
 
 # Record what was used and joined
 set handle [open $report_dir/clip_spares.txt w]
-foreach name [lsort -unique $used] {
+foreach name [lsort -unique $moved] {
     if {![string match spare_* $name]} continue
     set inst [find_inst $name]
     set pins {}
@@ -593,7 +520,7 @@ close $handle
 set handle [open $report_dir/clip_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
-puts "clip: [llength [lsort -unique [lsearch -all -inline $used spare_*]]] spare cells used, [dict size $touched] nets touched"
+puts "clip: [llength [lsort -unique [lsearch -all -inline $moved spare_*]]] spare cells used, [dict size $touched] nets touched"
 
 if {$logic_only} {
     write_db $flow_dir/logic.odb

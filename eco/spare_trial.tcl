@@ -1,6 +1,7 @@
 # Curlew-PIMC metal-only ECO on spare cells
 source flow/common.tcl
 source flow/eco.tcl
+source eco/common.tcl
 
 # Run on six threads, since make signoff runs the sign-off command on eight beside this stage
 set_thread_count 6
@@ -15,14 +16,6 @@ set block [ord::get_db_block]
 report_stage_timing eco_start
 
 # Find the clusters with both inverters and the flop still spare
-proc spare_free {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return 0
-        }
-    }
-    return 1
-}
 set clusters {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![regexp {^spare_(\d+)_inv2_1$} [$inst getName] -> tag]} continue
@@ -70,21 +63,6 @@ report_checks -to [get_pins [$target getName]/D] -scenes $slow_corner -path_dela
 # Connect the spares by metal alone
 # Every net that gains or loses a pin is routed again, the ties that the spares leave included.
 global_route -start_incremental
-set touched [dict create]
-proc move_pin {inst pin net} {
-    global touched
-    $inst setDoNotTouch 0
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        $old setDoNotTouch 0
-        dict set touched [$old getName] $old
-    }
-    $iterm disconnect
-    $iterm connect $net
-    dict set touched [$net getName] $net
-    puts "eco: [$inst getName]/$pin from [expr {$old eq "NULL" ? "open" : [$old getName]}] to [$net getName]"
-}
 
 # Put the inverter pair into the data net
 set middle [odb::dbNet_create $block eco_spare_pair_middle]

@@ -392,3 +392,14 @@ full sign-off run are in ``signoff.csv``.
      - 0
      - 0 (router, sign-off drc)
      - ``release-1.3.rst``
+   * - C3, E3
+     - the commit after e826cf5, S13 final database
+     - ``make clip`` and ``make eco_trial`` after the ECO scripts share ``eco/common.tcl``: DEFs byte-equal to C2 and E2
+     - 65,562
+     - 8,858
+     - equal to C2 and E2
+     - 0
+     - equal to C2 and E2
+     - -
+     - 0 (router)
+     - ``release-1.3.rst``

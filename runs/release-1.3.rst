@@ -103,3 +103,13 @@ ECO 361, final 539; the patched synthesis 142 and the clip change 615.
 
 Nothing failed in R4. Not rerun: the 1.2 ECO trial, which ``make
 signoff`` no longer runs (its record E2 stands).
+
+After the release
+-----------------
+
+The commit after the record folds the pin moves and the spare test that
+``eco/clip.tcl`` and ``eco/spare_trial.tcl`` each carried into
+``eco/common.tcl``, and the clip script's repeated lane-pair wiring into
+one procedure. ``make clip`` (run C3) and ``make eco_trial`` (run E3) on
+the working build then gave DEFs byte for byte those of C2 and E2, so the
+signed-off layouts stand for it.

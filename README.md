@@ -25,7 +25,9 @@ in both configurations (base: 31 passed, nothing open, faults 5 of 5,
 record 20 of 20; clip change: 31 passed, nothing open, frozen 0 changes,
 faults 5 of 5, record 20 of 20), every own script passing on both
 layouts; its final and changed DEFs are byte for byte those of S13 and
-C2 (`runs/release-1.3.rst`). Release 1.2 (commit 2e8baa5, runs S13 and
+C2 (`runs/release-1.3.rst`). The later commit that gives the two ECO
+scripts shared procedures (`eco/common.tcl`) rebuilt both ECO layouts
+byte for byte (runs C3 and E3). Release 1.2 (commit 2e8baa5, runs S13 and
 R3, `runs/release-1.2.rst`), 1.1 (commit 5d89e2f, run R2) and 1.0
 (commit 4324024, run R1) stay buildable from their commits.
 
@@ -292,7 +294,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `tests/genclk_corners/` | minimal case of a generated clock timed with one and with two corners loaded |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints, and the spare-cell insertion |
-| `eco/` | the clip flag change: its patch, ECO and timing report scripts and the faults planted on its new lines; the ECO trial of release 1.2 |
+| `eco/` | the clip flag change: its patch, ECO and timing report scripts and the faults planted on its new lines; the ECO trial of release 1.2; procedures both ECOs share |
 | `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table, spare-cell inventory |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
 | `signoff/` | sign-off configurations of the block, of the clip flag change and of the ECO trial, locked limits and the open item |

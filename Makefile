@@ -9,6 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/curlew_pimc.toml
+FAST_CONFIG := signoff/curlew_pimc_fast.toml
 SIGNOFF_JOBS ?= 8
 OPENROAD := openroad -exit -no_init
 
@@ -20,7 +21,7 @@ FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff clip_copy clip_synth clip_eco clip_views clip_checks clip_signoff clip signoff clean_flow FORCE
+.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -152,23 +153,45 @@ $(FLOW)/gds.inputs: FORCE
 $(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
 	flow/gds.sh
 
-# Hand-off views: abstract, Liberty per mode and corner (one session each), constraints per mode with their port
-# timing, the pin table, and the netlist, SPEF and GDS (built, not committed)
+# Hand-off views: abstract, Liberty per mode, grade and corner (one session each), constraints per mode and grade
+# with their port timing, the pin table, and the netlist, SPEF and GDS (built, not committed). The functional views
+# of the standard grade keep release 1.3's names; the fast grade's are named curlew_pimc_fast_func*.
 VIEW_DIR := $(FLOW)/views
-VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_$(mode)_$(corner).lib))
-VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
+GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
+FUNC_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_func_$(corner).lib)
+FAST_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_fast_func_$(corner).lib)
+SHIFT_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_shift_$(corner).lib)
+VIEW_LIBS := $(FUNC_VIEW_LIBS) $(FAST_VIEW_LIBS) $(SHIFT_VIEW_LIBS)
+VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_func.sdc $(VIEW_DIR)/curlew_pimc_fast_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
 HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv curlew_pimc_spares.csv
+VIEW_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
+HANDOFF_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl flow/ports.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
 
-$(VIEW_DIR)/curlew_pimc_%.lib: $(FLOW)/final.odb flow/views.tcl constraints/curlew_pimc_func.sdc constraints/curlew_pimc_shift.sdc
+$(FUNC_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_func_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_$*.log flow/views.tcl
+	GRADE=standard VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_func_$*.log flow/views.tcl
+
+$(FAST_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_fast_func_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	GRADE=fast VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_fast_func_$*.log flow/views.tcl
+
+$(SHIFT_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_shift_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_shift_$*.log flow/views.tcl
 
 $(VIEW_DIR)/curlew_pimc.lef: $(VIEW_DIR)/curlew_pimc_func_SS.lib
 
-$(VIEW_DIR)/curlew_pimc_%.sdc: $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl flow/ports.tcl constraints/curlew_pimc_%.sdc
+$(VIEW_DIR)/curlew_pimc_func.sdc: $(HANDOFF_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	HANDOFF_MODE=$* $(OPENROAD) -log $(VIEW_DIR)/handoff_$*.log flow/handoff.tcl
+	GRADE=standard HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_func.log flow/handoff.tcl
+
+$(VIEW_DIR)/curlew_pimc_fast_func.sdc: $(HANDOFF_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	GRADE=fast HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_fast_func.log flow/handoff.tcl
+
+$(VIEW_DIR)/curlew_pimc_shift.sdc: $(HANDOFF_INPUTS)
+	mkdir -p $(VIEW_DIR)
+	HANDOFF_MODE=shift $(OPENROAD) -log $(VIEW_DIR)/handoff_shift.log flow/handoff.tcl
 
 $(VIEW_DIR)/curlew_pimc_%_ports.txt: $(VIEW_DIR)/curlew_pimc_%.sdc ;
 
@@ -194,18 +217,18 @@ views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.
 	ls -l $(VIEW_DIR)
 
 # Copy the views that integration reads into handoff/, to be committed; signoff's [[rebuilt]] compares them
-# The committed set is release 1.3's, from the clip change's layout (clip_views, defined below).
-handoff: views clip_views
+handoff: views
 	mkdir -p handoff
-	cp $(addprefix $(CLIP_VIEWS)/,$(HANDOFF_FILES)) handoff/
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
 
 # Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin table, an arc on every port, and
 # the hand-off constraints timing every port as the flow's constraints do
 views_check: views
 	mkdir -p build/views_check
 	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl
-	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode timeout 1200 $(OPENROAD) -log build/views_check/handoff_$$mode.log scripts/handoff_check.tcl; \
+	for view in standard:func fast:func standard:shift; do \
+	    GRADE=$${view%:*} HANDOFF_MODE=$${view#*:} timeout 1200 $(OPENROAD) -log build/views_check/handoff_$${view/:/_}.log \
+	        scripts/handoff_check.tcl; \
 	done
 
 # Metal-only ECO on spare cells, from the final database into its own folder, and its sign-off with [frozen]
@@ -233,111 +256,6 @@ eco_trial: $(ECO)/final.gds
 eco_signoff: $(ECO)/final.gds
 	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
-# Release 1.3: the clip flag as a metal-only ECO on the 1.2 final database
-# eco/clip.patch holds the RTL, model and testbench change. It is applied to a copy of the committed files in
-# build/clip/src, whose own build folder is build/clip/out. There build/base links the 1.2 layout, build/flow/synth.v
-# is the patched RTL synthesized, and build/flow holds the changed layout, so the copy's sign-off configuration,
-# scripts and views read it by their usual paths. Every step in the copy is judged by content, not by date.
-CLIP := build/clip
-CLIP_SRC := $(CLIP)/src
-CLIP_OUT := $(CLIP)/out
-CLIP_FLOW := $(CLIP_OUT)/flow
-CLIP_VIEWS := $(CLIP_FLOW)/views
-CLIP_CONFIG := signoff/curlew_pimc_clip.toml
-CLIP_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CLIP_VIEWS)/curlew_pimc_$(mode)_$(corner).lib))
-CLIP_SDCS := $(CLIP_VIEWS)/curlew_pimc_func.sdc $(CLIP_VIEWS)/curlew_pimc_shift.sdc
-
-clip_copy:
-	rm -rf $(CLIP_SRC).new
-	mkdir -p $(CLIP_SRC).new $(CLIP_OUT)/base
-	git ls-files -z | xargs -0 cp --parents -t $(CLIP_SRC).new
-	patch -p1 -s -d $(CLIP_SRC).new < eco/clip.patch
-	ln -s ../out $(CLIP_SRC).new/build
-	rm -rf $(CLIP_SRC)
-	mv $(CLIP_SRC).new $(CLIP_SRC)
-	echo "clip: patched copy in $(CLIP_SRC)"
-
-clip_synth: clip_copy
-	$(MAKE) -C $(CLIP_SRC) synth
-
-$(CLIP_OUT)/base/final.odb: $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.def
-	mkdir -p $(CLIP_OUT)/base
-	for file in final.odb final.spef final.def final.v; do ln -f $(FLOW)/$$file $(CLIP_OUT)/base/$$file; done
-
-# The change is redone when its script, the base layout or the patched RTL's netlist changes, not the testbench
-$(CLIP_FLOW)/clip.inputs: clip_synth FORCE
-	scripts/stamp.sh $@ eco/clip.tcl eco/common.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW)/final.odb $(CLIP_FLOW)/synth.v
-
-$(CLIP_FLOW)/final.odb: $(CLIP_FLOW)/clip.inputs $(CLIP_OUT)/base/final.odb
-	cd $(CLIP_SRC) && $(OPENROAD) -log build/flow/clip.log eco/clip.tcl
-
-$(CLIP_FLOW)/final.gds: $(CLIP_FLOW)/final.odb flow/gds.sh
-	cd $(CLIP_SRC) && GDS_DIR=build/flow flow/gds.sh
-
-clip_eco: $(CLIP_FLOW)/final.gds
-
-$(CLIP_VIEWS)/curlew_pimc_%.lib: $(CLIP_FLOW)/final.odb flow/views.tcl
-	mkdir -p $(CLIP_VIEWS)
-	cd $(CLIP_SRC) && VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(OPENROAD) -log build/flow/views/curlew_pimc_$*.log flow/views.tcl
-
-$(CLIP_VIEWS)/curlew_pimc.lef: $(CLIP_VIEWS)/curlew_pimc_func_SS.lib
-
-$(CLIP_VIEWS)/curlew_pimc_%.sdc: $(CLIP_FLOW)/final.odb flow/handoff.tcl flow/ports.tcl
-	mkdir -p $(CLIP_VIEWS)
-	cd $(CLIP_SRC) && HANDOFF_MODE=$* $(OPENROAD) -log build/flow/views/handoff_$*.log flow/handoff.tcl
-
-$(CLIP_VIEWS)/curlew_pimc_%_ports.txt: $(CLIP_VIEWS)/curlew_pimc_%.sdc ;
-
-$(CLIP_VIEWS)/curlew_pimc_pins.csv: $(CLIP_VIEWS)/curlew_pimc_func_ports.txt $(CLIP_VIEWS)/curlew_pimc_shift_ports.txt flow/handoff.tcl
-	cd $(CLIP_SRC) && HANDOFF_MODE=pins $(OPENROAD) -log build/flow/views/handoff_pins.log flow/handoff.tcl
-
-$(CLIP_VIEWS)/curlew_pimc_spares.csv: $(CLIP_FLOW)/final.odb scripts/check_spares.tcl
-	mkdir -p $(CLIP_VIEWS)
-	cd $(CLIP_SRC) && SPARE_INVENTORY=build/flow/views/curlew_pimc_spares.csv $(OPENROAD) -log build/flow/views/spares.log \
-	    scripts/check_spares.tcl || echo "spares: the inventory's check failed, see make clip_checks"
-	test -s $@
-
-clip_views: $(CLIP_FLOW)/final.gds $(CLIP_LIBS) $(CLIP_SDCS) $(CLIP_VIEWS)/curlew_pimc_pins.csv $(CLIP_VIEWS)/curlew_pimc_spares.csv
-	cp $(CLIP_FLOW)/final.v $(CLIP_VIEWS)/curlew_pimc.v
-	cp $(CLIP_FLOW)/final.spef $(CLIP_VIEWS)/curlew_pimc.spef
-	cp $(CLIP_FLOW)/final.gds $(CLIP_VIEWS)/curlew_pimc.gds
-	ls -l $(CLIP_VIEWS)
-
-# The patched copy, its synthesis, the ECO and its views
-clip: clip_views
-	cd $(CLIP_SRC) && python3 scripts/route_diff.py build/base/final.def build/flow/final.def | tee build/flow/reports/route_diff.txt
-	for mode in func shift; do for corner in SS FF; do \
-	    (cd $(CLIP_SRC) && CLIP_MODE=$$mode CLIP_CORNER=$$corner $(OPENROAD) -log build/flow/clip_report_$${mode}_$$corner.log eco/clip_report.tcl); \
-	done; done
-
-# The project's own checks on the changed layout, in the copy
-clip_checks:
-	status=0; cd $(CLIP_SRC); \
-	CHECK_DB=build/flow/final.odb $(OPENROAD) -log build/flow/spares.log scripts/check_spares.tcl || status=1; \
-	mkdir -p build/views_check; \
-	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl || status=1; \
-	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode timeout 1200 $(OPENROAD) -log build/views_check/handoff_$$mode.log scripts/handoff_check.tcl || status=1; \
-	done; \
-	scripts/scan_shift.sh build/flow/final.v || status=1; \
-	scripts/fourstate.sh || status=1; \
-	for corner in SS FF; do \
-	    CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=build/flow/reports \
-	        $(OPENROAD) -log build/flow/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
-	done; \
-	CHECK_DB=build/flow/final.odb $(OPENROAD) -log build/flow/targets_final.log scripts/check_targets.tcl || status=1; \
-	echo "clip_checks: exit $$status"; exit $$status
-
-# Sign-off of the change in the copy; with RECORD=1 its rows of runs/signoff.csv are copied back
-clip_signoff:
-	cd $(CLIP_SRC) && signoff run $(CLIP_CONFIG) --out build/signoff/clip -j $(SIGNOFF_JOBS) \
-	    $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
-	if [ "$(RECORD)" = 1 ]; then \
-	    { grep -v '^curlew_pimc_clip,' runs/signoff.csv; grep '^curlew_pimc_clip,' $(CLIP_SRC)/runs/signoff.csv; } > runs/signoff.csv.new; \
-	    mv runs/signoff.csv.new runs/signoff.csv; \
-	fi
-
 # IR drop with each macro at its Liberty power alone, beside the sign-off's, which adds the specification's
 # macro powers to Liberty's. Sign-off's own power and ir checks run on a copy of the configuration whose limits
 # lack those additions; the figure is for the record, and the sign-off verdict stays the full run's.
@@ -345,7 +263,8 @@ IR_LIBERTY := build/ir_liberty
 ir_liberty: $(FLOW)/final.odb $(FLOW)/final.gds
 	mkdir -p $(IR_LIBERTY)
 	grep -v '^macro_mw' signoff/curlew_pimc.limits.toml > $(IR_LIBERTY)/liberty_macros.limits.toml
-	sed -e 's|^include = .*|include = "$(IR_LIBERTY)/liberty_macros.limits.toml"|' $(SIGNOFF_CONFIG) > $(IR_LIBERTY)/curlew_pimc.toml
+	sed -e 's|^include = .*|include = ["$(IR_LIBERTY)/liberty_macros.limits.toml", "signoff/curlew_pimc_common.toml"]|' \
+	    $(SIGNOFF_CONFIG) > $(IR_LIBERTY)/curlew_pimc.toml
 	signoff run $(IR_LIBERTY)/curlew_pimc.toml --only power,ir --out build/signoff/ir_liberty -j $(SIGNOFF_JOBS)
 
 CLOCK_DB ?= $(FLOW)/final.odb
@@ -366,7 +285,8 @@ targets_final: $(FLOW)/final.odb
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/targets_final.log scripts/check_targets.tcl
 
 early: $(FLOW)/place_shift.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place_shift.odb -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place_shift.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+	signoff run $(FAST_CONFIG) --early $(FLOW)/place_shift.odb --out build/signoff/early_fast -j $(SIGNOFF_JOBS)
 
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py
@@ -376,33 +296,34 @@ fourstate:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench_fast -j $(SIGNOFF_JOBS)
 
-# Full sign-off: every result rebuilt, the sign-off command, then the project's own checks, on the base layout and
-# on the clip flag change. The change is built beside the base sign-off and signed off beside the base's own
-# checks. The spare-cell trial of release 1.2 (make eco_trial eco_signoff) is left out: the clip change takes spares
-# into use in the same way and more, and the trial's record stays. Every step runs even after a failure, and the
-# target fails if any did. The run is compared with the committed record; after a change that moves the figures,
-# renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
+# Full sign-off: every result rebuilt, the sign-off command in the standard and the fast grade, the spare-cell
+# trial on the same layout, and the project's own checks. The trial is built beside the first sign-off and signed
+# off beside the own checks. The two grades run one after the other, since each records its rows in
+# runs/signoff.csv. Every step runs even after a failure, and the target fails if any did. The run is compared
+# with the committed record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and
+# commit runs/signoff.csv.
 RECORD ?= 0
 RELEASE ?= 0
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 signoff: views
 	status=0; \
-	mkdir -p $(CLIP_OUT); \
-	$(MAKE) clip > $(CLIP_OUT)/clip_make.log 2>&1 & clip=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) \
-	    $(if $(filter 1,$(RELEASE)),--release) || status=1; \
-	wait $$clip || { status=1; echo "make signoff: the clip change failed"; }; \
-	tail -n 40 $(CLIP_OUT)/clip_make.log; \
-	$(MAKE) clip_signoff > $(CLIP_OUT)/clip_signoff.log 2>&1 & clip=$$!; \
+	mkdir -p $(ECO); \
+	$(MAKE) eco_trial > $(ECO)/eco_trial_make.log 2>&1 & trial=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(FAST_CONFIG) --out build/signoff/fast $(SIGNOFF_FLAGS) || status=1; \
+	wait $$trial || { status=1; echo "make signoff: the spare-cell trial failed"; }; \
+	tail -n 40 $(ECO)/eco_trial_make.log; \
+	$(MAKE) eco_signoff > $(ECO)/eco_signoff.log 2>&1 & trial=$$!; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
-	$(MAKE) clip_checks || status=1; \
-	wait $$clip || { status=1; echo "make signoff: the clip sign-off failed"; }; \
-	cat $(CLIP_OUT)/clip_signoff.log; \
+	wait $$trial || { status=1; echo "make signoff: the spare-cell trial's sign-off failed"; }; \
+	cat $(ECO)/eco_signoff.log; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
 

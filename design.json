@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=align",
-      "+test=decode"
+      "+test=decode",
+      "+test=clip"
     ],
     "seconds": 20
   },

@@ -1,9 +1,13 @@
 # Curlew-PIMC functional mode
 # Times in ps, capacitance in fF
+# A grade file (constraints/curlew_pimc_grade_standard.sdc or _fast.sdc) must be read ahead of this one. It gives
+# the clk_core period and the setup uncertainties, and without it the first line below stops the read.
+set core_period $::curlew_grade(clk_core_period)
+set quarter_period [expr {4 * $core_period}]
 
 # clk_core
-create_clock -name clk_core -period 941 [get_ports clk_core]
-set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $::curlew_grade(clk_core_setup) [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_half and clk_quarter
@@ -12,9 +16,9 @@ create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5
     [get_pins {u_clkgen.u_half_gate.u_cell/GCLK}]
 create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 2 9} \
     [get_pins {u_clkgen.u_quarter_gate.u_cell/GCLK}]
-set_clock_uncertainty -setup 56.5 [get_clocks clk_half]
+set_clock_uncertainty -setup $::curlew_grade(clk_half_setup) [get_clocks clk_half]
 set_clock_uncertainty -hold 8 [get_clocks clk_half]
-set_clock_uncertainty -setup 113.0 [get_clocks clk_quarter]
+set_clock_uncertainty -setup $::curlew_grade(clk_quarter_setup) [get_clocks clk_quarter]
 set_clock_uncertainty -hold 8 [get_clocks clk_quarter]
 
 # hclk
@@ -95,23 +99,23 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # Asynchronous reset
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports rst_n]
 # rst_n only enters its two-flop synchronizer on clk_core, so one clk_core period bounds it.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # rst_n is asynchronous, so its hold check against clk_core means nothing.
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports {scan_in[*]}]
 # scan_in only reaches the scan data pins, unused while scan_en is low, so one clk_core period bounds each chain head.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
 # scan_in is static in this mode, and chain heads sit in every domain, so it has no hold check here.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Configuration handshake between hclk and clk_quarter
 # Request data is held stable until the synchronized acknowledge, so one clk_quarter period bounds it.
-set_max_delay -ignore_clock_latency 3764 -from [get_clocks hclk] -to [get_clocks clk_quarter]
+set_max_delay -ignore_clock_latency $quarter_period -from [get_clocks hclk] -to [get_clocks clk_quarter]
 # hclk is asynchronous to clk_quarter, so the request side has no hold check.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_quarter]
 # The response and the reset state are held or synchronized on hclk, so one clk_quarter period bounds them.
-set_max_delay -ignore_clock_latency 3764 -from [get_clocks clk_quarter] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $quarter_period -from [get_clocks clk_quarter] -to [get_clocks hclk]
 # clk_quarter is asynchronous to hclk, so the response side has no hold check.
 set_false_path -hold -from [get_clocks clk_quarter] -to [get_clocks hclk]

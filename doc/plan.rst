@@ -603,8 +603,12 @@ are on the channel side. The register files sit between the half-band
 and the FIR, pins towards the FIR. Through-bus stage 1 sits in a strip
 at the west edge and stage 2 in a strip at the east edge. The clock
 entry and the divider gates are placed on the south edge just west of
-the SRAM field. The flow scripts derive the outline from the synthesized
-area, and the figures of each run are in the run records.
+the SRAM field. Release 1.0 sized the outline from its synthesized area.
+From release 2.0 the flow takes that core (223.452 x 147.420 um, die
+227.772 x 151.740 um) as given, because both grades must fit the
+released outline, and the floorplan targets hold the starting
+utilization to 52 +- 2 %. An RTL change that leaves that range reopens
+the outline.
 
 Pins follow the data flow: Tx tap and ``dl_in`` on the west edge,
 ``rx_in`` (west half) and ``rx_out`` (east half) on the north edge,
@@ -787,6 +791,16 @@ added, removed, resized or moved, and the release goals on cells and
 power. The testbench of the copy tests the flag, and fault entries plant
 the errors that the mutant draw seldom reaches on so few lines.
 
+From release 2.0 the flag is part of the RTL, the testbench and both
+grades' configurations, with the same five planted faults, so the
+layout places its cells like any other logic. Release 1.3 itself is
+built from its own commit. The function-neutral spare trial runs again
+in ``make signoff`` on every new layout, because the clip flag change
+proved the metal-only procedure on the release 1.2 layout alone, and a
+new layout moves every spare cluster and every route around them. The
+trial is the only check that the spares of the layout being released
+can be taken into use by metal alone and still meet hold.
+
 Power grid
 ----------
 
@@ -794,7 +808,8 @@ M1 and M2 carry the follow-pin rails, M5 and M6 carry straps over the
 whole core including the SRAMs, whose M4 supply pins are reached from
 M5, and M7 carries the straps that are the block's supply pins. The
 static drop limit is 3 % per rail at the slow corner, with 1.5, 0.9 and
-0.6 mW added per 256x128, 256x64 and register-file macro.
+0.6 mW added per 256x128, 256x64 and register-file macro in the standard
+grade, and 1.74, 1.05 and 0.70 mW in the fast grade.
 
 Clock tree
 ----------
@@ -827,6 +842,85 @@ LVT is the base flavour for flops, clock buffers and logic. SLVT is
 used only by setup repair and stays at or below 35 % of cells. RVT is
 used by hold and power recovery. The design has full scan in 16 chains,
 each within one functional clock domain and stitched by placement.
+
+Speed grades
+------------
+
+From release 2.0 one layout is sold in two speed grades. The standard
+grade runs clk_core at 1.0625 GHz as above. The fast grade runs it at
+1.2288 GHz for radio units that sample the Tx tap at 614.4 MS/s. The
+function is the same cycle for cycle at every port, so the testbench,
+the case files and every delay that software programs serve both
+grades. Each grade has its own sign-off configuration and design file,
+and both read the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - Sign-off configuration, design file
+     - ``curlew_pimc``, ``design.json``
+     - ``curlew_pimc_fast``, ``design_fast.json``
+   * - clk_core, clk_half, clk_quarter period
+     - 941, 1,882, 3,764 ps
+     - 813.8, 1,627.6, 3,255.2 ps
+   * - Setup uncertainty (3 % of each period)
+     - 28.3, 56.5, 113.0 ps
+     - 24.5, 48.9, 97.7 ps
+   * - Tx tap, Rx stream per antenna
+     - 531.25, 265.625 MS/s
+     - 614.4, 307.2 MS/s
+   * - Macro power for the drop (256x128, 256x64, register file)
+     - 1.5, 0.9, 0.6 mW
+     - 1.74, 1.05, 0.70 mW
+   * - Release goal on power, SS, workload
+     - 50.6 mW
+     - 58.1 mW
+
+hclk stays at 250 MHz. The port budgets stay the absolute figures of
+the Ports table in both grades, because the neighbouring blocks are
+built to them, so the block's share of each period shrinks in the fast
+grade (the through-bus keeps 319 ps of 813.8 ps inside the block). The
+hold uncertainty, the derates, the insertion delay and skew limits, the
+latency bound, the SLVT cap, the drop limit and scan shift at 100 MHz
+are common to both.
+
+The functional SDC is common to both grades. A small grade file read
+ahead of it gives the clk_core period and the three setup
+uncertainties, and every exception and budget derives from those, so
+the grades cannot drift apart. The shift mode is the same in both.
+
+Closing the fast grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is closed at the fast grade and signed off in both. The
+locked testbench holds the Tx-to-subtractor latency at exactly 30
+clk_core cycles, so no register stage is added anywhere. Timing is
+closed in this order:
+
+#. Cell choice. Setup repair may use SLVT within a leakage budget of
+   3.0 mW over release 1.3 (about 17,000 swaps at about 170 nW each at
+   SS and 100 C), and within the 35 % cap. RVT is taken back on paths
+   with slack before more SLVT is spent. Leakage, power and the SLVT
+   count are reported at every stage.
+#. Sizing and placement, including the placement of the port
+   registers and the units on the longest paths.
+#. Logic moved between existing register stages in the RTL, only where
+   a path report shows that cell choice and sizing cannot close a path.
+   Each such change keeps every port's cycle timing, passes the locked
+   testbench in both grades and is shown equivalent to its own netlist.
+
+The release goals on power are release 1.3's budget of 47.6 mW plus the
+3.0 mW SLVT budget in the standard grade (50.6 mW), and the same with
+the dynamic and macro power scaled to 1.2288 GHz in the fast grade
+(58.1 mW).
+
+The hand-off set has one LEF, one pin table, the shift views and the
+spare inventory for both grades, and functional Liberty at SS and FF and
+a functional SDC for each grade (Curlew-PIMC integration guide, Fast
+grade).
 
 RTL freeze
 ----------

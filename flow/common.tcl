@@ -67,6 +67,30 @@ proc read_constraints {sdc} {
     puts "read $sdc"
 }
 
+# The grade whose clocks a functional session reads: GRADE in the environment, else the flow's own
+proc flow_grade {} {
+    global default_grade
+    set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : $default_grade}]
+    if {$grade ni {standard fast}} {
+        error "GRADE is '$grade': standard or fast"
+    }
+    return $grade
+}
+
+# The SDC files of a mode: the functional mode reads its grade's clocks first
+proc mode_sdc_files {mode} {
+    if {$mode eq "func"} {
+        return [list constraints/curlew_pimc_grade_[flow_grade].sdc constraints/curlew_pimc_func.sdc]
+    }
+    return [list constraints/curlew_pimc_$mode.sdc]
+}
+
+proc read_mode_constraints {mode} {
+    foreach sdc [mode_sdc_files $mode] {
+        read_constraints $sdc
+    }
+}
+
 # Read the shift-mode constraints for repair
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the
 # clk_half and clk_quarter registers untimed. Sign-off times them, so the case on test_mode is lifted.
@@ -310,7 +334,7 @@ proc open_session {database mode {spef ""}} {
     if {$mode eq "shift"} {
         read_shift_constraints
     } else {
-        read_constraints constraints/curlew_pimc_$mode.sdc
+        read_mode_constraints $mode
     }
     set_propagated_clock [all_clocks]
     set_flow_rc

@@ -21,6 +21,11 @@ set flow_dir build/flow
 set report_dir build/flow/reports
 set thread_count 8
 
+# Grade
+# The grade whose clocks a functional session reads, unless GRADE in the environment names the other one
+# (constraints/curlew_pimc_grade_*.sdc)
+set default_grade standard
+
 # Synthesis
 set design_top curlew_pimc
 set synth_corner SS

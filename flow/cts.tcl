@@ -3,7 +3,7 @@ source flow/common.tcl
 
 read_db $flow_dir/place_shift.odb
 read_kit_libs
-read_constraints constraints/curlew_pimc_func.sdc
+read_mode_constraints func
 set_flow_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained
@@ -341,7 +341,7 @@ report_clock_skew -scenes $slow_corner
 # Read the constraints again
 # The port budgets count from the mean register arrival, which exists only once the tree is built.
 progress "constraints with the built tree"
-read_constraints constraints/curlew_pimc_func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -3,7 +3,7 @@ source flow/common.tcl
 
 read_db $flow_dir/scan.odb
 read_kit_libs
-read_constraints constraints/curlew_pimc_func.sdc
+read_mode_constraints func
 set_flow_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained

@@ -78,7 +78,7 @@ foreach inst $scan_flops {
 global_placement -density $place_density -overflow 0.3
 
 read_kit_libs
-read_constraints constraints/curlew_pimc_func.sdc
+read_mode_constraints func
 
 # Sort the flops into their clock domains
 # all_registers also lists the divided trees under clk_core, their master, so a generated clock wins.

@@ -212,18 +212,64 @@ def estimate(basis, n, antenna, coefs, delay, mem_taps=MEM_TAPS):
     return sat16(acc_i >> 16, "estimate"), sat16(acc_q >> 16, "estimate")
 
 
-def cancel(rx, basis, coefs, delays, mem_taps=MEM_TAPS, valid=None):
+def subtract(sample, estimates):
+    fields = []
+    clipped = False
+    for received, held in zip(sample, estimates):
+        difference = received - held
+        fields.append(sat16(difference, "subtractor"))
+        clipped = clipped or fields[-1] != difference
+    return tuple(fields), clipped
+
+
+def cancel_with_clips(rx, basis, coefs, delays, mem_taps=MEM_TAPS, valid=None):
     output = []
+    flags = []
     for n, sample in enumerate(rx):
-        if valid is not None and not valid[n]:
+        beat_valid = valid is None or valid[n]
+        if not beat_valid:
             sample = (0, 0, 0, 0)
-        fields = []
+        estimates = []
         for antenna in range(ANTENNAS):
-            est_i, est_q = estimate(basis, n, antenna, coefs, delays[antenna], mem_taps)
-            fields.append(sat16(sample[2 * antenna] - est_i, "subtractor"))
-            fields.append(sat16(sample[2 * antenna + 1] - est_q, "subtractor"))
-        output.append(tuple(fields))
-    return output
+            estimates.extend(estimate(basis, n, antenna, coefs, delays[antenna], mem_taps))
+        fields, clipped = subtract(sample, estimates)
+        output.append(fields)
+
+        # Only a beat that leaves with rx_out_valid high sets the flag
+        flags.append(clipped and beat_valid)
+    return output, flags
+
+
+def cancel(rx, basis, coefs, delays, mem_taps=MEM_TAPS, valid=None):
+    return cancel_with_clips(rx, basis, coefs, delays, mem_taps, valid)[0]
+
+
+# STATUS.CLIP
+
+class ClipFlag:
+    def __init__(self):
+        self.value = False
+
+    # One clk_quarter edge, returning what a STATUS read taken at it sees
+    def edge(self, clipped=False, read=False, run_zero=False, reset=False):
+        seen = self.value
+        if reset or run_zero:
+            self.value = False
+        elif clipped:
+            self.value = True
+        elif read:
+            self.value = False
+        return seen
+
+
+def clip_flag_trace(flags, reads=(), run_zero=(), reset=()):
+    flag = ClipFlag()
+    seen = {}
+    for n, clipped in enumerate(flags):
+        value = flag.edge(clipped, n in reads, n in run_zero, n in reset)
+        if n in reads:
+            seen[n] = value
+    return seen, flag.value
 
 
 # Window capture and adaptation

@@ -160,6 +160,71 @@ def test_invalid_rx_beat():
     assert model.cancel(rx, basis, coefs, (0, 0), valid=[True, False]) == [(0, 1500, 7, -7), (-500, 1000, 0, 0)]
 
 
+def constant_channel(level):
+    tx = [(level,) * 4] * 200
+    coefs = [0] * model.coefficient_count()
+    coefs[model.coef_index(0, 0, 0, 0)] = -131072
+    coefs[model.coef_index(1, 0, 0, 0)] = -131072
+    return model.tx_basis(tx, 0, 80)[40:], coefs
+
+
+def test_clip_each_lane():
+    for level, edge, expected in ((16000, 32767, -7626), (-16000, -32768, 7630)):
+        basis, coefs = constant_channel(level)
+        assert model.estimate(basis, 20, 0, coefs, 0) == (expected, expected)
+        assert model.estimate(basis, 20, 1, coefs, 0) == (expected, expected)
+        for lane in range(4):
+            rx = [(1000, -1000, 2000, -2000)] * 8
+            rx[5] = tuple(edge if index == lane else value for index, value in enumerate(rx[5]))
+            output, flags = model.cancel_with_clips(rx, basis, coefs, (0, 0))
+            assert flags == [False] * 5 + [True] + [False] * 2, (level, lane)
+            assert output[5][lane] == edge
+
+            # A difference of exactly full scale is not a clip
+            rx[5] = tuple(edge + expected if index == lane else value for index, value in enumerate(rx[5]))
+            output, flags = model.cancel_with_clips(rx, basis, coefs, (0, 0))
+            assert not any(flags) and output[5][lane] == edge, (level, lane)
+
+
+def test_clip_held_estimate():
+    basis, coefs = constant_channel(32767)
+    assert [model.estimate(basis, 20, antenna, coefs, 0) for antenna in range(2)] == [(-32768, -32768)] * 2
+    rx = [(-5000, -6000, -7000, -8000)] * 6
+    valid = [True, True, False, False, True, True]
+    output, flags = model.cancel_with_clips(rx, basis, coefs, (0, 0), valid=valid)
+    assert output[2] == output[3] == (32767,) * 4
+    assert output[0] == (27768, 26768, 25768, 24768)
+    assert not any(flags)
+
+    # The same zero beat with rx_in_valid high clips
+    rx[3] = (0, 0, 0, 0)
+    output, flags = model.cancel_with_clips(rx, basis, coefs, (0, 0))
+    assert flags == [False, False, False, True, False, False]
+
+
+def test_clip_flag_edges():
+    clips = [False, True, False, False, True, False, True, True, False, False]
+
+    # Held across clean beats, returned by a read, cleared by it
+    seen, final = model.clip_flag_trace(clips[:4], reads={3})
+    assert seen == {3: True} and not final
+
+    # A clip at the reading edge is kept for the next read
+    seen, final = model.clip_flag_trace(clips[:6], reads={4, 5})
+    assert seen == {4: True, 5: True} and not final
+    seen, final = model.clip_flag_trace([False, True, False], reads={1, 2})
+    assert seen == {1: False, 2: True} and not final
+
+    # RUN = 0 and rst_n win over a clip at the same edge
+    for clear in ("run_zero", "reset"):
+        seen, final = model.clip_flag_trace(clips[:8], reads={9}, **{clear: {7}})
+        assert not final, clear
+        seen, final = model.clip_flag_trace(clips[:7], **{clear: {5}})
+        assert final, clear
+        seen, final = model.clip_flag_trace(clips, reads={9}, **{clear: {6}})
+        assert seen == {9: True} and not final, clear
+
+
 def test_correlator_hand_case():
     captured = [((0, 0, 0, 0), (0, 0, 0, 0))] * model.WINDOW_LENGTH
     captured[0] = ((3, 4, 0, 0), (0, 0, 0, 0))

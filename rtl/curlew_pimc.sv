@@ -191,6 +191,7 @@ module curlew_pimc #(
   logic                   coef_load;
   logic [127:0]           win_basis;
   logic [63:0]            win_out;
+  logic                   clipped;
 
   pimc_delay #(
     .MEM_TAPS (MEM_TAPS)
@@ -231,7 +232,8 @@ module curlew_pimc #(
     .rx_out_data     (rx_out_data),
     .rx_out_valid    (rx_out_valid),
     .win_basis       (win_basis),
-    .win_out         (win_out)
+    .win_out         (win_out),
+    .clipped         (clipped)
   );
 
   // Windows and adaptation
@@ -382,6 +384,7 @@ module curlew_pimc #(
     .coef_index    (coef_index),
     .coef_wdata    (coef_wdata),
     .status        (status),
+    .clipped       (clipped),
     .win_count     (win_count),
     .ret_count     (ret_count),
     .discard_count (discard_count),

@@ -30,6 +30,7 @@ module pimc_cfg_cdc #(
   output logic [4:0]                   coef_index,
   output logic [17:0]                  coef_wdata,
   input  logic [31:0]                  status,
+  input  logic                         clipped,
   input  logic [31:0]                  win_count,
   input  logic [31:0]                  ret_count,
   input  logic [31:0]                  discard_count,
@@ -107,6 +108,23 @@ module pimc_cfg_cdc #(
     .q   (related_reset)
   );
 
+  // Hold the clip flag until STATUS is read
+  // A clip at the reading edge keeps the flag set, so no clip is lost. The
+  // reset and the RUN = 0 write take priority over a clip.
+  logic clip_flag;
+  logic status_read;
+
+  assign status_read = serve && !held_write && held_index == INDEX_STATUS;
+
+  always_ff @(posedge clk_quarter) begin
+    if (rst_quarter || (run_we && !run_wdata))
+      clip_flag <= 1'b0;
+    else if (clipped)
+      clip_flag <= 1'b1;
+    else if (status_read)
+      clip_flag <= 1'b0;
+  end
+
   // Select the read word
   logic [31:0] read_word;
   logic [4:0]  coef_slot;
@@ -127,7 +145,7 @@ module pimc_cfg_cdc #(
       INDEX_TIMEOUT:       read_word = {8'd0, timeout};
       INDEX_DELAY:         read_word = {18'd0, delay1, 2'd0, delay0};
       INDEX_RUN:           read_word = {31'd0, run_state};
-      INDEX_STATUS:        read_word = status;
+      INDEX_STATUS:        read_word = status | {27'd0, clip_flag, 4'd0};
       INDEX_WIN_COUNT:     read_word = win_count;
       INDEX_RET_COUNT:     read_word = ret_count;
       INDEX_DISCARD_COUNT: read_word = discard_count;

@@ -11,7 +11,8 @@ module pimc_rx (
   output logic [63:0]  rx_out_data,
   output logic         rx_out_valid,
   output logic [127:0] win_basis,
-  output logic [63:0]  win_out
+  output logic [63:0]  win_out,
+  output logic         clipped
 );
 
   localparam int LANES = 4;
@@ -41,7 +42,8 @@ module pimc_rx (
   end
 
   // Subtract and clip
-  logic [63:0] cancelled;
+  logic [63:0]      cancelled;
+  logic [LANES-1:0] lane_clipped;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [16:0] difference;
@@ -49,7 +51,11 @@ module pimc_rx (
     assign difference = 17'(signed'(received[16*l +: 16])) - 17'(signed'(estimate_held[16*l +: 16]));
     assign cancelled[16*l +: 16] = (difference > 17'sd32767) ? 16'h7FFF :
                                    (difference < -17'sd32768) ? 16'h8000 : difference[15:0];
+    assign lane_clipped[l] = (difference > 17'sd32767) || (difference < -17'sd32768);
   end
+
+  // Flag a valid beat that clipped on any lane
+  assign clipped = received_valid && (|lane_clipped);
 
   // Load the output and the window copies together
   always_ff @(posedge clk_quarter) begin

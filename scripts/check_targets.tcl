@@ -270,7 +270,7 @@ if {$scan_inserted} {
 if {$scan_inserted} {
     source flow/common.tcl
     read_kit_libs
-    read_constraints constraints/curlew_pimc_func.sdc
+    read_mode_constraints func
 
     set domain_of [dict create]
     foreach clock $scan_domains {

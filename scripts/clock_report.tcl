@@ -39,7 +39,7 @@ foreach lib $libs {
 }
 define_scene $corner -liberty $libs
 set ::clock_tree_built 1
-read_constraints constraints/curlew_pimc_func.sdc
+read_mode_constraints func
 set_propagated_clock [all_clocks]
 set_flow_rc
 

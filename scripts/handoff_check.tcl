@@ -9,10 +9,11 @@ set mode [setting HANDOFF_MODE ""]
 set views_dir [setting VIEWS_DIR $flow_dir/views]
 set database [setting CHECK_DB $flow_dir/final.odb]
 set spef [setting CHECK_SPEF $flow_dir/final.spef]
-set handoff_sdc [setting HANDOFF_SDC $views_dir/curlew_pimc_$mode.sdc]
-set expected_file $views_dir/curlew_pimc_${mode}_ports.txt
+set view_name [expr {$mode eq "func" && [flow_grade] eq "fast" ? "curlew_pimc_fast_func" : "curlew_pimc_$mode"}]
+set handoff_sdc [setting HANDOFF_SDC $views_dir/$view_name.sdc]
+set expected_file $views_dir/${view_name}_ports.txt
 set tolerance_ps 0.01
-set label "handoff $mode"
+set label "handoff $view_name"
 
 foreach path [list $database $spef $handoff_sdc $expected_file] {
     if {![file readable $path]} {

@@ -17,7 +17,7 @@ reason = "a change after the base layers are fixed reconnects spare cells by met
 
 [[mode]]
 name = "func"
-sdc = ["constraints/curlew_pimc_func.sdc"]
+sdc = ["constraints/curlew_pimc_grade_standard.sdc", "constraints/curlew_pimc_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -15,6 +15,8 @@ localparam logic [11:0] REG_RET_COUNT = 12'h02C;
 localparam logic [11:0] REG_DISCARD_COUNT = 12'h030;
 localparam logic [11:0] REG_COEF = 12'h100;
 
+localparam logic [31:0] STATUS_CLIP = 32'h0000_0010;
+
 // Bus ownership and the rst_n request from inside a transfer
 bit ahb_lock = 0;
 int reset_request_cycle = -1;
@@ -46,6 +48,7 @@ task automatic ahb_raw_now(input bit write, input logic [11:0] address, input lo
   hsize = size;
   hburst = 3'b000;
   hprot = 4'b0011;
+  clip_transfer_begin();
 
   // Raise rst_n in the requested cycle of the transfer
   if (reset_request_cycle == 0) begin
@@ -82,6 +85,7 @@ task automatic ahb_raw_now(input bit write, input logic [11:0] address, input lo
     fail($sformatf("AHB ERROR to 0x%03h took one cycle, two are required", address));
   if (!error && first_error)
     fail($sformatf("AHB response to 0x%03h raised HRESP and then ended OKAY", address));
+  clip_transfer_end(write, address, data, size, read_data, error);
   @(posedge hclk);
   ahb_last_cycles = cycles;
 endtask

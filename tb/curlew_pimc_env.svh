@@ -35,10 +35,12 @@ localparam int TX_RANDOM = 1;
 localparam int TX_TONE = 2;
 localparam int TX_VECTOR = 3;
 localparam int TX_IMPULSE = 4;
+localparam int TX_LEVEL = 5;
 
 localparam int RX_OFF = 0;
 localparam int RX_RANDOM = 1;
 localparam int RX_VECTOR = 2;
+localparam int RX_CLIP = 3;
 
 localparam int BUF_FREE = 0;
 localparam int BUF_CAPTURE = 1;
@@ -159,6 +161,7 @@ longint last_quarter_core = -1;
 longint irregular_core = -1000;
 bit half_edge_now = 0;
 bit quarter_edge_now = 0;
+real quarter_edge_time = 0.0;
 
 // Alignment and restart tracking
 bit align_drive = 0;
@@ -229,6 +232,7 @@ real tone_step [2] = '{0.0123, -0.0311};
 real tone_amplitude_of [2] = '{12000.0, 12000.0};
 longint impulse_half = -1;
 logic [63:0] impulse_word = 0;
+logic [63:0] tx_level_word = 0;
 int rx_mode = RX_OFF;
 int rx_amplitude = 3000;
 int rx_gap_percent = 0;
@@ -460,10 +464,16 @@ function automatic bit psi_of(longint beat, int field, output int value);
   return 1;
 endfunction
 
-// Estimate and cancelled word of one beat with one coefficient set
+// Estimate and cancelled word of one beat with one coefficient set. The
+// estimate and whether the subtraction clipped are left in output_estimate
+// and output_clipped.
+int output_estimate [4];
+bit output_clipped = 0;
+
 function automatic bit expected_output(longint beat, int set, logic [63:0] rx_word, output logic [63:0] result);
   int lanes [4];
   result = 0;
+  output_clipped = 0;
   for (int a = 0; a < 2; a++) begin
     longint acc_i;
     longint acc_q;
@@ -485,8 +495,15 @@ function automatic bit expected_output(longint beat, int set, logic [63:0] rx_wo
         acc_q += w_i * p_q + w_q * p_i;
       end
     end
-    lanes[2 * a] = sat16(longint'(lane(rx_word, 2 * a)) - sat16(acc_i >>> 16));
-    lanes[2 * a + 1] = sat16(longint'(lane(rx_word, 2 * a + 1)) - sat16(acc_q >>> 16));
+    output_estimate[2 * a] = sat16(acc_i >>> 16);
+    output_estimate[2 * a + 1] = sat16(acc_q >>> 16);
+  end
+  for (int l = 0; l < 4; l++) begin
+    longint difference;
+    difference = longint'(lane(rx_word, l)) - output_estimate[l];
+    lanes[l] = sat16(difference);
+    if (lanes[l] != difference)
+      output_clipped = 1;
   end
   result = pack_word(lanes[0], lanes[1], lanes[2], lanes[3]);
   return 1;
@@ -534,6 +551,10 @@ function automatic void next_tx(longint half_index);
       if (half_index == impulse_half)
         tx_data_driven = impulse_word;
     end
+    TX_LEVEL: begin
+      tx_valid_driven = 1;
+      tx_data_driven = tx_level_word;
+    end
     default: ;
   endcase
 endfunction
@@ -560,6 +581,7 @@ function automatic void next_rx(longint beat);
                                    sat16(lane(uplink, 2) - lane(pim, 2)), sat16(lane(uplink, 3) - lane(pim, 3)));
       end
     end
+    RX_CLIP: rx_valid_driven = clip_beat(beat, rx_data_driven);
     RX_VECTOR: begin
       longint n;
       n = beat - restart_beat;
@@ -923,11 +945,14 @@ function automatic void quarter_edge(int state);
       irregular_core = core_cycle;
   end
   last_quarter_core = core_cycle;
+  quarter_edge_time = $realtime - 0.5 * period_ns;
   beat_core[slot] = core_cycle;
   rx_ring[slot] = rx_valid_driven ? rx_data_driven : 64'h0;
   rx_valid_ring[slot] = rx_valid_driven;
   out_known[slot] = 0;
+  clip_verdict = CLIP_MAYBE;
   check_output(beat - 1);
+  clip_edge(beat);
   decode_edge(state);
   schedule_step();
 endfunction
@@ -979,12 +1004,15 @@ function automatic void check_output(longint beat);
   if (!expected_output(beat, SET_SHADOW, rx_ring[slot], expected))
     return;
   matched = (expected === rx_out_data);
+  if (matched)
+    clip_reference();
   if (!matched) begin
     for (int j = 0; j < shadow_count && !matched; j++) begin
       int entry;
       logic [63:0] candidate;
       entry = (shadow_head + j) % QUEUE_DEPTH;
       if (expected_output(beat, SET_QUEUE + entry, rx_ring[slot], candidate) && candidate === rx_out_data) begin
+        clip_reference();
         if (beat_core[slot] < shadow_earliest[entry])
           fail($sformatf("coefficients of the %s in use %0d clk_core cycles early", shadow_reason[entry],
                          shadow_earliest[entry] - beat_core[slot]));

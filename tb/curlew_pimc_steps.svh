@@ -51,6 +51,7 @@ task automatic reset_core(int cycles);
   #0.2;
   rst_n = 0;
   reset_active = 1;
+  clip_reset_asserted();
   aligned_since_reset = 0;
   last_beat_core = reset_boundary();
   estimate_zero = coefficients_zero();
@@ -79,6 +80,7 @@ task automatic reset_core(int cycles);
   reset_active = 0;
   reset_half_mark = half_count + 1;
   reset_beat_mark = beat_count + 1;
+  clip_reset_released();
   note($sformatf("rst_n released after %0d clk_core cycles", cycles));
 endtask
 
@@ -262,11 +264,12 @@ task automatic check_counters(string what);
   at_end = 32'(predicted_discarded);
   if (data !== at_start && data !== at_end)
     fail($sformatf("%s: DISCARD_COUNT 0x%08h, expected 0x%08h", what, data, at_end));
-  at_start = expected_status();
+  // The clip bit is checked against the clip flag model as the read ends
+  at_start = expected_status() & ~STATUS_CLIP;
   reg_read(REG_STATUS, data);
-  at_end = expected_status();
-  if (data !== at_start && data !== at_end)
-    fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, data, at_end));
+  at_end = expected_status() & ~STATUS_CLIP;
+  if ((data & ~STATUS_CLIP) !== at_start && (data & ~STATUS_CLIP) !== at_end)
+    fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h outside the clip bit", what, data, at_end));
   note($sformatf("%s: scheduled %0d, skipped %0d, returned %0d, updates %0d, discarded %0d", what,
                  predicted_scheduled, predicted_skipped, predicted_returned, predicted_updates,
                  predicted_discarded));
@@ -279,6 +282,7 @@ function automatic logic [31:0] expected_status();
   status[1] = pair_error;
   status[2] = (sched_state == SCHED_RUN);
   status[3] = correlator_busy && !pair_error;
+  status[4] = clip_sure;
   return status;
 endfunction
 

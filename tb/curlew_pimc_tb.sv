@@ -91,6 +91,7 @@ module curlew_pimc_tb;
   `include "tb/curlew_pimc_arith.svh"
   `include "tb/curlew_pimc_ahb.svh"
   `include "tb/curlew_pimc_env.svh"
+  `include "tb/curlew_pimc_clip.svh"
   `include "tb/curlew_pimc_steps.svh"
   `include "tb/curlew_pimc_tests.svh"
 
@@ -143,9 +144,12 @@ module curlew_pimc_tb;
           "resets": test_resets();
           "align": test_align();
           "decode": test_decode();
+          "clip": test_clip();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_core(8);
+        note($sformatf("%0d clipping output beats seen, %0d more at full scale where the reference could not tell",
+                       clips_sure, clips_maybe));
         $display("FIGURE cycles %0d", core_cycle);
         note($sformatf("test %s done, %0d errors", test_name, error_count));
         if (error_count == 0)

@@ -813,3 +813,382 @@ task automatic test_decode();
   wait_update(1, 30000);
   check_counters("after the restart");
 endtask
+
+// Output word of the beat loaded at a clk_quarter edge
+function automatic logic [63:0] output_at(longint load_edge);
+  return out_ring[int'((load_edge - 1) % BEAT_RING)];
+endfunction
+
+// rst_n at its minimum length, and STATUS reads from the first hclk cycle
+// after it until one completes
+task automatic reset_and_read(string what);
+  logic [31:0] data;
+  bit error;
+  fork
+    reset_core(64);
+    begin
+      int refused;
+      while (rst_n)
+        @(negedge hclk);
+      while (!rst_n)
+        @(negedge hclk);
+      refused = 0;
+      forever begin
+        transfer_now(0, REG_STATUS, 32'h0, data, error);
+        if (data !== 32'h0)
+          fail($sformatf("%s: STATUS 0x%08h in a read %0s after rst_n, expected 0", what, data,
+                         error ? "refused" : "completed"));
+        if (!error || refused == 20)
+          break;
+        refused++;
+        @(negedge hclk);
+      end
+      if (error)
+        fail($sformatf("%s: STATUS reads still refused after rst_n", what));
+      note($sformatf("%s: %0d reads from the first hclk cycle after rst_n ended with ERROR, the next read 0x%08h",
+                     what, refused, data));
+    end
+  join
+endtask
+
+// Clip flag on each lane, its clears, refused accesses and resets
+task automatic test_clip();
+  int values [COEF_COUNT];
+  int levels [2] = '{16000, -16000};
+  real phases [4] = '{0.8, 1.55, 2.3, 3.05};
+  int invalid_runs [4][2] = '{'{6, 10}, '{4, 1}, '{5, 1}, '{3, 1}};
+  string lane_names [4] = '{"antenna 0 I", "antenna 0 Q", "antenna 1 I", "antenna 1 Q"};
+  logic [31:0] data;
+  bit error;
+  bit seen;
+  int errors;
+  longint target;
+  longint earlier;
+  bring_up(32'h0, 0, 0);
+
+  // A constant Tx tap of (A, A) on both antennas through a third-order gain
+  // of -2 gives one estimate on all four lanes, -32768 at full scale
+  for (int i = 0; i < COEF_COUNT; i++)
+    values[i] = 0;
+  values[coef_index(0, 0, 0, 0)] = -131072;
+  values[coef_index(1, 0, 0, 0)] = -131072;
+  preload(values);
+  pim_enable = 0;
+  rx_clean_low = -20000;
+  rx_clean_high = 20000;
+  rx_mode = RX_CLIP;
+  tx_mode = TX_LEVEL;
+
+  // Clip each lane alone, high and then low
+  foreach (levels[s]) begin
+    string side;
+    tx_level_word = pack_word(levels[s], levels[s], levels[s], levels[s]);
+    wait_beats(40);
+    expect_clip(0, "clean beats");
+    for (int l = 1; l < 4; l++)
+      if (clip_estimate[l] != clip_estimate[0])
+        fail($sformatf("bench: estimates %0d and %0d differ on lanes 0 and %0d", clip_estimate[0], clip_estimate[l], l));
+    side = (clip_estimate[0] < 0) ? "high" : "low";
+    note($sformatf("estimate %0d on every lane, clipping %s", clip_estimate[0], side));
+    for (int l = 0; l < 4; l++) begin
+      string what;
+      what = $sformatf("%s clipping %s", lane_names[l], side);
+      target = beat_count + 6;
+      earlier = clips_sure;
+      plan_clip(target, 1, 4'(1 << l), clipping_value());
+      wait_until_beat(target + 2);
+      if (clip_kind_at(target) != CLIP_SURE || clips_sure != earlier + 1
+          || lane(output_at(target), l) != clipping_value())
+        fail($sformatf("bench: %s did not give one clipping beat", what));
+
+      // Check that it is held across clean beats, then read and cleared
+      wait_beats(80);
+      expect_clip(1, $sformatf("%s, 80 clean beats later", what));
+      expect_clip(0, $sformatf("%s, second read", what));
+      note($sformatf("%s sets the flag, and a read clears it", what));
+    end
+
+    // A difference of exactly full scale is not a clip
+    target = beat_count + 6;
+    plan_clip(target, 1, 4'b1111, 0);
+    for (int l = 0; l < 4; l++)
+      clip_value[l] = clipping_value() + clip_estimate[l];
+    wait_until_beat(target + 2);
+    if (clip_kind_at(target) != CLIP_NONE || output_at(target) !== {4{16'(clipping_value())}})
+      fail("bench: the beat planned to reach full scale exactly did not");
+    wait_beats(10);
+    expect_clip(0, $sformatf("differences of exactly full scale, %s", side));
+  end
+
+  // Drive the estimate to 0x8000, where every zero beat clips. The clean
+  // beats move to negative values first, under a negative estimate, so that
+  // they stay clean.
+  note("estimate 0x8000 and beats with rx_in_valid low");
+  tx_level_word = pack_word(16000, 16000, 16000, 16000);
+  wait_beats(40);
+  rx_clean_low = -30000;
+  rx_clean_high = -2000;
+  wait_beats(10);
+  tx_level_word = pack_word(32767, 32767, 32767, 32767);
+  wait_beats(40);
+  for (int l = 0; l < 4; l++)
+    if (clip_estimate[l] != -32768)
+      fail($sformatf("bench: estimate %0d on lane %0d, not 0x8000", clip_estimate[l], l));
+  expect_clip(0, "clean beats against 0x8000");
+
+  // A run of ten beats with rx_in_valid low, then single ones
+  foreach (invalid_runs[r]) begin
+    target = beat_count + invalid_runs[r][0];
+    plan_invalid(target, invalid_runs[r][1]);
+    wait_until_beat(target + invalid_runs[r][1] + 2);
+    for (longint e = target; e < target + invalid_runs[r][1]; e++)
+      if (output_at(e) !== 64'h7FFF_7FFF_7FFF_7FFF || rx_valid_ring[int'((e - 1) % BEAT_RING)])
+        fail($sformatf("bench: the beat with rx_in_valid low at edge %0d gave %016h", e, output_at(e)));
+  end
+  plan_invalid(-1, 0);
+  wait_beats(10);
+  expect_clip(0, "zero beats with rx_in_valid low clipping against 0x8000");
+  note("zero beats with rx_in_valid low leave the flag clear");
+
+  // The same zero beat with rx_in_valid high
+  target = beat_count + 6;
+  plan_clip(target, 1, 4'b1111, 0);
+  wait_until_beat(target + 2);
+  if (clip_kind_at(target) != CLIP_SURE)
+    fail("bench: a valid zero beat did not clip against 0x8000");
+  wait_beats(10);
+  expect_clip(1, "a valid zero beat against 0x8000");
+  expect_clip(0, "a valid zero beat against 0x8000, second read");
+  note("a valid zero beat sets it");
+
+  // Back to a moderate estimate, then the clean range
+  tx_level_word = pack_word(16000, 16000, 16000, 16000);
+  wait_beats(40);
+  rx_clean_low = -20000;
+  rx_clean_high = 20000;
+  wait_beats(10);
+  expect_clip(0, "clean beats");
+
+  // Sweep one clipping beat across a STATUS read. The read returns the clip
+  // or leaves it for the next read, never both and never neither.
+  note("one clip at each edge around a STATUS read");
+  foreach (phases[p]) begin
+    int returned;
+    int kept;
+    longint last_returned;
+    longint first_kept;
+    returned = 0;
+    kept = 0;
+    last_returned = -1000;
+    first_kept = 1000;
+    for (int offset = 3; offset <= 30; offset++) begin
+      longint base;
+      longint position;
+      bit first;
+      string where;
+      align_hclk(phases[p]);
+      base = beat_count;
+      target = base + offset;
+      plan_clip(target, 1, 4'(1 << (offset % 4)), clipping_value());
+      repeat (8)
+        @(negedge hclk);
+      transfer_now(0, REG_STATUS, 32'h0, data, error);
+      if (error)
+        fail("STATUS read ended with ERROR");
+      first = data[4];
+      position = target - transfer_start_beat;
+      where = $sformatf("clip at edge %0d of a read from edge 0 to %0d", position,
+                        transfer_end_beat - transfer_start_beat);
+      if ((data & ~STATUS_CLIP) !== (expected_status() & ~STATUS_CLIP))
+        fail($sformatf("%s: STATUS 0x%08h", where, data));
+      wait_until_beat(target + 3);
+      if (clip_kind_at(target) != CLIP_SURE)
+        fail($sformatf("bench: %s did not clip", where));
+      read_clip(-1, where, seen);
+      if (!first && !seen)
+        fail($sformatf("%s: lost, neither this read nor the next returned it", where));
+      if (first && seen)
+        fail($sformatf("%s: returned by the read and still set after it", where));
+      if (first) begin
+        returned++;
+        if (position > last_returned)
+          last_returned = position;
+      end else begin
+        kept++;
+        if (position < first_kept)
+          first_kept = position;
+      end
+    end
+    if (returned == 0 || kept == 0)
+      fail($sformatf("bench: the sweep at %0.2f ns did not cross the read", phases[p]));
+    note($sformatf("reads starting %0.2f ns after a clk_quarter edge: clips up to edge %0d are returned, from edge %0d on kept",
+                   phases[p], last_returned, first_kept));
+  end
+
+  // RUN = 0 alone, with the schedule running and no window due
+  note("RUN = 0 in mid-traffic");
+  reg_write(REG_WIN_START, 32'h80_0000);
+  write_run(1);
+  pulse_in_phase();
+  set_clip("before RUN = 0");
+  write_run(0);
+  expect_clip(0, "RUN = 0 alone in mid-traffic");
+
+  // RUN = 0 with every beat clipping. The hold state stops windows only, so
+  // rx_out keeps flowing and the clips after the edge set the flag again.
+  note("RUN = 0 with clipping beats flowing");
+  write_run(1);
+  pulse_in_phase();
+  target = beat_count + 4;
+  plan_clip(target, 200, 4'b1111, clipping_value());
+  wait_beats(30);
+  write_run(0);
+  earlier = rx_outputs;
+  begin
+    longint hold_beat;
+    hold_beat = beat_count;
+    wait_until_beat(target + 200);
+    if (rx_outputs - earlier < beat_count - hold_beat)
+      fail($sformatf("%0d valid output beats in %0d edges of the hold state", rx_outputs - earlier,
+                     beat_count - hold_beat));
+  end
+  expect_clip(1, "clips flowing through RUN = 0");
+  expect_clip(0, "clips flowing through RUN = 0, second read");
+  note("rx_out flows in the hold state, and its clips set the flag again");
+
+  // Sweep one clipping beat across the RUN = 0 edge. The hold state, and with
+  // it dec_ready, starts at the edge that clears the counters and the flag, so
+  // a clip at that edge or before it is cleared and one after it is kept.
+  note("one clip at each edge around RUN = 0");
+  begin
+    int met;
+    int kept;
+    longint earliest;
+    longint latest;
+    met = 0;
+    kept = 0;
+    earliest = 1000;
+    latest = -1000;
+    foreach (phases[p]) begin
+      for (int offset = 10; offset <= 20; offset++) begin
+        longint base;
+        longint clear_edge;
+        longint write_start;
+        longint write_end;
+        sched_fuzz = 1;
+        reg_write(REG_RUN, 32'h1);
+        wait_beats(2);
+        sched_fuzz = 0;
+        pulse_in_phase();
+        wait_beats(4);
+        if (dec_ready !== 1'b0)
+          fail("bench: dec_ready high with the schedule running and no window ended");
+        align_hclk(phases[p]);
+        base = beat_count;
+        target = base + offset;
+        plan_clip(target, 1, 4'(1 << (offset % 4)), clipping_value());
+        repeat (8)
+          @(negedge hclk);
+        ready_rise_beat = -1;
+        ready_watch = 1;
+        sched_fuzz = 1;
+        transfer_now(1, REG_RUN, 32'h0, data, error);
+        if (error)
+          fail("RUN = 0 write ended with ERROR");
+        else
+          note_register_write(REG_RUN, 32'h0);
+        write_start = transfer_start_beat;
+        write_end = transfer_end_beat;
+        wait_until_beat(((target > write_end) ? target : write_end) + 4);
+        ready_watch = 0;
+        sched_fuzz = 0;
+        if (ready_rise_beat < write_start || ready_rise_beat > write_end) begin
+          fail($sformatf("dec_ready rose at edge %0d of a RUN = 0 write from edge 0 to %0d", ready_rise_beat - write_start,
+                         write_end - write_start));
+          continue;
+        end
+        clear_edge = ready_rise_beat;
+        if (clear_edge - write_start < earliest)
+          earliest = clear_edge - write_start;
+        if (clear_edge - write_start > latest)
+          latest = clear_edge - write_start;
+        if (clip_kind_at(target) != CLIP_SURE)
+          fail("bench: the beat planned to clip did not");
+        read_clip(target > clear_edge, $sformatf("clip %0d edges after the RUN = 0 edge", target - clear_edge), seen);
+        if (target == clear_edge)
+          met++;
+        if (seen)
+          kept++;
+      end
+    end
+    if (met == 0)
+      fail("bench: no clip met the RUN = 0 edge");
+    note($sformatf("RUN = 0 edge at edges %0d to %0d of the write: %0d clips met it and were cleared, %0d came later and were kept",
+                   earliest, latest, met, kept));
+  end
+
+  // Accesses that end with ERROR leave the flag set, and then clear
+  note("STATUS accesses that end with ERROR");
+  set_clip("before the refused accesses");
+  expect_error(1, REG_STATUS, 32'h0, 3'd2, "write to STATUS");
+  expect_error(0, REG_STATUS, 32'h0, 3'd1, "halfword read of STATUS");
+  expect_error(0, REG_STATUS, 32'h0, 3'd0, "byte read of STATUS");
+  expect_error(0, REG_STATUS + 12'd2, 32'h0, 3'd2, "unaligned read of STATUS");
+  expect_error(1, REG_STATUS + 12'd1, 32'h0, 3'd0, "byte write into STATUS");
+  expect_clip(1, "after the refused accesses");
+  expect_error(0, REG_STATUS, 32'h0, 3'd1, "halfword read of STATUS");
+  expect_clip(0, "second read after the refused accesses");
+  note("refused accesses leave the flag as it was");
+
+  // hresetn alone keeps the flag, and a clip during it sets the flag
+  note("hresetn alone in mid-traffic");
+  set_clip("before hresetn");
+  reset_ahb(8);
+  expect_clip(1, "after hresetn alone");
+  expect_clip(0, "after hresetn alone, second read");
+  target = beat_count + 6;
+  plan_clip(target, 1, 4'b1000, clipping_value());
+  reset_ahb(8);
+  wait_until_beat(target + 2);
+  if (clip_kind_at(target) != CLIP_SURE)
+    fail("bench: the beat planned to clip during hresetn did not");
+  expect_clip(1, "clip during hresetn");
+  expect_clip(0, "clip during hresetn, second read");
+
+  // Read in the first hclk cycle after hresetn
+  set_clip("before hresetn");
+  reset_ahb_then(0, REG_STATUS, 32'h0, data, errors);
+  if (errors != 0)
+    fail("STATUS read in the first cycle after hresetn ended with ERROR");
+  else if (data !== (expected_status() | STATUS_CLIP))
+    fail($sformatf("STATUS 0x%08h in the first read after hresetn, expected 0x%08h", data,
+                   expected_status() | STATUS_CLIP));
+  expect_clip(0, "after the first read after hresetn");
+  note("hresetn keeps the flag, and the first read after it returns it");
+
+  // rst_n alone in mid-traffic
+  note("rst_n alone in mid-traffic");
+  set_clip("before rst_n");
+  reset_and_read("rst_n alone");
+  expect_clip(0, "after rst_n alone");
+  pulse_in_phase();
+  preload(values);
+  wait_beats(40);
+  expect_clip(0, "aligned again after rst_n");
+
+  // rst_n with every beat clipping
+  note("rst_n with clipping beats flowing");
+  target = beat_count + 4;
+  plan_clip(target, 1 << 20, 4'b1111, clipping_value());
+  wait_beats(30);
+  reset_and_read("rst_n with clipping beats");
+  plan_clip(-1, 0, 4'b0000, 0);
+  expect_clip(0, "after rst_n with clipping beats");
+  pulse_in_phase();
+  preload(values);
+  wait_beats(40);
+  set_clip("after rst_n");
+  expect_clip(1, "clip after rst_n");
+  expect_clip(0, "clip after rst_n, second read");
+  note($sformatf("%0d clipping beats seen, %0d Rx beats checked against the reference", clips_sure, beats_checked));
+endtask

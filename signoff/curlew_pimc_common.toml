@@ -1,30 +1,11 @@
-# Curlew-PIMC sign-off of release 1.3: the clip flag as a metal-only ECO on spare cells
-# It runs in the patched copy of the project (make clip_copy), where build/base holds the release 1.2 layout and
-# build/flow the changed one.
-
-include = "signoff/curlew_pimc.limits.toml"
-name = "curlew_pimc_clip"
-design = "design.json"
-patience = 4
+# Curlew-PIMC sign-off settings common to both grades
+# signoff/curlew_pimc.toml (standard grade) and signoff/curlew_pimc_fast.toml (fast grade) include this file, so
+# one layout is judged by the same macros, crossings, allowances, scan ports, views and faults in both.
 
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
-
-# The change may touch wires and vias only: every cell, fill included, stays in its place
-[frozen]
-start = "build/base/final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "a change after the base layers are fixed reconnects spare cells by metal alone"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/curlew_pimc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/curlew_pimc_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -83,18 +64,10 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
-# Hand-off set of release 1.3, from the changed layout
+# Hand-off views common to both grades: each committed file equals the one that make views just built
 [[rebuilt]]
 committed = "handoff/curlew_pimc.lef"
 built = "build/flow/views/curlew_pimc.lef"
-
-[[rebuilt]]
-committed = "handoff/curlew_pimc_func_SS.lib"
-built = "build/flow/views/curlew_pimc_func_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/curlew_pimc_func_FF.lib"
-built = "build/flow/views/curlew_pimc_func_FF.lib"
 
 [[rebuilt]]
 committed = "handoff/curlew_pimc_shift_SS.lib"
@@ -103,10 +76,6 @@ built = "build/flow/views/curlew_pimc_shift_SS.lib"
 [[rebuilt]]
 committed = "handoff/curlew_pimc_shift_FF.lib"
 built = "build/flow/views/curlew_pimc_shift_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/curlew_pimc_func.sdc"
-built = "build/flow/views/curlew_pimc_func.sdc"
 
 [[rebuilt]]
 committed = "handoff/curlew_pimc_shift.sdc"
@@ -120,48 +89,67 @@ built = "build/flow/views/curlew_pimc_pins.csv"
 committed = "handoff/curlew_pimc_spares.csv"
 built = "build/flow/views/curlew_pimc_spares.csv"
 
-# Targets of the change: no cell added, removed, resized or moved, and the release goals
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
+# Release goal on placed cells, against release 1.0's 68,594
 [[goal]]
 figure = "placed_cells"
 max = 66500
 
-[[goal]]
-figure = "power_mw"
-max = 47.6
-
-# Errors planted on the few new lines, which the mutant draw over the whole RTL seldom reaches
+# Own checks, each with a bad input
 [[fault]]
-patch = "eco/faults/clip_set_without_valid.patch"
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "scripts/scan_shift.sh build/flow/final.v"
+says = "scan_shift: FAIL shift mismatch on chains"
+release = true
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "pending_no_reset"
+patch = "tests/faults/pending_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "fourstate: FAIL"
+
+[[fault]]
+name = "clock_branch_downsized"
+build = "openroad -exit -no_init tests/faults/clock_branch_downsized.tcl"
+command = "CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=SS openroad -exit -no_init scripts/clock_report.tcl"
+says = "limits exceeded at SS"
+release = true
+needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "spare_clusters_removed"
+build = "openroad -exit -no_init tests/faults/spare_clusters_removed.tcl"
+command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_spares.tcl"
+says = "FAIL spare reach"
+release = true
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "chain_ends_on_sync"
+build = "openroad -exit -no_init tests/faults/chain_ends_on_sync.tcl"
+command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_targets.tcl"
+says = "FAIL scan chains"
+release = true
+needs = ["build/flow/final.odb"]
+
+# The clip flag, each fault caught by the bench
+[[fault]]
+patch = "tests/faults/clip_set_without_valid.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clip_set_over_clears.patch"
+patch = "tests/faults/clip_set_over_clears.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clip_read_clear_unserved.patch"
+patch = "tests/faults/clip_read_clear_unserved.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clip_flag_in_bit5.patch"
+patch = "tests/faults/clip_flag_in_bit5.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/clip_clear_by_hresetn.patch"
+patch = "tests/faults/clip_clear_by_hresetn.patch"
 fails = "bench"

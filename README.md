@@ -12,24 +12,32 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-This is release 1.3, commit 284997c. It adds a sticky clip flag to the
-release 1.2 layout as a change of function in metal alone: no cell is
-added, removed, resized or moved, and 22 of the 675 spare cells are
-taken into use. The base database is release 1.2's, rebuilt by `make`
-from the frozen RTL and flow. The figures below are from run C2, `make
-clip` and `make clip_signoff RECORD=1` on the working build (the 1.2
-layout of run S13), unless a row names another run. It is signed off:
-the release run R4, `make release` from a clean clone of 284997c,
-rebuilt every result in 7,324 s and ended SIGNOFF PASS with `--release`
-in both configurations (base: 31 passed, nothing open, faults 5 of 5,
-record 20 of 20; clip change: 31 passed, nothing open, frozen 0 changes,
-faults 5 of 5, record 20 of 20), every own script passing on both
-layouts; its final and changed DEFs are byte for byte those of S13 and
-C2 (`runs/release-1.3.rst`). The later commit that gives the two ECO
-scripts shared procedures (`eco/common.tcl`) rebuilt both ECO layouts
-byte for byte (runs C3 and E3). Release 1.2 (commit 2e8baa5, runs S13 and
-R3, `runs/release-1.2.rst`), 1.1 (commit 5d89e2f, run R2) and 1.0
-(commit 4324024, run R1) stay buildable from their commits.
+Release 2.0 is in progress and not signed off. It adds a fast speed
+grade, clk_core at 1.2288 GHz, to be signed off on one layout beside the
+standard grade at 1.0625 GHz (Curlew-PIMC specification, Speed grades).
+Its RTL, model and testbench are release 1.3's: the clip flag change is
+now part of `rtl/`, and `tb/` is release 1.3's patched testbench, which
+passes in both grades (`make bench`). The flow takes the released core
+as given and closes the layout at the fast grade. Until 2.0 is released,
+the head builds a new layout that is not yet signed off, and the
+figures below are release 1.3's unless a row names a 2.0 run.
+
+Release 1.3 (commit 284997c) is the last signed-off release. It added
+a sticky clip flag to the release 1.2 layout as a change of function in
+metal alone: no cell was added, removed, resized or moved, and 22 of
+the 675 spare cells were taken into use. You build it from its commit:
+`git checkout 284997c`, then `make signoff` rebuilds the 1.2 layout from
+the frozen RTL, applies `eco/clip.patch` to a copy (`make clip`) and
+signs off both. The figures of 1.3 below are from run C2 unless a row
+names another run. Its release run R4, `make release` from a clean clone
+of 284997c, rebuilt every result in 7,324 s and ended SIGNOFF PASS with
+`--release` in both configurations (base: 31 passed, nothing open,
+faults 5 of 5, record 20 of 20; clip change: 31 passed, nothing open,
+frozen 0 changes, faults 5 of 5, record 20 of 20), every own script
+passing on both layouts (`runs/release-1.3.rst`). Release 1.2 (commit
+2e8baa5, runs S13 and R3, `runs/release-1.2.rst`), 1.1 (commit 5d89e2f,
+run R2) and 1.0 (commit 4324024, run R1) stay buildable from their
+commits.
 
 The change: `STATUS` bit 4, `CLIP`, is set by a beat that leaves on
 `rx_out` with `rx_out_valid` high and whose subtraction clipped on any
@@ -248,7 +256,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 
 | Command | What it does |
 |---|---|
-| `make bench` | `signoff run signoff/curlew_pimc.toml --only lock,design,bench` |
+| `make bench` | `signoff run --only lock,design,bench` in the standard and the fast grade's configuration |
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
 | `make place` | synthesis, floorplan, power grid, scan, placement with tie cells, the spare clusters, slew and setup repair, with a database per stage in `build/flow` |
 | `make place_shift` | scan output buffers and the scan enable tree, repaired with the shift constraints |
@@ -258,30 +266,26 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make route` | global route with setup repair, and detailed route |
 | `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
-| `make views` | GDS, abstract LEF, Liberty per mode and corner, self-contained SDC per mode with its port timing, pin table, netlist and SPEF in `build/flow/views` |
-| `make handoff` | copies the release 1.3 set (abstract, four Liberty views, two SDC files, pin table and spare inventory) from the changed layout's views into `handoff/`, to be committed |
+| `make views` | GDS, abstract LEF, Liberty per mode, grade and corner, self-contained SDC per mode and grade with its port timing, pin table, netlist and SPEF in `build/flow/views` |
+| `make handoff` | copies the hand-off set (abstract, six Liberty views, three SDC files, pin table and spare inventory) from the views into `handoff/`, to be committed |
 | `make views_check` | reads the abstract and each Liberty view back in a fresh OpenROAD session, links them in a wrapper, and compares their pins with the netlist and the pin table (edge, layer and place too); fails on a port without an arc to a clock pin; then times the final layout with each hand-off SDC and fails unless every port's clock and slack equal those under the flow's constraints |
 | `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
 | `make targets_final` | the floorplan, scan and SLVT targets on the final database |
-| `make signoff` | every result rebuilt, `signoff run` compared with the committed record `runs/signoff.csv` with the clip flag change built beside it (`make clip`), then the change's sign-off (`make clip_signoff`) beside the spare, views read-back, scan shift, four-state, clock and target scripts on the base layout and on the changed one (`make clip_checks`); fails if any step fails |
-| `make signoff RECORD=1` | the same, with `signoff run --record` in both configurations, which renews `runs/signoff.csv` after a change that moves the figures (the change's rows are copied back from the copy); commit the file |
-| `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release` in both configurations: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
-| `make clip_copy` | a copy of the tracked files in `build/clip/src` with `eco/clip.patch` applied; its build folder is `build/clip/out` |
-| `make clip` | the copy, the patched RTL synthesized, the clip flag change from the final database (`eco/clip.tcl`), its GDS and views in the copy's `build/flow`, the routing difference and the new paths' timing per mode and corner (`eco/clip_report.tcl`) |
-| `make clip_checks` | the spare, views read-back, scan shift, four-state, clock and target scripts on the changed layout, in the copy |
-| `make clip_signoff` | `signoff run signoff/curlew_pimc_clip.toml` in the copy |
+| `make signoff` | every result rebuilt, `signoff run` in the standard and then the fast grade, each compared with its rows of the committed record `runs/signoff.csv`, with the spare-cell trial built beside them (`make eco_trial`), then the trial's sign-off (`make eco_signoff`) beside the spare, views read-back, scan shift, four-state, clock and target scripts; fails if any step fails |
+| `make signoff RECORD=1` | the same, with `signoff run --record` in every configuration, which renews `runs/signoff.csv` after a change that moves the figures; commit the file |
+| `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release` in both grades' configurations: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
 | `make fourstate` | Icarus four-state reset run of the top |
 | `scripts/hold_by_corner.tcl` | the FF hold slack of every endpoint of a stage database, in a session with the corners given (`HOLD_DB`, `HOLD_SPEF`, `HOLD_MODE`, `HOLD_CORNERS`, `HOLD_OUT`) |
 | `scripts/repair_buffers.py` | repair buffers by net class with their power, from a netlist and the sign-off power table |
 | `make targets` | holds the floorplan and placed databases to the floorplan and scan targets |
 | `make spares` | the spare cells' count, mix, tie-off and reach on the final layout |
-| `make eco_trial` | the function-neutral ECO trial of release 1.2 from the final database into `build/eco`, with its GDS, spare check, clock report and routing difference; no longer part of `make signoff` |
+| `make eco_trial` | the function-neutral ECO trial from the final database into `build/eco`, with its GDS, spare check, clock report and routing difference |
 | `make eco_signoff` | the sign-off of that trial with `signoff/curlew_pimc_eco.toml` and its `[frozen]` table |
 | `make ir_liberty` | the sign-off's power and IR checks on a copy of the configuration without the specification's macro powers, for the drop with Liberty's macro power alone (a figure, not a verdict) |
 | `scripts/route_diff.py` | nets whose pins or wiring differ between two DEFs, and the layers of the new wiring |
-| `make early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check and the target check, and beside the flow the patched bench of the clip flag change in its copy |
+| `make early` | `signoff run --early` on the placed database in both grades |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check in both grades and the target check, and beside the flow the fast grade's lock, design and bench |
 
 ## Layout of the repository
 
@@ -292,11 +296,11 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/genclk_corners/` | minimal case of a generated clock timed with one and with two corners loaded |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the two grade files that the functional SDC reads |
 | `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints, and the spare-cell insertion |
-| `eco/` | the clip flag change: its patch, ECO and timing report scripts and the faults planted on its new lines; the ECO trial of release 1.2; procedures both ECOs share |
-| `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner, SDC per mode, pin table, spare-cell inventory |
+| `eco/` | the function-neutral spare-cell trial and the procedures of a metal-only change |
+| `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner (functional per grade), SDC per mode (functional per grade), pin table, spare-cell inventory; release 1.3's set until 2.0 is released |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configurations of the block, of the clip flag change and of the ECO trial, locked limits and the open item |
+| `signoff/` | sign-off configurations of the block in the standard and the fast grade with the settings they share, of the ECO trial, the locked limits of both grades and the open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

@@ -13,6 +13,9 @@ FAST_CONFIG := signoff/curlew_pimc_fast.toml
 SIGNOFF_JOBS ?= 8
 OPENROAD := openroad -exit -no_init
 
+# The flow stages read the flow's own grade; only the views and checks name one
+unexport GRADE
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 export RTL_FILES RTL_INCLUDES
@@ -20,8 +23,9 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
+GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
 
-.PHONY: synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -59,13 +63,13 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.inputs $(FLOW)/floorplan.odb
 	$(OPENROAD) -log $(FLOW)/pdn.log flow/pdn.tcl
 
 $(FLOW)/scan.inputs: FORCE
-	scripts/stamp.sh $@ flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 $(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/pdn.odb
 	$(OPENROAD) -log $(FLOW)/scan.log flow/scan.tcl
 
 $(FLOW)/place.inputs: FORCE
-	scripts/stamp.sh $@ flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs $(FLOW)/scan.odb
 	$(OPENROAD) -log $(FLOW)/place.log flow/place.tcl
@@ -78,20 +82,20 @@ $(FLOW)/place_shift.odb: $(FLOW)/place_shift.inputs $(FLOW)/place.odb
 	$(OPENROAD) -log $(FLOW)/place_shift.log flow/place_shift.tcl
 
 $(FLOW)/cts.inputs: FORCE
-	scripts/stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs $(FLOW)/place_shift.odb
 	$(OPENROAD) -log $(FLOW)/cts.log flow/cts.tcl
 
 $(FLOW)/cts_hold.inputs: FORCE
-	scripts/stamp.sh $@ flow/cts_hold.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/cts_hold.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 # Functional hold repair at the fast corner alone
 $(FLOW)/cts_hold.odb: $(FLOW)/cts_hold.inputs $(FLOW)/cts.odb
 	$(OPENROAD) -log $(FLOW)/cts_hold.log flow/cts_hold.tcl
 
 $(FLOW)/cts_shift.inputs: FORCE
-	scripts/stamp.sh $@ flow/cts_shift.tcl flow/mode_report.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+	scripts/stamp.sh $@ flow/cts_shift.tcl flow/mode_report.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS) $(SHIFT_SDC)
 
 # Shift-mode hold repair after the tree, then the functional mode timed again
 $(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts_hold.odb
@@ -99,7 +103,7 @@ $(FLOW)/cts_shift.odb: $(FLOW)/cts_shift.inputs $(FLOW)/cts_hold.odb
 	REPORT_STAGE=cts_shift REPORT_MODE=func $(OPENROAD) -log $(FLOW)/cts_shift_func.log flow/mode_report.tcl
 
 $(FLOW)/route.inputs: FORCE
-	scripts/stamp.sh $@ flow/route.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/route.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts_shift.odb
 	$(OPENROAD) -log $(FLOW)/route.log flow/route.tcl
@@ -107,7 +111,7 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs $(FLOW)/cts_shift.odb
 $(FLOW)/route.spef: $(FLOW)/route.odb
 
 $(FLOW)/func_eco.inputs: FORCE
-	scripts/stamp.sh $@ flow/func_eco.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/func_eco.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 # Functional repair of what the extracted routes show
 $(FLOW)/func_eco.odb: $(FLOW)/func_eco.inputs $(FLOW)/route.odb $(FLOW)/route.spef
@@ -116,7 +120,7 @@ $(FLOW)/func_eco.odb: $(FLOW)/func_eco.inputs $(FLOW)/route.odb $(FLOW)/route.sp
 $(FLOW)/func_eco.spef: $(FLOW)/func_eco.odb
 
 $(FLOW)/func_hold.inputs: FORCE
-	scripts/stamp.sh $@ flow/func_hold.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/func_hold.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 # Functional hold repair of the extracted routes at the fast corner alone
 $(FLOW)/func_hold.odb: $(FLOW)/func_hold.inputs $(FLOW)/func_eco.odb $(FLOW)/func_eco.spef
@@ -139,11 +143,13 @@ $(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/func_hold.odb $(FLOW)/fu
 $(FLOW)/shift_eco.spef: $(FLOW)/shift_eco.odb
 
 $(FLOW)/final.inputs: FORCE
-	scripts/stamp.sh $@ flow/final.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ flow/final.tcl flow/final_vt.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
-# ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF
+# ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF; then the last
+# setup misses swapped to SLVT in place, which leaves the wires and the SPEF as they are
 $(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
 	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
+	$(OPENROAD) -log $(FLOW)/final_vt.log flow/final_vt.tcl
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
 
@@ -155,21 +161,20 @@ $(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
 
 # Hand-off views: abstract, Liberty per mode, grade and corner (one session each), constraints per mode and grade
 # with their port timing, the pin table, and the netlist, SPEF and GDS (built, not committed). The functional views
-# of the standard grade keep release 1.3's names; the fast grade's are named curlew_pimc_fast_func*.
+# of each grade carry its name (curlew_pimc_standard_func*, curlew_pimc_fast_func*).
 VIEW_DIR := $(FLOW)/views
-GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
-FUNC_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_func_$(corner).lib)
+FUNC_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_standard_func_$(corner).lib)
 FAST_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_fast_func_$(corner).lib)
 SHIFT_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_shift_$(corner).lib)
 VIEW_LIBS := $(FUNC_VIEW_LIBS) $(FAST_VIEW_LIBS) $(SHIFT_VIEW_LIBS)
-VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_func.sdc $(VIEW_DIR)/curlew_pimc_fast_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
+VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_standard_func.sdc $(VIEW_DIR)/curlew_pimc_fast_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
 HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv curlew_pimc_spares.csv
 VIEW_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
 HANDOFF_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl flow/ports.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
 
-$(FUNC_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_func_%.lib: $(VIEW_INPUTS)
+$(FUNC_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_standard_func_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	GRADE=standard VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_func_$*.log flow/views.tcl
+	GRADE=standard VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_standard_func_$*.log flow/views.tcl
 
 $(FAST_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_fast_func_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
@@ -179,11 +184,11 @@ $(SHIFT_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_shift_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_shift_$*.log flow/views.tcl
 
-$(VIEW_DIR)/curlew_pimc.lef: $(VIEW_DIR)/curlew_pimc_func_SS.lib
+$(VIEW_DIR)/curlew_pimc.lef: $(VIEW_DIR)/curlew_pimc_standard_func_SS.lib
 
-$(VIEW_DIR)/curlew_pimc_func.sdc: $(HANDOFF_INPUTS)
+$(VIEW_DIR)/curlew_pimc_standard_func.sdc: $(HANDOFF_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	GRADE=standard HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_func.log flow/handoff.tcl
+	GRADE=standard HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_standard_func.log flow/handoff.tcl
 
 $(VIEW_DIR)/curlew_pimc_fast_func.sdc: $(HANDOFF_INPUTS)
 	mkdir -p $(VIEW_DIR)
@@ -195,7 +200,7 @@ $(VIEW_DIR)/curlew_pimc_shift.sdc: $(HANDOFF_INPUTS)
 
 $(VIEW_DIR)/curlew_pimc_%_ports.txt: $(VIEW_DIR)/curlew_pimc_%.sdc ;
 
-$(VIEW_DIR)/curlew_pimc_pins.csv: $(VIEW_DIR)/curlew_pimc_func_ports.txt $(VIEW_DIR)/curlew_pimc_shift_ports.txt flow/handoff.tcl
+$(VIEW_DIR)/curlew_pimc_pins.csv: $(VIEW_DIR)/curlew_pimc_standard_func_ports.txt $(VIEW_DIR)/curlew_pimc_shift_ports.txt flow/handoff.tcl
 	HANDOFF_MODE=pins $(OPENROAD) -log $(VIEW_DIR)/handoff_pins.log flow/handoff.tcl
 
 # Spare cell inventory of the final layout
@@ -237,7 +242,7 @@ ECO_CONFIG := signoff/curlew_pimc_eco.toml
 
 $(ECO)/spare_trial.inputs: FORCE
 	mkdir -p $(ECO)
-	scripts/stamp.sh $@ eco/spare_trial.tcl eco/common.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	scripts/stamp.sh $@ eco/spare_trial.tcl eco/common.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 $(ECO)/final.odb: $(ECO)/spare_trial.inputs $(FLOW)/final.odb $(FLOW)/final.spef
 	$(OPENROAD) -log $(ECO)/spare_trial.log eco/spare_trial.tcl
@@ -291,6 +296,10 @@ early: $(FLOW)/place_shift.odb
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py
 
+# The two grades' design files, grade constraints and configurations differ in their clocks alone
+grades:
+	python3 scripts/check_grades.py
+
 fourstate:
 	scripts/fourstate.sh
 
@@ -322,6 +331,7 @@ signoff: views
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
+	$(MAKE) grades || status=1; \
 	wait $$trial || { status=1; echo "make signoff: the spare-cell trial's sign-off failed"; }; \
 	cat $(ECO)/eco_signoff.log; \
 	echo "make signoff: exit $$status"; \

@@ -93,6 +93,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
+      "constraints/curlew_pimc_grade_standard.sdc",
       "constraints/curlew_pimc_func.sdc",
       "constraints/curlew_pimc_shift.sdc"
     ]

@@ -12,7 +12,11 @@ which stay open. Rows R27 to R30 come from reading release 1.1 and its
 record, and release 1.2 closes them. Rows R31 to R35 come from reading
 the change request of the clip flag, and R36 to R42 from reviewing its
 specification text and ECO plan (Curlew-PIMC specification, Clip flag
-change) against the requirements; release 1.3 takes them in.
+change) against the requirements; release 1.3 takes them in. Rows G1
+to G4 come from reading the plan of the fast grade, and G5 to G14 from
+reviewing its specification text, constraints and configurations
+(Curlew-PIMC specification, Speed grades) against the requirements;
+release 2.0 takes them in.
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +406,121 @@ change) against the requirements; release 1.3 takes them in.
        description says that the release must be known from the part's
        documentation.
      - none
+   * - G1
+     - Added pipeline stages counted against the 40-cycle bound, but the
+       testbench holds the Tx-to-subtractor latency at exactly 30
+       clk_core cycles and lines every expected estimate up on it, so
+       one added stage fails every run in both grades (with the
+       half-band phase, only 30, 34 and 38 are even possible).
+     - serious
+     - No stage is added. Timing is closed by cell choice and sizing
+       first, then by moving logic between the existing stages.
+     - ``+test=latency`` prints 30 in both grades; the fast grade's
+       setup at SS in run F1
+   * - G2
+     - SLVT-first closure breaks the power goal: 1.3 is 0.05 mW under
+       47.6 mW, and one SLVT swap adds about 170 nW at SS, so the old
+       goal allows about 280 swaps.
+     - serious
+     - SLVT gets a leakage budget of 3.0 mW; the goals become 50.6 and
+       58.1 mW. Every stage reports its SLVT count and leakage and
+       stops over 5.0 mW or 35 %.
+     - Power in both configurations; stage reports of run F1; the
+       stage check seen failing at a planted 1.5 mW budget
+   * - G3
+     - Port budgets scaled by the period ratio, which the requirements
+       do not give: the Tx tap would get 842.7 ps where a neighbour
+       built to the requirements leaves 728.7 ps.
+     - moderate
+     - The fast grade keeps the absolute budgets in ns.
+     - Port budgets in the fast configuration, both modes, SS and FF
+   * - G4
+     - The floorplan sized the die from the netlist at 52 %, and the
+       released die lies 0.9 um2 under the outline bound, so a netlist
+       one row pair larger fails the outline goal in both grades.
+     - moderate
+     - The floorplan takes the released core as given; the starting
+       utilization is held to 52 +- 2 %.
+     - ``make targets`` in CI; the die goals of both configurations
+   * - G5
+     - The spare trial's configuration kept release 1.3's power goal of
+       47.6 mW and the standard clocks, so any SLVT or sizing in 2.0
+       fails ``make signoff`` there while the grades pass, and the
+       trial's reroute is never timed at 813.8 ps.
+     - serious
+     - The trial is judged in the fast grade with its goals (58.1 mW,
+       66,500 cells) and the design settings that every configuration
+       includes.
+     - ``make eco_signoff`` on the 2.0 layout
+   * - G6
+     - "Every delay that software programs serves both grades": the
+       delay, NCO word, window and timeout settings count samples or
+       cycles, so a 100 ns loop is 27 samples in one grade and 31 in the
+       other.
+     - moderate
+     - The specification and the integration guide say that software
+       computes them from the grade's clock.
+     - none (text); no model test derives both grades' settings
+   * - G7
+     - The fixed core with synthesis at 814 ps was untested, and the
+       utilization headroom is 3.4 % of area.
+     - moderate
+     - Measured: 51.74 % starting utilization at 814 ps.
+     - ``make targets`` on run F1
+   * - G8
+     - The closure steps allowed neither register duplication nor a
+       change of number form, which the FIR's fan-out tree from the
+       delay taps would need, and an RTL move was not compared with
+       release 1.3.
+     - moderate
+     - No RTL move was needed (run F1 closes with the flow's own
+       repair). Any later move is to be shown equivalent to release
+       1.3's RTL, not only to its own netlist.
+     - run F1; the RTL is release 1.3's
+   * - G9
+     - Nothing enforced the 3.0 mW leakage budget, and no step took
+       cells back to RVT.
+     - moderate
+     - Every stage stops over the budget or the SLVT cap. The flow
+       spends SLVT only where repair needs it, so no RVT recovery step
+       was added (run F1 spends well under the budget).
+     - Stage reports of run F1; the check seen failing
+   * - G10
+     - The 3.0 mW covers SLVT leakage, but the goals bound total power,
+       and added flops or buffers would also spend it.
+     - minor
+     - Kept: the goals are the release's. Workload power is judged at
+       sign-off only; the stages report leakage.
+     - Power in both configurations
+   * - G11
+     - The plan's rule for 58.1 mW (dynamic and macro power scaled)
+       gives 57.7 mW; 58.1 mW scales the whole budget.
+     - minor
+     - The specification states the rule that gives 58.1 mW.
+     - none (text)
+   * - G12
+     - The flow stages read ``GRADE`` from the environment, which no
+       stamp holds, so ``GRADE=standard make place`` leaves a placement
+       that a later ``make final`` keeps.
+     - minor
+     - The Makefile unexports ``GRADE``; only the views and checks name
+       a grade, on their own command lines.
+     - ``make -n`` shows the stages without ``GRADE``
+   * - G13
+     - ``design_fast.json`` is a copy of ``design.json`` that nothing
+       keeps in step, and ``flow.sdc`` left out the grade file.
+     - minor
+     - ``scripts/check_grades.py`` (CI and ``make signoff``) fails
+       unless the two files, the grade files and the configurations
+       differ in the clocks alone; both design files list their grade
+       file.
+     - ``make grades``, seen failing on a design file without
+       ``+test=clip``
+   * - G14
+     - The standard grade's views kept release 1.3's names, and the
+       hand-off SDC kept a line asking for a grade file that is not
+       delivered.
+     - minor
+     - Every functional view carries its grade in its name, and the
+       hand-off SDC drops the source's title lines.
+     - ``[[rebuilt]]`` in both configurations

@@ -351,16 +351,22 @@ one that the signed-off layout gives. GDS, netlist and SPEF are built by
      - Use
    * - ``handoff/curlew_pimc.lef``
      - abstract for floorplan, placement and routing above: every pin with its layer and shape, M1 to M7 obstructed, and the M7 straps as the VDD and VSS pins
-   * - ``handoff/curlew_pimc_func_SS.lib``
-     - functional setup
-   * - ``handoff/curlew_pimc_func_FF.lib``
-     - functional hold
+   * - ``handoff/curlew_pimc_standard_func_SS.lib``
+     - functional setup, standard grade
+   * - ``handoff/curlew_pimc_standard_func_FF.lib``
+     - functional hold, standard grade
+   * - ``handoff/curlew_pimc_fast_func_SS.lib``
+     - functional setup, fast grade
+   * - ``handoff/curlew_pimc_fast_func_FF.lib``
+     - functional hold, fast grade
    * - ``handoff/curlew_pimc_shift_SS.lib``
      - shift setup (``clk_core`` is the only clock pin)
    * - ``handoff/curlew_pimc_shift_FF.lib``
      - shift hold
-   * - ``handoff/curlew_pimc_func.sdc``
-     - the block's functional constraints, self-contained
+   * - ``handoff/curlew_pimc_standard_func.sdc``
+     - the block's functional constraints in the standard grade, self-contained
+   * - ``handoff/curlew_pimc_fast_func.sdc``
+     - the block's functional constraints in the fast grade, self-contained
    * - ``handoff/curlew_pimc_shift.sdc``
      - the block's shift constraints, self-contained
    * - ``handoff/curlew_pimc_pins.csv``
@@ -394,11 +400,11 @@ slack that the flow's own constraints give it.
 
 ``make views_check`` reads the abstract and each Liberty view back in
 a fresh OpenROAD session, links them in a wrapper, and fails unless pin
-names, directions and bus widths agree among the LEF, the four Liberty
+names, directions and bus widths agree among the LEF, the six Liberty
 views, the final netlist and the pin table, each pin in the table lies
 in its LEF shape on the given edge and layer, and every signal port has
 an arc to a clock pin; it then runs the constraints check for both
-modes. In run S13 it passed 20 of 20 checks, and the constraints check passed in both modes.
+modes and both grades.
 
 Estimates
 ---------

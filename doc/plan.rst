@@ -839,8 +839,10 @@ Cells and threshold voltages
 ----------------------------
 
 LVT is the base flavour for flops, clock buffers and logic. SLVT is
-used only by setup repair and stays at or below 35 % of cells. RVT is
-used by hold and power recovery. The design has full scan in 16 chains,
+used only by setup repair and by the flow's last stage, which swaps the
+logic cells of the paths still under 15 ps of setup slack at SS to SLVT
+in place, and it stays at or below 35 % of cells. RVT is used by hold
+and power recovery. The design has full scan in 16 chains,
 each within one functional clock domain and stitched by placement.
 
 Speed grades
@@ -849,10 +851,15 @@ Speed grades
 From release 2.0 one layout is sold in two speed grades. The standard
 grade runs clk_core at 1.0625 GHz as above. The fast grade runs it at
 1.2288 GHz for radio units that sample the Tx tap at 614.4 MS/s. The
-function is the same cycle for cycle at every port, so the testbench,
-the case files and every delay that software programs serve both
-grades. Each grade has its own sign-off configuration and design file,
-and both read the same layout.
+function is the same cycle for cycle at every port, so the testbench
+and the case files serve both grades. The settings that count in
+samples or cycles (``NCO_WORD``, ``DELAY``, ``WIN_START``,
+``WIN_PERIOD``, ``TIMEOUT``) mean other times and frequencies in the
+fast grade, so software computes them from the grade's clock: a 100 ns
+loop is a delay of 27 Rx samples in the standard grade and 31 in the
+fast one, and the 63-sample range covers 237 ns and 205 ns. Each grade
+has its own sign-off configuration and design file, and both read the
+same layout.
 
 .. list-table::
    :header-rows: 1
@@ -912,10 +919,35 @@ closed in this order:
    Each such change keeps every port's cycle timing, passes the locked
    testbench in both grades and is shown equivalent to its own netlist.
 
+Release 1.3's layout timed at the fast grade (run F0) misses setup at
+SS on 227 register-to-register endpoints in four units: the FIR
+products (-242.3 ps on clk_half), the rotator products (-112.3 ps on
+clk_core), the expansion and the half-band. Ports keep 88 ps, macro
+paths 208 ps, crossings 260 ps and the divider gate enables 276 ps,
+and wire is under 8 % of every failing path, so the misses are logic
+depth and fan-out. Swapping the 1,367 LVT cells on those paths to SLVT
+alone left the FIR products 135 ps short. The decision is therefore:
+
+* Synthesis maps for the fast period (814 ps), and the flow's setup
+  repair sizes and buffers these paths and may use SLVT from the tree
+  stage on, as before. Every other class keeps LVT.
+* Release 1.3's RTL stays unchanged while the flow closes the fast
+  grade with it. The register moves that the path reports suggest (a
+  copy of the delay taps register for each pair of FIR products, the
+  FIR products kept in carry-save form with the final add moved to the
+  sum stage, and Booth digits for the rotator formed in its sign stage)
+  are held back for a run that cell choice and sizing cannot close.
+
+Run F1, the flow at the fast grade with the 814 ps mapping and no other
+change, met setup at SS after the clock tree stage with 197 SLVT cells
+(0.31 %) and 2.0 mW of leakage, so no RTL change was made.
+
 The release goals on power are release 1.3's budget of 47.6 mW plus the
-3.0 mW SLVT budget in the standard grade (50.6 mW), and the same with
-the dynamic and macro power scaled to 1.2288 GHz in the fast grade
-(58.1 mW).
+3.0 mW SLVT budget in the standard grade (50.6 mW), and that budget
+scaled by the clock ratio 1.2288 / 1.0625 (55.1 mW) plus the same 3.0 mW
+in the fast grade (58.1 mW). The flow stops a stage whose leakage at SS
+exceeds 5.0 mW (release 1.3's 2.0 mW by the flow's power report, plus
+the budget) or whose SLVT share exceeds 35 %.
 
 The hand-off set has one LEF, one pin table, the shift views and the
 spare inventory for both grades, and functional Liberty at SS and FF and
@@ -932,3 +964,8 @@ From then on an RTL change needs a reason from a report, a review row or
 a failing test, and the sign-off configuration's outline and
 utilization targets stay as built: a 3:2 core of 223.452 x 147.420 um
 (die 227.772 x 151.740 um) at a starting utilization of 52.24 %.
+
+Release 2.0 freezes its RTL at commit b3ee8ee: release 1.3's function,
+with the clip flag change of that release now part of ``rtl/``. The
+fast grade was closed by the flow alone (run F1), so no logic was moved
+between register stages.

@@ -269,11 +269,12 @@ proc report_stage_timing {stage {header ""}} {
 
 # Count one stage's cells, their area and the SLVT share
 proc report_stage_cells {stage} {
-    global report_dir
+    global report_dir slow_corner corners
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cells 0
     set slvt 0
+    set rvt 0
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -282,15 +283,44 @@ proc report_stage_cells {stage} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[string match *_SL [$master getName]]} {
             incr slvt
+        } elseif {[string match *_R [$master getName]]} {
+            incr rvt
         }
     }
     set share [expr {100.0 * $slvt / $cells}]
+
+    # Read the leakage at the slow corner, where the power goals are set
+    # Leakage does not depend on activity, so the default activity of an unannotated session serves.
+    set leakage_text "leakage not read (slow corner not loaded)"
+    set leakage_mw ""
+    if {$slow_corner in $corners} {
+        tee -quiet -variable power_log [list report_power -scene $slow_corner -digits 6]
+        if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log -> - - leakage -]} {
+            error "report_stage_cells: no total in report_power"
+        }
+        set leakage_mw [format %.3f [expr {$leakage * 1e3}]]
+        set leakage_text "leakage $leakage_mw mW at $slow_corner"
+    }
     set handle [open $report_dir/${stage}_cells.txt w]
     puts $handle "cells $cells"
     puts $handle [format "cell_area_um2 %.1f" $area]
+    puts $handle "slvt_cells $slvt"
+    puts $handle "rvt_cells $rvt"
     puts $handle [format "slvt_pct %.2f" $share]
+    if {$leakage_mw ne ""} {
+        puts $handle "leakage_mw_$slow_corner $leakage_mw"
+    }
     close $handle
-    puts [format "%s: %d cells, %.0f um2, SLVT %.2f %%" $stage $cells $area $share]
+    puts [format "%s: %d cells, %.0f um2, SLVT %d (%.2f %%), RVT %d, %s" $stage $cells $area $slvt $share $rvt $leakage_text]
+
+    # Stop a stage that spends more than the SLVT cap or the leakage budget
+    global slvt_cap_pct leakage_budget_mw
+    if {$share > $slvt_cap_pct} {
+        error [format "%s: SLVT share %.2f %% is over the cap of %s %%" $stage $share $slvt_cap_pct]
+    }
+    if {$leakage_mw ne "" && $leakage_mw > $leakage_budget_mw} {
+        error [format "%s: leakage %.3f mW at %s is over the budget of %s mW" $stage $leakage_mw $slow_corner $leakage_budget_mw]
+    }
 }
 
 # Write shift-mode slack, setup at the slow corner and hold at every corner

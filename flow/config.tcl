@@ -22,15 +22,25 @@ set report_dir build/flow/reports
 set thread_count 8
 
 # Grade
-# The grade whose clocks a functional session reads, unless GRADE in the environment names the other one
-# (constraints/curlew_pimc_grade_*.sdc)
-set default_grade standard
+# The layout is closed at the fast grade (clk_core 813.8 ps) and signed off in both. GRADE=standard in the
+# environment gives a session the standard grade's clocks (constraints/curlew_pimc_grade_*.sdc).
+set default_grade fast
+
+# Cell flavour budgets, checked at every stage
+# Release 1.3 leaked 2.0 mW at SS by report_power, and SLVT may add 3.0 mW to it.
+set slvt_cap_pct 35
+set leakage_budget_mw 5.0
+
+# Flavour swap of the last setup misses on the final layout
+set vt_swap_rounds 5
+set vt_setup_margin_ps 15.0
+set vt_hold_guard_ps 20.0
 
 # Synthesis
 set design_top curlew_pimc
 set synth_corner SS
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
-set abc_period_ps 941
+set abc_period_ps 814
 set abc_driver BUFx2$cell_suffix
 set abc_load_ff 3.898
 set tie_high [list TIEHIx1$cell_suffix H]
@@ -42,6 +52,10 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
 # Floorplan
 set site asap7sc7p5t
+# The released core (3:2 die of 227.772 x 151.740 um with the margin), which release 1.0 sized at 52 % starting
+# utilization from its netlist; every later release keeps it.
+set core_size {223.452 147.420}
+# Floorplan targets that scripts/check_targets.tcl holds the layout to: starting utilization 52 +- 2 %, 3:2 die
 set target_utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16

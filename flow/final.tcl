@@ -29,16 +29,17 @@ if {[llength $misses]} {
     set changed [repair_functional eco]
 }
 
-# Repair slew with a margin on the extracted wires
+# Repair slew and capacitance with a margin on the extracted wires
 # In run S7 sign-off's extraction read 321.5 ps at SS, against the 320 ps limit, on the 18 far pins of net _000027_,
-# which a scan flop at x1 drive spreads over 27 x 17 um; the flow's repair had seen it under the limit. Slew is
-# repaired here 5 % inside the limit, without SLVT, and any changed cell is routed again.
-progress "repair_design with a slew margin"
+# which a scan flop at x1 drive spreads over 27 x 17 um; the flow's repair had seen it under the limit. In run F1 an
+# AOI21x1 drove 23.06 fF at FF against its 23.04 fF limit. Both are repaired here 5 % inside the limit, without
+# SLVT, and any changed cell is routed again.
+progress "repair_design with slew and capacitance margins"
 set before [instance_states]
 global_route -start_incremental
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $synth_dont_use]
-repair_design -slew_margin 5 -verbose
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 incr changed [reroute_changed $before final_slew]

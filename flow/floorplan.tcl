@@ -32,20 +32,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 
-# Size the core, with the taps that its rows will need
-# The die, core margin included, is the 3:2 outline, so the core height solves 1.5 (h + 2 m) h - 2 m h = area.
+# The core is the released one (the fast grade is a drop-in with the same outline and pins), so it is taken as
+# given rather than sized from the netlist's area; the floorplan targets hold the starting utilization to their
+# range. The die is the core and its margin.
+lassign $core_size core_width core_height
 set row_height 0.27
 set site_width 0.054
-set tap_area [expr {0.108 * $row_height}]
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $target_utilization}]
-    set core_height [expr {(-$core_margin + sqrt($core_margin * $core_margin + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
-    set core_width [expr {$core_area / $core_height}]
-    set taps [expr {int($core_height / $row_height) * (2 + $core_width / (2.0 * $tap_distance))}]
-}
-set core_width [expr {round($core_width / $site_width / 2) * 2 * $site_width}]
-set core_height [expr {round($core_height / $row_height / 2) * 2 * $row_height}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: starting utilization %.2f %% of the given core, taps left out" \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

@@ -16,7 +16,7 @@ set netlist [setting NETLIST $views_dir/curlew_pimc.v]
 set pin_order [setting PIN_ORDER $views_dir/curlew_pimc_pins.csv]
 set work_dir [setting VIEWS_CHECK_DIR build/views_check]
 set wrapper $work_dir/curlew_pimc_wrapper.v
-set view_names {func_SS func_FF fast_func_SS fast_func_FF shift_SS shift_FF}
+set view_names {standard_func_SS standard_func_FF fast_func_SS fast_func_FF shift_SS shift_FF}
 set clock_ports {clk_core hclk}
 
 # Clock pins of each mode's views

@@ -1,6 +1,6 @@
 # Curlew-PIMC sign-off, standard grade (clk_core 1.0625 GHz)
 
-include = ["signoff/curlew_pimc.limits.toml", "signoff/curlew_pimc_common.toml"]
+include = ["signoff/curlew_pimc.limits.toml", "signoff/curlew_pimc_design.toml", "signoff/curlew_pimc_common.toml"]
 design = "design.json"
 patience = 4
 
@@ -14,16 +14,16 @@ sdc = ["constraints/curlew_pimc_shift.sdc"]
 
 # This grade's functional views
 [[rebuilt]]
-committed = "handoff/curlew_pimc_func_SS.lib"
-built = "build/flow/views/curlew_pimc_func_SS.lib"
+committed = "handoff/curlew_pimc_standard_func_SS.lib"
+built = "build/flow/views/curlew_pimc_standard_func_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/curlew_pimc_func_FF.lib"
-built = "build/flow/views/curlew_pimc_func_FF.lib"
+committed = "handoff/curlew_pimc_standard_func_FF.lib"
+built = "build/flow/views/curlew_pimc_standard_func_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/curlew_pimc_func.sdc"
-built = "build/flow/views/curlew_pimc_func.sdc"
+committed = "handoff/curlew_pimc_standard_func.sdc"
+built = "build/flow/views/curlew_pimc_standard_func.sdc"
 
 # Release 2.0 goal on power at SS on the workload: release 1.3 budget of 47.6 mW and 3.0 mW of SLVT leakage
 [[goal]]

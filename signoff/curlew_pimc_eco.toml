@@ -1,7 +1,9 @@
 # Curlew-PIMC sign-off of the metal-only ECO trial on spare cells
+# The trial is judged in the fast grade, the one the layout is closed at. The standard grade has the same hold
+# checks and port budgets in ns on longer periods, so its setup is looser on every path.
 
-include = "signoff/curlew_pimc.limits.toml"
-design = "design.json"
+include = ["signoff/curlew_pimc_fast.limits.toml", "signoff/curlew_pimc_design.toml"]
+design = "design_fast.json"
 patience = 4
 
 [files]
@@ -17,68 +19,11 @@ reason = "a change after the base layers are fixed reconnects spare cells by met
 
 [[mode]]
 name = "func"
-sdc = ["constraints/curlew_pimc_grade_standard.sdc", "constraints/curlew_pimc_func.sdc"]
+sdc = ["constraints/curlew_pimc_grade_fast.sdc", "constraints/curlew_pimc_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/curlew_pimc_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-# The kit's register-file model has other ports than its LEF and Liberty
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
-
-[power]
-workload = "test=workload"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are stitched by placement after synthesis"
-
-# The phase output was added after the limits were set; it takes the
-# budget of the other clk_core ports
-[[timing.port]]
-name = ["clk_phase*"]
-modes = ["func"]
-output_ns = [0.0, 0.47]
-
-# Clock-domain crossings, as the plan's configuration handshake describes them
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_cdc.request_reg", "u_cfg_cdc.acknowledge_reg"]
-reason = "four-phase request and acknowledge between hclk and clk_quarter, two flops each way"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rstgen.u_rst_sync.stage_reg"]
-reason = "rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on clk_core"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rstgen.rst_quarter_reg"]
-reason = "the clk_quarter reset is passed to hclk through a two-flop synchronizer so that a pending request is dropped"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_cdc.held_index[*]_reg", "u_cfg_cdc.held_wdata[*]_reg", "u_cfg_cdc.held_write_reg", "u_cfg_cdc.response[*]_reg"]
-reason = "request payload held in hclk until acknowledged, and response held in clk_quarter while acknowledge is high; each side takes them on its synchronized handshake bit"
-
-# AHB-Lite attributes that a register slave does not use
-[[allow]]
-what = "unread_input"
-names = ["hburst", "hprot", "htrans[0]"]
-reason = "the slave serves every burst as single transfers and takes no protection attribute; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 # Goals of the release that the change is made on
 [[goal]]
@@ -87,4 +32,4 @@ max = 66500
 
 [[goal]]
 figure = "power_mw"
-max = 47.6
+max = 58.1

@@ -307,12 +307,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench_fast -j $(SIGNOFF_JOBS)
 
-# Full sign-off: every result rebuilt, the sign-off command in the standard and the fast grade, the spare-cell
-# trial on the same layout, and the project's own checks. The trial is built beside the first sign-off and signed
-# off beside the own checks. The two grades run one after the other, since each records its rows in
-# runs/signoff.csv. Every step runs even after a failure, and the target fails if any did. The run is compared
-# with the committed record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and
-# commit runs/signoff.csv.
+# Full sign-off: every result rebuilt, the sign-off command in the standard and then the fast grade, the
+# spare-cell trial on the same layout, and the project's own checks. The trial is built beside the sign-offs and
+# signed off beside the own checks. The grades run one after the other, since each records its rows in
+# runs/signoff.csv, and sign-offs side by side with other runs ran the machine's 47 GB out of memory. Every step runs
+# even after a failure, and the target fails if any did. The run is compared with the committed record; after a
+# change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
 RECORD ?= 0
 RELEASE ?= 0
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)

@@ -8,35 +8,37 @@ ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
 the ports and registers in the Curlew-PIMC interface. This is release
-1.3, release 1.2's layout with the clip flag added in metal alone.
-Figures below are from run S13 (the 1.2 layout) and run C2 (the change),
-``make signoff`` and ``make clip_signoff`` on the working build. The
-release run from a clean checkout is recorded in the run records.
+2.0, one layout sold in two speed grades: the standard grade with
+clk_core at 1.0625 GHz and the fast grade at 1.2288 GHz (Fast grade,
+below). Figures below are from run F1, ``make signoff`` on the working
+build, in the standard grade unless the fast one is named. The release
+run from a clean checkout is recorded in the run records.
 
-Release 1.3 changes these things for you against 1.2:
+Release 2.0 changes these things for you against 1.3:
 
-* ``STATUS`` bit 4 is the clip flag (Curlew-PIMC interface, Clip flag),
-  and every ``STATUS`` read clears it.
-* The Liberty views differ by at most 0.92 ps (0.2 %) in an arc and
-  0.01 fF in a pin capacitance.
-* The functional SDC's budget notes give the clk_core mean arrival as
-  263.1 ps instead of 263.0 ps.
-* The spare inventory marks 22 spares in use.
-* Scan chain 11 is one flop longer (Test mode and scan, below).
-
-The ports, pins, outline, abstract and power grid are unchanged.
+* The fast grade has its own functional Liberty views and SDC, and the
+  standard grade's functional views are renamed
+  ``curlew_pimc_standard_func*`` (Views, below).
+* The layout is new, so every view, the spare inventory and the scan
+  chain order are new. The abstract, the pins and the outline are those
+  of release 1.3, byte for byte.
+* The clip flag is part of the RTL, so its register is an ordinary flop
+  on a chain, and the spares are all free.
+* The block draws more power: 47.7 mW against 47.6 mW at SS on the
+  bench workload in the standard grade, and 54.9 mW in the fast grade.
 
 Clocks and alignment
 --------------------
 
-You drive ``clk_core`` at 1.0625 GHz (941 ps) and ``hclk`` at 250 MHz
-(4,000 ps), which is asynchronous to it. The block makes clk_half
-(1,882 ps) and clk_quarter (3,764 ps) itself, with two clock gates at
+You drive ``clk_core`` at 1.0625 GHz (941 ps), or at 1.2288 GHz
+(813.8 ps) in the fast grade, and ``hclk`` at 250 MHz (4,000 ps), which
+is asynchronous to it. The block makes clk_half (1,882 ps, or
+1,627.6 ps) and clk_quarter (3,764 ps, or 3,255.2 ps) itself, with two clock gates at
 the roots of their trees, both fed by clk_core and enabled from a
 two-bit phase counter. Every divided edge is therefore a clk_core edge,
 and every clk_quarter edge is also a clk_half edge (the common edge).
 Measured from the ``clk_core`` port, the
-mean insertion delays at SS were 261.6 ps (clk_core), 270.4 ps (clk_half) and 284.2 ps (clk_quarter), and 120.1 ps from the
+mean insertion delays at SS are 267.6 ps (clk_core), 266.4 ps (clk_half) and 300.3 ps (clk_quarter), and 118.2 ps from the
 ``hclk`` port.
 
 The phase is set by ``align_pulse``. The common edge falls on the fifth
@@ -117,12 +119,13 @@ AHB-Lite inputs and ``hresetn``         hclk         2,000 in    1 hclk
 Each delay is the time your logic takes before an input or needs after
 an output, counted from the mean clock arrival at the block's registers
 of that clock. Every minimum delay is 0. Every clk_core port register
-lies within 10.1 ps of the mean at SS (limit 47.1 ps). The
+lies within 5 % of the clk_core period of the mean at SS (47.1 ps, or
+40.7 ps in the fast grade), which sign-off checks. The
 budgets assume a BUFx4_ASAP7_75t_L driving each input and 5 fF on each
 output.
 
 ``rst_n`` is asynchronous and enters a two-flop synchronizer on
-clk_core. The block bounds it by 941 ps with clock latency ignored and
+clk_core. The block bounds it by one clk_core period with clock latency ignored and
 has no hold check on it, and the func views give it a setup arc only.
 ``scan_in`` is bounded the same way in the functional mode. In the
 shift mode every input other than ``clk_core`` and every output has
@@ -208,8 +211,10 @@ In the abstract these are 22 VDD and 22 VSS vertical M7 pins from
 y = 2.151 to 149.589 um. In the westmost pair the VSS strap starts at
 x = 3.904 um and the VDD strap at x = 4.672 um, and the pairs repeat
 every 10.8 um, snapped to the M7 grid. Your grid must connect to them from above. Under the bench
-workload at SS the block draws 47.5 mW, 23.6 mW of it in the macros. The static IR drop at SS is 1.09 % (6.9 mV) against
-a limit of 3 % per rail. Both figures are estimates.
+workload at SS the block draws 47.7 mW, 23.6 mW of it in the macros,
+and 54.9 mW with 27.1 mW in the macros in the fast grade. The static IR
+drop at SS is 1.09 % (6.9 mV) and 1.26 % (7.9 mV) against a limit of
+3 % per rail. These figures are estimates.
 
 Test mode and scan
 ------------------
@@ -220,8 +225,8 @@ a clock mux puts clk_core on the hclk tree. Every flop then shifts on
 the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
-5,578 flops, each chain within one functional clock domain; the 44
-spare flops not in use are on no chain. The lengths
+5,578 flops, each chain within one functional clock domain; the 47
+spare flops are on no chain. The lengths
 below are from ``build/flow/reports/scan_chains.txt`` of the release
 layout, where ``make scan_shift`` shifted a pattern through every chain.
 The block has constraints for the functional and shift modes only.
@@ -231,20 +236,17 @@ Domain         Chains  Length         Flops
 =============  ======  =============  =====
 clk_core       0-7     360, 361       2,886
 clk_half       8-10    321, 322       965
-clk_quarter    11-14   375, 376, 377  1,503
+clk_quarter    11-14   375, 376       1,503
 hclk           15      224            224
 =============  ======  =============  =====
 
-In release 1.3 the clip flag's register, a spare flop, sits on chain 11
-between ``u_cfg_cdc.win_period[5]_reg`` and ``u_cfg_cdc.response[18]_reg``,
-so chain 11 holds 377 flops and its inversion parity has flipped; the
-other chains are as in release 1.2, and a pattern needs 377 shift
-cycles.
+The clip flag's register is an ordinary flop on a clk_quarter chain,
+and a pattern needs 376 shift cycles.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 45 clusters of 15 spare cells, placed where the
+The layout carries 47 clusters of 15 spare cells, placed where the
 logic is, so that a change after the base layers are fixed can be made
 in metal alone. The specification's floorplan part gives the mix, the
 tie-off and the rules by which they are placed and kept. No logic cell
@@ -284,7 +286,8 @@ is:
 
 No cell is added, removed, moved or resized, and fill stays in place.
 The change has its own sign-off configuration,
-``signoff/curlew_pimc_eco.toml``, with the same limits and a ``[frozen]``
+``signoff/curlew_pimc_eco.toml``, with the fast grade's limits, which
+bind harder than the standard grade's, and a ``[frozen]``
 table that starts from the base's final database and keeps
 ``base_layers``, ``pins`` and ``outline``; ``make eco_trial`` builds
 the change with its GDS and runs the spare check, the clock report and
@@ -299,8 +302,12 @@ router's start-up. The path through the pair gained 25.6 ps, the latest
 hclk sink moved by 0.5 ps, and every mode's worst slack stayed as it
 was. Its sign-off passed with ``[frozen]`` reporting no change to the
 base layers, pins or outline, and ``equiv`` proving the netlist equal
-to the synthesized one. A change that needs other wires moved, or a
-spare on a critical path, has not been tried.
+to the synthesized one. On the release 2.0 layout (run F1) the same
+trial took cluster 19 into the data net of
+``u_ahb.sequence_index[0]_reg``, rerouted 6 nets, 2 of them new, with
+new wiring on M1 to M4, and changed no cell; its sign-off in the fast
+grade passed with ``[frozen]`` reporting no change. A change that needs
+other wires moved, or a spare on a critical path, has not been tried.
 
 Release 1.3 adds the clip flag (Curlew-PIMC specification, Clip flag
 change) in the same way, with what a change of function needs beyond
@@ -328,10 +335,53 @@ the trial:
    1.3 hand-off set, and carries fault entries that the patched bench
    must catch.
 
-``make clip`` builds the copy, the synthesis, the change, its GDS and
-views and a timing report of the new paths per mode and corner
-(``eco/clip_report.tcl``); ``make clip_checks`` runs the project's own
-checks on the changed layout and ``make clip_signoff`` signs it off.
+At commit 284997c, ``make clip`` builds the copy, the synthesis, the
+change, its GDS and views and a timing report of the new paths per mode
+and corner (``eco/clip_report.tcl``); ``make clip_checks`` runs the
+project's own checks on the changed layout and ``make clip_signoff``
+signs it off. From release 2.0 the change is part of the RTL, and those
+targets are gone.
+
+Fast grade
+----------
+
+The fast grade is the same layout with clk_core at 1.2288 GHz. For
+you, the two grades differ in these things only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Standard grade
+     - Fast grade
+   * - clk_core, clk_half, clk_quarter
+     - 941, 1,882, 3,764 ps
+     - 813.8, 1,627.6, 3,255.2 ps
+   * - Functional Liberty views
+     - ``curlew_pimc_standard_func_SS.lib``, ``_FF.lib``
+     - ``curlew_pimc_fast_func_SS.lib``, ``_FF.lib``
+   * - Functional SDC
+     - ``curlew_pimc_standard_func.sdc``
+     - ``curlew_pimc_fast_func.sdc``
+   * - Power at SS on the bench workload (release goal)
+     - 47.7 mW (50.6 mW)
+     - 54.9 mW (58.1 mW)
+   * - Leakage at SS
+     - 2.1 mW
+     - 2.1 mW
+   * - Static IR drop at SS
+     - 1.09 %
+     - 1.26 %
+
+The port budgets are the same figures in ps in both grades, so your
+logic gets the same time at each port. The abstract, the pin table,
+the shift views and constraints, the spare inventory and the power
+grid are common to both grades, and so are the function, the latency
+of 30 clk_core cycles and the registers. The settings that count in
+samples or cycles (``NCO_WORD``, ``DELAY``, the window timing and
+``TIMEOUT``) mean other times and frequencies in the fast grade, so
+compute them from the grade's clock (Curlew-PIMC specification, Speed
+grades).
 
 Views
 -----

@@ -403,3 +403,59 @@ full sign-off run are in ``signoff.csv``.
      - -
      - 0 (router)
      - ``release-1.3.rst``
+
+Release 2.0 runs
+----------------
+
+From release 2.0 the layout is closed at the fast grade and signed off
+in both. Setup is at SS in the fast grade unless named, hold at FF, and
+leakage and power at SS from the sign-off's power check (workload
+power per grade: standard / fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Placed cells
+     - SLVT cells (share)
+     - Leakage (mW)
+     - Power (mW), standard / fast
+     - Setup WNS (ps): core, half, quarter, hclk
+     - Setup WNS, standard grade (ps)
+     - Hold WNS (ps)
+     - Record
+   * - F0
+     - 284997c, C2 layout
+     - timed at the fast grade, ``scripts/path_classes.tcl``
+     - 65,562
+     - 16 (0.02 %)
+     - 2.07
+     - 47.55 / -
+     - -112.3, -242.3, +288.6, +462.2
+     - +4.5
+     - +8.0
+     - ``f0-fast-grade-on-1.3.rst``
+   * - F1, first final stage
+     - (uncommitted, e724d4a without the capacitance margin)
+     - final and flavour swap; both sign-offs FAIL on one pin at 23.06 fF against 23.04 fF at FF
+     - 66,152
+     - 578 (0.88 %)
+     - 2.12
+     - 47.69 / 54.86
+     - +20.6, +15.7, +238.4, +1,262.2 (flow); +15.7 (sign-off)
+     - +144.0
+     - +8.0
+     - ``f1-fast-grade-closure.rst``
+   * - F1
+     - e724d4a
+     - final stage run again, flavour swap; SIGNOFF PASS in both grades, spare trial and own scripts passed
+     - 66,154
+     - 578 (0.88 %)
+     - 2.12
+     - 47.69 / 54.86
+     - +20.6, +15.7, +238.1, +1,262.2 (flow); +15.7 (sign-off)
+     - +144.0
+     - +8.0
+     - ``f1-fast-grade-closure.rst``

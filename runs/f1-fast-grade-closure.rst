@@ -109,3 +109,62 @@ them, which freed the paths under the walk and crashed OpenROAD; the
 pins are now named before the first swap. A swap to zero slack (66
 cells) left +0.1 ps on clk_core, and the 15 ps margin was taken to cover
 the difference between the flow's extraction and sign-off's.
+
+Sign-off
+--------
+
+The first sign-off of F1 passed every check in both grades but one: a
+pin at 23.06 fF of load against its 23.04 fF limit at FF, in both modes::
+
+    fail capacitance/func/FF: 1 pins over; worst _061214_/Y 23.06 fF (at most 23.04)
+
+The final stage now repairs capacitance as well as slew 5 % inside the
+limit on the extracted wires. Run again from the shift ECO's database,
+it found two such pins, and the flavour swap then did exactly as
+before (137 cells, +20.6 and +15.7 ps). On that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - Verdict
+     - SIGNOFF PASS, 29 passed
+     - 28 passed, routing run again alone: 6 of 6
+   * - Setup WNS, func, SS / TT / FF (ps)
+     - +144.0 / +287.8 / +325.7
+     - +15.7 / +164.4 / +202.3
+   * - Hold WNS, func and shift, SS / TT / FF (ps)
+     - +26.1 / +14.4 / +8.0
+     - +26.1 / +14.4 / +8.0
+   * - Power on the workload, of it macros (mW)
+     - 47.69, 23.56
+     - 54.86, 27.12
+   * - Leakage (mW)
+     - 2.12
+     - 2.12
+   * - IR drop
+     - 1.09 %
+     - 1.26 %
+
+Placed cells are 66,154 (goal 66,500) and the SLVT share 0.88 %. The
+spare trial took cluster 19 into the data net of
+``u_ahb.sequence_index[0]_reg`` and rerouted 6 nets, 2 of them new.
+
+What failed or went unchecked
+-----------------------------
+
+The fast grade's routing check was killed by the kernel once (signal 9)
+while three sign-offs, the CI run and the views read-back shared the
+machine's 47 GB; it passed when run again alone, and ``make signoff``
+now runs the grades one after the other with only the spare trial
+beside them. The first sign-off of the rerun read a GDS made from the
+earlier final database, because the views were built with
+``make -o build/flow/final.odb`` to keep the stamps from rebuilding the
+flow, which also kept the GDS; it was stopped, the GDS rebuilt and the
+sign-off run again. A dry run of ``make -n signoff`` in the project
+folder ran the recipe's recursive ``$(MAKE)`` line for real against the
+release 1.3 build and was killed after four minutes; it changed no
+committed file. The first sign-off of the spare trial was killed by the
+same out-of-memory event and was run again.

@@ -12,166 +12,148 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-Release 2.0 is in progress and not signed off. It adds a fast speed
-grade, clk_core at 1.2288 GHz, to be signed off on one layout beside the
-standard grade at 1.0625 GHz (Curlew-PIMC specification, Speed grades).
-Its RTL, model and testbench are release 1.3's: the clip flag change is
-now part of `rtl/`, and `tb/` is release 1.3's patched testbench, which
-passes in both grades (`make bench`). The flow takes the released core
-as given and closes the layout at the fast grade. Until 2.0 is released,
-the head builds a new layout that is not yet signed off, and the
-figures below are release 1.3's unless a row names a 2.0 run.
+Release 2.0 adds a fast speed grade, clk_core at 1.2288 GHz, signed off
+on the same layout as the standard grade at 1.0625 GHz (Curlew-PIMC
+specification, Speed grades). Its function is release 1.3's cycle for
+cycle: the clip flag change is now part of `rtl/`, `tb/` is release
+1.3's testbench, locked, and the RTL is frozen for 2.0 at b3ee8ee. The
+flow takes the released core as given, reads the fast grade's clocks,
+and ends with a stage that swaps the logic cells of the last paths under
+15 ps of setup slack to SLVT in place. The figures below are from run
+F1: this commit's flow on a working build (its final stage run again
+once the capacitance margin was added), then `signoff run --record` in
+both grades' configurations and the spare trial's, and the own scripts.
+It ended SIGNOFF PASS in the standard grade (29 passed) and in the fast
+grade (28 passed, with the routing check, killed there by the machine
+running out of memory, run again alone: 6 of 6), and every own script
+passed. 2.0 is not released yet: its release run from a clean clone is
+open. Release 1.3's layout misses the fast grade by 242.3 ps at SS
+(run F0).
 
-Release 1.3 (commit 284997c) is the last signed-off release. It added
-a sticky clip flag to the release 1.2 layout as a change of function in
-metal alone: no cell was added, removed, resized or moved, and 22 of
-the 675 spare cells were taken into use. You build it from its commit:
-`git checkout 284997c`, then `make signoff` rebuilds the 1.2 layout from
-the frozen RTL, applies `eco/clip.patch` to a copy (`make clip`) and
-signs off both. The figures of 1.3 below are from run C2 unless a row
-names another run. Its release run R4, `make release` from a clean clone
-of 284997c, rebuilt every result in 7,324 s and ended SIGNOFF PASS with
-`--release` in both configurations (base: 31 passed, nothing open,
-faults 5 of 5, record 20 of 20; clip change: 31 passed, nothing open,
-frozen 0 changes, faults 5 of 5, record 20 of 20), every own script
-passing on both layouts (`runs/release-1.3.rst`). Release 1.2 (commit
-2e8baa5, runs S13 and R3, `runs/release-1.2.rst`), 1.1 (commit 5d89e2f,
-run R2) and 1.0 (commit 4324024, run R1) stay buildable from their
-commits.
+| Figure (SS unless named) | 1.3 (C2), standard | 2.0 (F1), standard | 2.0 (F1), fast |
+|---|---|---|---|
+| Setup WNS, func, SS / TT / FF | +4.5 / +282.6 / +327.0 ps | +144.0 / +287.8 / +325.7 ps | +15.7 / +164.4 / +202.3 ps |
+| Hold WNS, func, SS / TT / FF | +21.3 / +13.5 / +8.0 ps | +26.1 / +14.4 / +8.0 ps | +26.1 / +14.4 / +8.0 ps |
+| Setup WNS, shift, SS / TT / FF | +4,890 / +5,163 / +5,301 ps | +4,994 / +5,246 / +5,375 ps | the same |
+| Hold WNS, shift, SS / TT / FF | +21.0 / +13.5 / +8.0 ps | +26.1 / +14.4 / +8.0 ps | the same |
+| SLVT share | 0.02 % (16 cells) | 0.88 % (578 of 65,791 cells) | the same layout |
+| Leakage | 2.07 mW | 2.12 mW | 2.12 mW |
+| Power, workload (release goal) | 47.55 mW (47.6) | 47.69 mW (50.6) | 54.86 mW (58.1) |
+| Placed cells (goal 66,500) | 65,562 | 66,154 | the same layout |
+| Insertion min / max, skew: clk_core | 247.7 / 273.7, 26.0 ps | 253.6 / 280.1, 26.6 ps | one tree for both |
+| clk_half | 252.1 / 307.4, 55.3 ps | 259.8 / 293.5, 33.7 ps | |
+| clk_quarter | 267.1 / 309.9, 42.8 ps | 284.8 / 322.5, 37.7 ps | |
+| hclk (from its port) | 115.6 / 123.7, 8.1 ps | 115.0 / 120.7, 5.7 ps | |
+| Crossings: core to half / half to quarter / core to quarter | -52.1..+14.8 / -21.1..+17.1 / -23.8..-5.3 ps | -28.3..+9.5 / -40.6..-20.1 / -45.2..-29.6 ps | one tree for both |
+| Crossings: half to core / quarter to half / quarter to core | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps | -9.0..+12.4 / +13.7..+48.4 / +41.2..+47.7 ps | |
+| Crossings FF, worst | -35.7 ps (core to half) | -31.9 ps (core to quarter) | |
+| Static IR drop | 1.09 % | 1.09 % | 1.26 % |
+| Latency, Tx tap to subtractor | 30 clk_core cycles | 30 | 30 |
+| Tx tap, Rx per antenna | 531.35, 265.67 MS/s | 531.35, 265.67 MS/s | 614.4, 307.2 MS/s |
 
-The change: `STATUS` bit 4, `CLIP`, is set by a beat that leaves on
-`rx_out` with `rx_out_valid` high and whose subtraction clipped on any
-of the four lanes, and stays set until a `STATUS` read takes it (clear
-on read; a clip on the reading edge keeps it set), a write of 0 to `RUN`
-or `rst_n` clears it; `hresetn` alone does not. Gain control can so see
-that the cancelled output saturated and re-arm the flag without
-stopping the canceller. The interface description (Clip flag) gives
-every case, and release 1.2 reads the bit as 0. The RTL, model and
-testbench change is the patch `eco/clip.patch`, which `make` applies
-to a copy of the project, so that `rtl/`, `tb/` and the flow stay
-those of 1.2; `eco/clip.tcl` maps the resynthesized logic onto spares
-in four clusters (the lanes' clip decisions in the Rx unit, a repeater
-half way, the flag and the read join beside the handshake unit's
-response register), puts the flag's flop into a clk_quarter scan chain
-and reroutes the 51 nets that gained or lost a pin
-(`runs/eco-clip.rst`). Its own configuration,
-`signoff/curlew_pimc_clip.toml`, signs it off in the copy with the
-locked limits, a `[frozen]` table that keeps the 1.2 base layers, pins
-and outline, goals of no cell changed, and five planted faults on the
-new lines that the patched bench must catch.
-
-| Figure (SS unless named) | Release 1.2 (S13) | Release 1.3 (C2) |
-|---|---|---|
-| Placed cells (goal 66,500) / spares in use | 65,562 / 0 of 675 | 65,562 / 22 of 675 |
-| Cells added, removed, resized, moved | - | 0, 0, 0, 0 |
-| Nets rerouted (new wiring by layer) | - | 51 (M1 48, M2 49, M3 49, M4 39, M5 8, M6 1 nets) |
-| Power, workload (goal 47.6 mW) | 47.55 mW | 47.55 mW (47.553), patched workload |
-| Setup WNS, func, SS / TT / FF | +4.5 / +282.6 / +327.0 ps | +4.5 / +282.6 / +327.0 ps |
-| Hold WNS, func, SS / TT / FF | +21.3 / +13.5 / +8.0 ps | +21.3 / +13.5 / +8.0 ps |
-| Setup WNS, shift, SS / TT / FF | +4,890 / +5,163 / +5,303 ps | +4,890 / +5,163 / +5,301 ps |
-| Hold WNS, shift, SS / TT / FF | +21.0 / +13.5 / +8.0 ps | +21.0 / +13.5 / +8.0 ps |
-| New paths, worst setup / hold, func SS and FF | - | +2,886.7 ps (flag D, SS) / +19.8 ps (flag SI, FF) |
-| clk_quarter insertion min / max, skew | 267.1 / 309.9 ps, 42.8 ps (1,510 sinks) | 267.1 / 309.9 ps, 42.8 ps (1,511 sinks; the flag at 303.6 ps) |
-| Crossings SS: core to half / half to quarter / core to quarter | -52.0..+14.9 / -21.1..+17.0 / -23.8..-5.3 ps | -52.1..+14.8 / -21.1..+17.1 / -23.8..-5.3 ps |
-| Crossings SS: half to core / quarter to half / quarter to core | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps | -4.1..+37.4 / -7.9..+46.6 / +30.9..+39.6 ps |
-| Crossings FF, worst class | -35.6 ps (core to half) | -35.7 ps (core to half) |
-| Scan chains, clk_quarter | 375, 376 (1,502 flops) | 375, 376, 377 (1,503 flops) |
-| Static IR drop | 1.09 % | 1.09 % |
-
-The new paths have 2.9 ns of setup slack or more, so the change moved
-no mode's worst slack; the long join from the Rx unit to the response
-register reads 50.9 ps of slew at its far end. The spare count, mix and
-reach still hold on the free spares (653, 1.00 % of the placed cells,
-farthest logic cell 18.9 um from a cluster with free spares).
+The fast grade's setup at SS is met by 15.7 ps on a FIR products path
+(`u_fir.weights[1]_reg` to `u_fir.real_part[0][33]_reg`). The flow's
+routed repair left three such endpoints 12.5 ps short, and the flavour
+swap took them to +15.7 ps with 137 cells (`runs/f1-fast-grade-closure.rst`).
+Leakage grew by 0.05 mW, far inside the 3.0 mW SLVT budget, so no RVT
+recovery was needed. Every crossing class stays inside the 60 ps design
+target at SS and FF.
 
 ![Final layout](doc/layout.png)
 
-The picture shows the changed layout of run C2, drawn from its DEF
-without fill by `scripts/layout_picture.py`: cells coloured by unit,
-each spare cluster marked by a red square, the four clusters that the
-clip flag change uses in blue with its new nets as blue lines from
-their pins, the SRAM field in the east half, the delay register files between the half-band and the FIR, and
-the pins on their edges. Logic that synthesis left without a unit name
-takes the unit of the registers it feeds.
+The picture shows the layout of run F1, drawn from its DEF without fill
+by `scripts/layout_picture.py`: cells coloured by unit, each spare
+cluster marked by a red square, the SRAM field in the east half, the
+delay register files between the half-band and the FIR, and the pins on
+their edges. Logic that synthesis left without a unit name takes the
+unit of the registers it feeds.
 
 The hand-off set for chip integration is in `handoff/`: the abstract,
-the Liberty views per mode at SS and FF, the constraints per mode, the
-pin table and the spare-cell inventory with the spares in use marked.
-It is release 1.3's, generated from the changed layout (`make
-clip_views`, copied by `make handoff`) and compared in full with that
-build by the clip configuration (`[[rebuilt]]`, 9 of 9). The base
-configuration compares the entries that the 1.2 layout still gives
-(abstract, Liberty within the comparison's tolerance, shift SDC, pin
-table); its functional SDC differs in one note, the clk_core mean
-arrival (263.0 against 263.1 ps), so that entry is left out there. `doc/integration.rst` says how to use them and how to
-make a metal-only change on the spares.
+the pin table, the shift views and constraints and the spare inventory,
+common to both grades, and each grade's functional Liberty views at SS
+and FF and functional constraints, named by grade. It is generated from
+the F1 layout (`make views`, copied by `make handoff`), and each
+configuration compares the common set and its own grade's views with
+the build (`[[rebuilt]]`, 9 of 9). The abstract and the pin table are
+release 1.3's byte for byte. `doc/integration.rst` says how to use them,
+what the fast grade changes, and how to make a metal-only change on the
+spares.
+
+Release 1.3 (commit 284997c, runs C2 and R4, `runs/release-1.3.rst`)
+added the clip flag to the release 1.2 layout in metal alone and stays
+buildable from its commit: `git checkout 284997c`, then `make signoff`
+rebuilds the 1.2 layout, applies `eco/clip.patch` to a copy (`make
+clip`) and signs off both. Release 1.2 (commit 2e8baa5, runs S13 and R3),
+1.1 (commit 5d89e2f, run R2) and 1.0 (commit 4324024, run R1) stay
+buildable from their commits too.
 
 ## Targets and results
 
-The base layout is run S13's: `make views` and `make signoff RECORD=1`
-on the working build of the flow at commit 72ae340 (the flow of
-releases 1.2 and 1.3), SIGNOFF PASS with 30 checks passed. Run C2 is
-`make clip`, `make clip_checks` and `make clip_signoff RECORD=1` on that
-build with the 1.3 files: the clip configuration's `signoff run
---record` in the patched copy ended SIGNOFF PASS with 30 checks passed
-(rebuilt 9 of 9, frozen 3 of 3 with 0 changes, goals 12 of 12, faults
-5 of 5, equivalence and the rtl check against the patched RTL, bench
-12 of 12 runs on the patched bench, gate simulation of the changed
-netlist; lock, antenna, levels and record not applicable, the record
-written), and every own script passed on the changed layout (spares 4
-of 4, views read-back 20 of 20 and both constraints checks, scan shift
-through 16 chains and 5,578 flops, four-state in both orders on the
-patched RTL, clock report at SS and FF with the crossing target, targets
-27 of 27). Every figure below is from C2 unless the
-last column names another run; the base layout's equal S13's.
+Every figure below is from run F1 (the flow, `signoff run --record` in
+both grades, and the own scripts on its layout) unless the last column
+names another run. Both configurations passed every check that applies:
+rebuilt 9 of 9, goals 8 of 8, faults 6 of 6 (the three that need the
+layout run with `--release` only), equivalence, the rtl check, the bench
+(12 runs), gate simulation, coverage and mutants; lock, frozen, antenna,
+levels and record are not applicable in a working build outside the
+project folder with the record being written. The own scripts: spares 4
+of 4, views read-back 28 of 28 and the three constraints checks (2 of 2
+each), scan shift through 16 chains and 5,578 flops, four-state in both
+orders, clock report at SS and FF with the crossing target, targets 25,
+27 and 27 of 27 on the floorplan, placed and final databases, and the
+grade check 20 of 20.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s | 531.35 MS/s | C2, patched bench `test=workload` |
-| Rx throughput per antenna | 265.6 MS/s | 265.67 MS/s | C2, patched bench `test=workload` |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 | C2, patched bench `test=latency` |
-| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | S13, bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +4.5 / +282.6 / +327.0 ps | C2 |
-| Hold WNS, func, SS / TT / FF | 0 | +21.3 / +13.5 / +8.0 ps | C2 |
-| Setup and hold WNS, shift | 0 | setup +4,890 / +5,163 / +5,301 ps, hold +21.0 / +13.5 / +8.0 ps (SS / TT / FF) | C2 |
-| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 273.7 ps clk_core, 307.4 ps clk_half, 309.9 ps clk_quarter | C2, `make clip_checks` |
-| Skew within domains, SS (design target) | 80 ps (60) | 26.0, 55.3, 42.8, 8.1 ps (core, half, quarter, hclk) | C2, `make clip_checks` |
-| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -52.1 to +14.8, half to quarter -21.1 to +17.1, core to quarter -23.8 to -5.3, half to core -4.1 to +37.4, quarter to half -7.9 to +46.6, quarter to core +30.9 to +39.6 ps | C2, `make clip_checks` |
-| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -35.7 to +8.9, half to quarter -14.4 to +18.3, core to quarter -14.6 to -3.9, half to core +1.3 to +26.6, quarter to half -8.1 to +28.4, quarter to core +19.4 to +26.5 ps | C2, `make clip_checks` |
-| Clock-pin slew, TT | 60 ps | 20.3 ps | C2 |
-| Port register skew from the mean, clk_core, SS | 47.1 ps | 9.4 ps (through-bus stage 1) | C2 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV), macros at Liberty power plus the specification's | C2 |
-| DRC, LVS, routing | no violation | 0 beyond 22,593 stock markers, LVS clean, 0 router violations | C2 |
-| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 | S13 |
-| Starting utilization | 52 % | 52.24 % (core 223.5 x 147.4 um) | S13, floorplan report |
-| Final utilization | none | 54.39 % | S13 |
-| SLVT share | at most 35 % | 0.02 % (16 of 65,207 cells) | S13, `make targets_final` |
-| Placed cells | about 52,000 planned, 104,000 ceiling; release goal 66,500 | 65,562 placed, 63,377 synthesized | S13 |
-| Power, workload, SS | release goal 47.6 mW | 47.55 mW (47.553), 23.56 mW of it in the macros (estimate) | C2, patched bench `test=workload` |
-| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 675 in 45 clusters, 22 in use, 653 free (1.00 %), farthest logic cell 18.9 um from a cluster with free spares | C2, `make clip_checks` |
-| Clip flag change in metal alone | `[frozen]` base layers, pins and outline; no cell added, removed, resized or moved | 0 changes, 0 cells changed, 51 nets rerouted, SIGNOFF PASS | C2, `make clip_signoff` |
-| Metal-only ECO trial of 1.2 | as above | 0 cells changed, 6 nets rerouted, SIGNOFF PASS | S13, run E2 |
-| Coverage, lines and branches | 90 % | 99.06 %, 98.59 % (patched RTL and bench); 99.05 %, 98.57 % (1.2) | C2; S13 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (patched; one mutant landed on the new lines and was caught); the same on 1.2 | C2; S13 |
-| Planted faults on the new lines | each caught by the patched bench | 5 of 5 | C2 |
-| Scan shift through 16 chains | no mismatch | pass, 5,578 flops with the flag's flop on chain 11 (44 spare flops stay out) | C2, `make clip_checks` |
-| Four-state reset run | no unknown control output | pass, both reset orders, patched RTL | C2, `make clip_checks` |
-| Hand-off views read back | pins, directions, widths and arcs agree | 20 of 20 checks, constraints time every port as the flow's | C2, `make clip_checks` |
+| Tx tap throughput | 531.2 MS/s; fast grade 614.3 MS/s | 531.35 MS/s; 614.4 MS/s | F1, bench `test=workload` in each grade |
+| Rx throughput per antenna | 265.6 MS/s; fast grade 307.1 MS/s | 265.67 MS/s; 307.2 MS/s | F1, bench `test=workload` in each grade |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 in both grades | F1, bench `test=latency` |
+| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | F1, bench, all runs |
+| Setup WNS, func, SS / TT / FF | 0 | +144.0 / +287.8 / +325.7 ps; fast grade +15.7 / +164.4 / +202.3 ps | F1 |
+| Hold WNS, func, SS / TT / FF | 0 | +26.1 / +14.4 / +8.0 ps in both grades | F1 |
+| Setup and hold WNS, shift | 0 | setup +4,994 / +5,246 / +5,375 ps, hold +26.1 / +14.4 / +8.0 ps (SS / TT / FF) | F1 |
+| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 280.1 ps clk_core, 293.5 ps clk_half, 322.5 ps clk_quarter | F1, `make clock_report` |
+| Skew within domains, SS (design target) | 80 ps (60) | 26.6, 33.7, 37.7, 5.7 ps (core, half, quarter, hclk) | F1, `make clock_report` |
+| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -28.3 to +9.5, half to quarter -40.6 to -20.1, core to quarter -45.2 to -29.6, half to core -9.0 to +12.4, quarter to half +13.7 to +48.4, quarter to core +41.2 to +47.7 ps | F1, `make clock_report` |
+| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -16.6 to +8.0, half to quarter -29.1 to -9.9, core to quarter -31.9 to -20.3, half to core -1.6 to +11.4, quarter to half +11.3 to +34.2, quarter to core +27.0 to +31.6 ps | F1, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 23.4 ps | F1 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps; fast grade 40.7 ps | 12.3 ps (`u_clkgen.phase[1]_reg`) | F1 |
+| Static IR drop, SS | 3 % | 1.09 % (6.9 mV); fast grade 1.26 % (7.9 mV), macros at Liberty power plus the specification's | F1 |
+| DRC, LVS, routing | no violation | 0 beyond 22,900 stock markers, LVS clean, 0 router violations | F1 |
+| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 (release 1.3's die) | F1 |
+| Starting utilization | 52 +- 2 % | 52.24 % with scan flops and taps (51.74 % of cells and macros alone) | F1, floorplan report |
+| Final utilization | none | 54.57 % | F1, `make targets_final` |
+| SLVT share | at most 35 % | 0.88 % (578 of 65,791 cells) | F1, `make targets_final` |
+| Placed cells | release goal 66,500 | 66,154 placed, 63,336 synthesized | F1 |
+| Power, workload, SS | release goals 50.6 mW; fast grade 58.1 mW | 47.69 mW; 54.86 mW, 23.56 and 27.12 mW of it in the macros (estimates) | F1 |
+| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 705 in 47 clusters, all free (1.07 %), farthest logic cell 19.0 um from a cluster | F1, `make spares` |
+| Metal-only ECO trial | `[frozen]` base layers, pins and outline; no cell changed | 0 cells changed, 6 nets rerouted (2 new), cluster 19 into `u_ahb.sequence_index[0]_reg` | F1, `make eco_trial` |
+| Coverage, lines and branches | 90 % | 99.06 %, 98.59 % | F1 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | F1 |
+| Planted faults | each caught | 6 of 6 without `--release` in each grade | F1 |
+| Scan shift through 16 chains | no mismatch | pass, 5,578 flops (47 spare flops stay out) | F1, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass, both reset orders | F1, `make fourstate` |
+| Hand-off views read back | pins, directions, widths and arcs agree | 28 of 28 checks, constraints time every port as the flow's in both grades and shift | F1, `make views_check` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the review table,
-the bit-exact reference model, the RTL (frozen at d5a4b01, with the
-1.3 change as a patch), the self-checking testbench and its patched
-copy, coverage and mutants above their bars in both, the functional and
-shift constraints, the flow from RTL to GDS with spare cells, sign-off,
-the metal-only ECO procedure with a change of function signed off, the
-hand-off set with its read-back, and the integration notes. In release
-1.3 every limit, every design target within and between domains, the
-spare-cell targets, both release goals (placed cells, power) and the
-change's own goals are met. Review rows R31 to R42 of the clip flag
-change are taken in (R36, R37 and R42 as rules or text, R41 kept with
+the bit-exact reference model, the RTL (release 1.3's function, frozen
+for 2.0 at b3ee8ee with the clip flag in `rtl/`), the self-checking
+testbench (release 1.3's, locked), coverage and mutants above their
+bars, the functional constraints of both grades from one file and the
+shift constraints, the flow from RTL to GDS closed at the fast grade
+with spare cells, sign-off in both grades, the metal-only ECO procedure,
+the hand-off set of both grades with its read-back, and the integration
+notes. On the layout of run F1 every limit of both grades, every design
+target within and between domains, the spare-cell targets and both
+grades' release goals (placed cells, power) are met. Review rows G1 to
+G14 of the fast grade are taken in (G6 and G11 as text, G10 kept with
 its reason).
+
+Open until the release run: release 2.0 is not released. Its release
+run from a clean clone (`make release`) has not been made on the
+commit that holds these figures.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -187,26 +169,37 @@ Open, in `signoff/pending` as the project's own row with its figures:
   repair buffers, 64,339 placed cells and 47.44 mW, but one pin read
   329.1 ps of slew against the 320 ps limit at SS.
   `runs/p13-hold-by-corner-and-divided-roots.rst` gives the census by
-  net class and the trial figures. Release 1.2 made no further attempt.
+  net class and the trial figures. Release 1.2 made no further attempt,
+  and neither did 2.0, whose layout, closed at the fast grade, has 3,755
+  repair buffers and 4.05 mW (run F1; 800 on the through-bus, 2,122 on
+  high-fanout control nets).
 
 Known weaknesses:
 
-- The power goal is met by 0.05 mW (47.55 against 47.6 mW), so any
-  change that adds cells or activity must be measured against it.
-- The clip flag change joined nets that had 2.9 ns of slack or more and
-  needed no wire but its own moved; a change on a critical path, or one
-  that needs the router to move other wires, has not been tried.
-- The patched bench cannot see the reset's priority over a clip at the
-  ports (the last valid beat leaves before the reset's later edges
-  clear the flag), so a fault that lets a clip win over `rst_n` alone
-  is not caught; the planted fault that lets it win over both clears is
-  caught through the `RUN` = 0 sweep. The RUN = 0 clearing edge is
-  taken by the bench as the edge where `dec_ready` rises.
-- Every `STATUS` read clears the flag, so one agent must make all
-  `STATUS` reads (interface description); software cannot tell release
-  1.2 from 1.3 by a register (review R42).
-- The flag's flop makes chain 11 the longest (377 flops against 375 and
-  376), one more shift cycle a pattern (review R41).
+- The fast grade is met by 15.7 ps at SS (run F1), and only after the
+  flow's last stage swapped 137 logic cells to SLVT: the routed
+  `repair_timing` rounds left three FIR product endpoints 12.5 ps short,
+  on a path whose launch clock arrives 55 ps after its capture clock.
+  The swap's 15 ps margin is what covers the difference between the
+  flow's extraction and sign-off's.
+- Placed cells are 66,154 against the goal of 66,500, with 348 to spare.
+- No RVT recovery step was made: the flow spends SLVT only where repair
+  needs it (578 cells, 0.88 %), and leakage at SS stays 2.1 mW against
+  the stage budget of 5.0 mW. The stages judge leakage by the flow's
+  power report, and workload power is judged at sign-off only.
+- Software must compute the delay, NCO word, window and timeout settings
+  from the grade's clock; no model test derives both grades' settings
+  (review G6).
+- The spare trial is signed off in the fast grade only; the standard
+  grade's timing is looser on every path, but it is not run.
+- `scripts/path_classes.tcl`'s sizing what-if (`repair_timing` in a
+  report session) crashed OpenROAD and was removed, so run F0 has an
+  SLVT what-if and no sizing figure.
+- The bench cannot see the reset's priority over a clip at the ports,
+  so a fault that lets a clip win over `rst_n` alone is not caught
+  (release 1.3); every `STATUS` read clears the flag, so one agent must
+  make all `STATUS` reads, and software cannot tell release 1.2 from
+  1.3 or 2.0 by a register (review R42).
 - The bench's `$readmemh` only warns when a case file is missing, and
   the vector replays would then compare zeros with zeros; the runs read
   the files from the project root, as sign-off runs them.
@@ -257,6 +250,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | Command | What it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` in the standard and the fast grade's configuration |
+| `make grades` | `scripts/check_grades.py`: fails unless the two grades' design files, grade constraints and configurations differ in their clocks alone |
 | `make model` | regenerates the test cases into a scratch folder, compares them with `tests/cases`, and runs the model's own tests |
 | `make place` | synthesis, floorplan, power grid, scan, placement with tie cells, the spare clusters, slew and setup repair, with a database per stage in `build/flow` |
 | `make place_shift` | scan output buffers and the scan enable tree, repaired with the shift constraints |
@@ -264,7 +258,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make cts_hold` | functional hold repair in a session with the FF corner alone |
 | `make cts_shift` | shift-mode hold repair on the built tree, then the functional mode timed again |
 | `make route` | global route with setup repair, and detailed route |
-| `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, fill, and the final database, DEF, netlist, SDC and SPEF |
+| `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, slew and capacitance repair with a 5 % margin, fill, the final database, DEF, netlist, SDC and SPEF, and then the flavour swap of the paths still under 15 ps of setup slack (`flow/final_vt.tcl`) |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode, grade and corner, self-contained SDC per mode and grade with its port timing, pin table, netlist and SPEF in `build/flow/views` |
 | `make handoff` | copies the hand-off set (abstract, six Liberty views, three SDC files, pin table and spare inventory) from the views into `handoff/`, to be committed |

@@ -10,9 +10,9 @@ AHB-Lite. The function is given in the Curlew-PIMC specification and
 the ports and registers in the Curlew-PIMC interface. This is release
 2.0, one layout sold in two speed grades: the standard grade with
 clk_core at 1.0625 GHz and the fast grade at 1.2288 GHz (Fast grade,
-below). Figures below are from run F1, ``make signoff`` on the working
-build, in the standard grade unless the fast one is named. The release
-run from a clean checkout is recorded in the run records.
+below). Figures below are from run F1, in the standard grade unless
+the fast one is named; the release run R5 from a clean checkout rebuilt
+the same layout byte for byte and signed it off in both grades.
 
 Release 2.0 changes these things for you against 1.3:
 

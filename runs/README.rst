@@ -459,3 +459,14 @@ power per grade: standard / fast).
      - +144.0
      - +8.0
      - ``f1-fast-grade-closure.rst``
+   * - Release 2.0, R5
+     - ec91eed
+     - clean clone, ``make release``: SIGNOFF PASS with ``--release`` in both grades (31 passed each, nothing open), the spare trial's SIGNOFF PASS (30), own scripts passed, 8,800 s; final DEF byte-equal to F1's
+     - 66,154
+     - 578 (0.88 %)
+     - 2.12
+     - 47.69 / 54.86
+     - equal to F1
+     - +144.0
+     - +8.0
+     - ``release-2.0.rst``

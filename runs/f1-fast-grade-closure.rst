@@ -78,8 +78,9 @@ most of the rest (setup WNS at SS in the fast grade, ps):
      - 65,789
      - 578 (0.88 %)
 
-Global routing had no overflow, and every detailed route ended with no
-violation. The routed repair does not converge on the FIR products: each
+Global routing had no overflow and left the fast grade 15.5 ps short
+at SS (1.9 % of 813.8 ps), inside the 5 % that detailed routing was
+started with, and every detailed route ended with no violation. The routed repair does not converge on the FIR products: each
 round of ``repair_timing`` on the extraction moved the worst clk_half
 path by a few ps, and the last three endpoints stayed 12.4 ps short::
 

@@ -26,9 +26,13 @@ both grades' configurations and the spare trial's, and the own scripts.
 It ended SIGNOFF PASS in the standard grade (29 passed) and in the fast
 grade (28 passed, with the routing check, killed there by the machine
 running out of memory, run again alone: 6 of 6), and every own script
-passed. 2.0 is not released yet: its release run from a clean clone is
-open. Release 1.3's layout misses the fast grade by 242.3 ps at SS
-(run F0).
+passed. It is signed off: the release run R5, `make release` from a
+clean clone of ec91eed, rebuilt every result in 8,800 s and ended
+SIGNOFF PASS with `--release` in both grades (31 passed each, nothing
+open, faults 10 of 10, record 20 of 20), the spare trial's sign-off
+passed (30) and every own script passed; its final DEF is byte for byte
+F1's (`runs/release-2.0.rst`). Release 1.3's layout misses the fast
+grade by 242.3 ps at SS (run F0).
 
 | Figure (SS unless named) | 1.3 (C2), standard | 2.0 (F1), standard | 2.0 (F1), fast |
 |---|---|---|---|
@@ -150,10 +154,6 @@ target within and between domains, the spare-cell targets and both
 grades' release goals (placed cells, power) are met. Review rows G1 to
 G14 of the fast grade are taken in (G6 and G11 as text, G10 kept with
 its reason).
-
-Open until the release run: release 2.0 is not released. Its release
-run from a clean clone (`make release`) has not been made on the
-commit that holds these figures.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 

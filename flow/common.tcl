@@ -85,6 +85,11 @@ proc mode_sdc_files {mode} {
     return [list constraints/curlew_pimc_$mode.sdc]
 }
 
+# The name of a mode's views: the functional ones carry their grade
+proc view_name {mode} {
+    return [expr {$mode eq "func" ? "curlew_pimc_[flow_grade]_func" : "curlew_pimc_$mode"}]
+}
+
 proc read_mode_constraints {mode} {
     foreach sdc [mode_sdc_files $mode] {
         read_constraints $sdc

@@ -85,7 +85,7 @@ set ::clock_tree_built 1
 read_mode_constraints $mode
 set source_sdc [lindex [mode_sdc_files $mode] end]
 set source_text [join [mode_sdc_files $mode] " and "]
-set view_name [expr {$mode eq "func" ? "curlew_pimc_[flow_grade]_func" : "curlew_pimc_$mode"}]
+set view_name [view_name $mode]
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the ports of
 # the divided domains untimed in shift mode. Sign-off times them, so the port timing is taken without that case.
 if {$mode eq "shift"} {

@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 # It also relates arcs only to clocks defined on ports, so clk_half and clk_quarter are left undefined and clk_core
 # reaches their registers through the divider gates. Their port delays then count from clk_core's mean arrival.
 set mode_files [mode_sdc_files $view_mode]
-set view_name [expr {$view_mode eq "func" ? "curlew_pimc_[flow_grade]_func" : "curlew_pimc_$view_mode"}]
+set view_name [view_name $view_mode]
 foreach sdc [lrange $mode_files 0 end-1] {
     read_constraints $sdc
 }

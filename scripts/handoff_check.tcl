@@ -9,7 +9,7 @@ set mode [setting HANDOFF_MODE ""]
 set views_dir [setting VIEWS_DIR $flow_dir/views]
 set database [setting CHECK_DB $flow_dir/final.odb]
 set spef [setting CHECK_SPEF $flow_dir/final.spef]
-set view_name [expr {$mode eq "func" ? "curlew_pimc_[flow_grade]_func" : "curlew_pimc_$mode"}]
+set view_name [view_name $mode]
 set handoff_sdc [setting HANDOFF_SDC $views_dir/$view_name.sdc]
 set expected_file $views_dir/${view_name}_ports.txt
 set tolerance_ps 0.01

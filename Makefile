@@ -4,7 +4,33 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Layout: the product (3:2 outline) or the slim derivative (2:1), one netlist; each has its own build folder, views
+# and hand-off folder. 'make LAYOUT=slim TARGET', or the slim_* targets below.
+LAYOUT ?= product
+ifeq ($(LAYOUT),product)
+BUILD := build
 FLOW := build/flow
+VIEW_PREFIX := curlew_pimc
+HANDOFF_DIR := handoff
+VIEW_GRADES := standard fast
+HANDOFF_CHECKS := standard:func fast:func standard:shift
+ECO_CONFIG := signoff/curlew_pimc_eco.toml
+ECO_OUT := build/signoff/eco
+SIGNOFF_RUNS := signoff/curlew_pimc.toml:full signoff/curlew_pimc_fast.toml:fast
+else ifeq ($(LAYOUT),slim)
+BUILD := build/slim
+FLOW := build/slim/flow
+VIEW_PREFIX := curlew_pimc_slim
+HANDOFF_DIR := handoff/slim
+VIEW_GRADES := standard
+HANDOFF_CHECKS := standard:func standard:shift
+ECO_CONFIG := signoff/curlew_pimc_slim_eco.toml
+ECO_OUT := build/signoff/slim_eco
+SIGNOFF_RUNS := signoff/curlew_pimc_slim.toml:slim
+else
+$(error LAYOUT is '$(LAYOUT)': product or slim)
+endif
+export LAYOUT
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 DESIGN_JSON ?= design.json
@@ -25,7 +51,7 @@ FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
 
-.PHONY: grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: signoff_layout grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -43,12 +69,21 @@ shift_eco: $(FLOW)/shift_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
+ifeq ($(LAYOUT),product)
 $(FLOW)/synth.inputs: FORCE
 	scripts/stamp.sh $@ flow/synth.tcl flow/config.tcl $(RTL_FILES) $(DESIGN_JSON)
 
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	mkdir -p $(FLOW)
 	yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
+else
+# The slim derivative lays out the product's synthesized netlist, byte for byte; the copy is renewed only when that
+# netlist's content changes
+$(FLOW)/synth.v: FORCE
+	$(MAKE) LAYOUT=product synth
+	mkdir -p $(FLOW)
+	cmp -s build/flow/synth.v $@ || cp build/flow/synth.v $@
+endif
 
 $(FLOW)/floorplan.inputs: FORCE
 	scripts/stamp.sh $@ flow/floorplan.tcl flow/pin_order.tcl $(FLOW_COMMON)
@@ -157,55 +192,48 @@ $(FLOW)/gds.inputs: FORCE
 	scripts/stamp.sh $@ flow/gds.sh
 
 $(FLOW)/final.gds: $(FLOW)/gds.inputs $(FLOW)/final.odb
-	flow/gds.sh
+	GDS_DIR=$(FLOW) flow/gds.sh
 
 # Hand-off views: abstract, Liberty per mode, grade and corner (one session each), constraints per mode and grade
 # with their port timing, the pin table, and the netlist, SPEF and GDS (built, not committed). The functional views
-# of each grade carry its name (curlew_pimc_standard_func*, curlew_pimc_fast_func*).
+# of each grade carry its name (curlew_pimc_standard_func*, curlew_pimc_fast_func*); the slim derivative's views
+# start curlew_pimc_slim and cover the standard grade alone.
 VIEW_DIR := $(FLOW)/views
-FUNC_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_standard_func_$(corner).lib)
-FAST_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_fast_func_$(corner).lib)
-SHIFT_VIEW_LIBS := $(foreach corner,SS FF,$(VIEW_DIR)/curlew_pimc_shift_$(corner).lib)
-VIEW_LIBS := $(FUNC_VIEW_LIBS) $(FAST_VIEW_LIBS) $(SHIFT_VIEW_LIBS)
-VIEW_SDCS := $(VIEW_DIR)/curlew_pimc_standard_func.sdc $(VIEW_DIR)/curlew_pimc_fast_func.sdc $(VIEW_DIR)/curlew_pimc_shift.sdc
-HANDOFF_FILES := curlew_pimc.lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) curlew_pimc_pins.csv curlew_pimc_spares.csv
+VP := $(VIEW_DIR)/$(VIEW_PREFIX)
+FUNC_VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(foreach corner,SS FF,$(VP)_$(grade)_func_$(corner).lib))
+SHIFT_VIEW_LIBS := $(foreach corner,SS FF,$(VP)_shift_$(corner).lib)
+VIEW_LIBS := $(FUNC_VIEW_LIBS) $(SHIFT_VIEW_LIBS)
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(VP)_$(grade)_func.sdc) $(VP)_shift.sdc
+HANDOFF_FILES := $(VIEW_PREFIX).lef $(notdir $(VIEW_LIBS) $(VIEW_SDCS)) $(VIEW_PREFIX)_pins.csv $(VIEW_PREFIX)_spares.csv
 VIEW_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
 HANDOFF_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef flow/handoff.tcl flow/ports.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SDCS)
 
-$(FUNC_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_standard_func_%.lib: $(VIEW_INPUTS)
+$(FUNC_VIEW_LIBS): $(VP)_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	GRADE=standard VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_standard_func_$*.log flow/views.tcl
+	name=$*; GRADE=$${name%%_*} VIEW_MODE=func VIEW_CORNER=$${name##*_} $(OPENROAD) -log $(VP)_$*.log flow/views.tcl
 
-$(FAST_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_fast_func_%.lib: $(VIEW_INPUTS)
+$(SHIFT_VIEW_LIBS): $(VP)_shift_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	GRADE=fast VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_fast_func_$*.log flow/views.tcl
+	VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) -log $(VP)_shift_$*.log flow/views.tcl
 
-$(SHIFT_VIEW_LIBS): $(VIEW_DIR)/curlew_pimc_shift_%.lib: $(VIEW_INPUTS)
+$(VP).lef: $(VP)_standard_func_SS.lib
+
+$(foreach grade,$(VIEW_GRADES),$(VP)_$(grade)_func.sdc): $(VP)_%_func.sdc: $(HANDOFF_INPUTS)
 	mkdir -p $(VIEW_DIR)
-	VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) -log $(VIEW_DIR)/curlew_pimc_shift_$*.log flow/views.tcl
+	GRADE=$* HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_$*_func.log flow/handoff.tcl
 
-$(VIEW_DIR)/curlew_pimc.lef: $(VIEW_DIR)/curlew_pimc_standard_func_SS.lib
-
-$(VIEW_DIR)/curlew_pimc_standard_func.sdc: $(HANDOFF_INPUTS)
-	mkdir -p $(VIEW_DIR)
-	GRADE=standard HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_standard_func.log flow/handoff.tcl
-
-$(VIEW_DIR)/curlew_pimc_fast_func.sdc: $(HANDOFF_INPUTS)
-	mkdir -p $(VIEW_DIR)
-	GRADE=fast HANDOFF_MODE=func $(OPENROAD) -log $(VIEW_DIR)/handoff_fast_func.log flow/handoff.tcl
-
-$(VIEW_DIR)/curlew_pimc_shift.sdc: $(HANDOFF_INPUTS)
+$(VP)_shift.sdc: $(HANDOFF_INPUTS)
 	mkdir -p $(VIEW_DIR)
 	HANDOFF_MODE=shift $(OPENROAD) -log $(VIEW_DIR)/handoff_shift.log flow/handoff.tcl
 
-$(VIEW_DIR)/curlew_pimc_%_ports.txt: $(VIEW_DIR)/curlew_pimc_%.sdc ;
+$(VP)_%_ports.txt: $(VP)_%.sdc ;
 
-$(VIEW_DIR)/curlew_pimc_pins.csv: $(VIEW_DIR)/curlew_pimc_standard_func_ports.txt $(VIEW_DIR)/curlew_pimc_shift_ports.txt flow/handoff.tcl
+$(VP)_pins.csv: $(VP)_standard_func_ports.txt $(VP)_shift_ports.txt flow/handoff.tcl
 	HANDOFF_MODE=pins $(OPENROAD) -log $(VIEW_DIR)/handoff_pins.log flow/handoff.tcl
 
 # Spare cell inventory of the final layout
 # Its verdict is judged by 'make spares', which make signoff runs, so a miss here does not stop the views.
-$(VIEW_DIR)/curlew_pimc_spares.csv: $(FLOW)/final.odb scripts/check_spares.tcl flow/config.tcl
+$(VP)_spares.csv: $(FLOW)/final.odb scripts/check_spares.tcl flow/config.tcl
 	mkdir -p $(VIEW_DIR)
 	CHECK_DB=$(FLOW)/final.odb SPARE_INVENTORY=$@ $(OPENROAD) -log $(VIEW_DIR)/spares.log scripts/check_spares.tcl \
 	    || echo "spares: the inventory's check failed, see make spares"
@@ -215,30 +243,31 @@ $(VIEW_DIR)/curlew_pimc_spares.csv: $(FLOW)/final.odb scripts/check_spares.tcl f
 spares: $(FLOW)/final.odb
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/spares.log scripts/check_spares.tcl
 
-views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/curlew_pimc_pins.csv $(VIEW_DIR)/curlew_pimc_spares.csv
-	cp $(FLOW)/final.v $(VIEW_DIR)/curlew_pimc.v
-	cp $(FLOW)/final.spef $(VIEW_DIR)/curlew_pimc.spef
-	cp $(FLOW)/final.gds $(VIEW_DIR)/curlew_pimc.gds
+views: $(FLOW)/final.gds $(VIEW_LIBS) $(VIEW_SDCS) $(VP)_pins.csv $(VP)_spares.csv
+	cp $(FLOW)/final.v $(VP).v
+	cp $(FLOW)/final.spef $(VP).spef
+	cp $(FLOW)/final.gds $(VP).gds
 	ls -l $(VIEW_DIR)
 
-# Copy the views that integration reads into handoff/, to be committed; signoff's [[rebuilt]] compares them
+# Copy the views that integration reads into the layout's hand-off folder, to be committed; signoff's [[rebuilt]]
+# compares them
 handoff: views
-	mkdir -p handoff
-	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
 
 # Read-back of the hand-off views: pins of the LEF, Liberty, netlist and pin table, an arc on every port, and
 # the hand-off constraints timing every port as the flow's constraints do
 views_check: views
-	mkdir -p build/views_check
-	timeout 600 $(OPENROAD) -threads 2 -log build/views_check/views_check.log scripts/views_check.tcl
-	for view in standard:func fast:func standard:shift; do \
-	    GRADE=$${view%:*} HANDOFF_MODE=$${view#*:} timeout 1200 $(OPENROAD) -log build/views_check/handoff_$${view/:/_}.log \
+	mkdir -p $(BUILD)/views_check
+	VIEWS_CHECK_DIR=$(BUILD)/views_check timeout 600 $(OPENROAD) -threads 2 -log $(BUILD)/views_check/views_check.log \
+	    scripts/views_check.tcl
+	for view in $(HANDOFF_CHECKS); do \
+	    GRADE=$${view%:*} HANDOFF_MODE=$${view#*:} timeout 1200 $(OPENROAD) -log $(BUILD)/views_check/handoff_$${view/:/_}.log \
 	        scripts/handoff_check.tcl; \
 	done
 
 # Metal-only ECO on spare cells, from the final database into its own folder, and its sign-off with [frozen]
-ECO := build/eco
-ECO_CONFIG := signoff/curlew_pimc_eco.toml
+ECO := $(BUILD)/eco
 
 $(ECO)/spare_trial.inputs: FORCE
 	mkdir -p $(ECO)
@@ -259,7 +288,7 @@ eco_trial: $(ECO)/final.gds
 	python3 scripts/route_diff.py $(FLOW)/final.def $(ECO)/final.def | tee $(ECO)/reports/route_diff.txt
 
 eco_signoff: $(ECO)/final.gds
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+	signoff run $(ECO_CONFIG) --out $(ECO_OUT) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
 
 # IR drop with each macro at its Liberty power alone, beside the sign-off's, which adds the specification's
 # macro powers to Liberty's. Sign-off's own power and ir checks run on a copy of the configuration whose limits
@@ -284,7 +313,7 @@ targets: $(FLOW)/floorplan.odb $(FLOW)/place_shift.odb
 	CHECK_DB=$(FLOW)/place_shift.odb $(OPENROAD) -log $(FLOW)/targets_place.log scripts/check_targets.tcl
 
 scan_shift: $(FLOW)/final.v
-	scripts/scan_shift.sh $(FLOW)/final.v
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift SCAN_REPORT=$(FLOW)/reports/scan_chains.txt scripts/scan_shift.sh $(FLOW)/final.v
 
 targets_final: $(FLOW)/final.odb
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/targets_final.log scripts/check_targets.tcl
@@ -307,35 +336,63 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench_fast -j $(SIGNOFF_JOBS)
 
-# Full sign-off: every result rebuilt, the sign-off command in the standard and then the fast grade, the
-# spare-cell trial on the same layout, and the project's own checks. The trial is built beside the sign-offs and
-# signed off beside the own checks. The grades run one after the other, since each records its rows in
-# runs/signoff.csv, and sign-offs side by side with other runs ran the machine's 47 GB out of memory. Every step runs
-# even after a failure, and the target fails if any did. The run is compared with the committed record; after a
-# change that moves the figures, renew it with 'make signoff RECORD=1' and commit runs/signoff.csv.
+# Sign-off of one layout: the sign-off command in each of its configurations, one after the other, the spare-cell
+# trial on the same layout, and the project's own checks. The trial is built beside the sign-offs and signed off
+# beside the own checks. Every step runs even after a failure, and the target fails if any did. The run is compared
+# with the committed record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit
+# runs/signoff.csv.
 RECORD ?= 0
 RELEASE ?= 0
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
-signoff: views
+signoff_layout: views
 	status=0; \
 	mkdir -p $(ECO); \
 	$(MAKE) eco_trial > $(ECO)/eco_trial_make.log 2>&1 & trial=$$!; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(FAST_CONFIG) --out build/signoff/fast $(SIGNOFF_FLAGS) || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	    signoff run $${run%:*} --out build/signoff/$${run#*:} $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	wait $$trial || { status=1; echo "make signoff: the spare-cell trial failed"; }; \
 	tail -n 40 $(ECO)/eco_trial_make.log; \
 	$(MAKE) eco_signoff > $(ECO)/eco_signoff.log 2>&1 & trial=$$!; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
-	$(MAKE) fourstate || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
-	$(MAKE) grades || status=1; \
 	wait $$trial || { status=1; echo "make signoff: the spare-cell trial's sign-off failed"; }; \
 	cat $(ECO)/eco_signoff.log; \
+	echo "make signoff_layout ($(LAYOUT)): exit $$status"; \
+	exit $$status
+
+# Full sign-off of both layouts from one netlist: the product's and the slim derivative's flows side by side (eight
+# threads each), then each layout's sign-off, side by side too, and the layout-free checks (four-state reset, grade
+# files). With RECORD=1 the layouts are signed off one after the other, since each run rewrites its rows in
+# runs/signoff.csv.
+signoff:
+	status=0; \
+	mkdir -p build/slim; \
+	$(MAKE) synth || status=1; \
+	$(MAKE) LAYOUT=slim views > build/slim/views_make.log 2>&1 & slim=$$!; \
+	$(MAKE) views || status=1; \
+	wait $$slim || { status=1; echo "make signoff: the slim derivative's views failed"; }; \
+	tail -n 20 build/slim/views_make.log; \
+	if [ "$(RECORD)" = 1 ]; then \
+	    $(MAKE) signoff_layout || status=1; \
+	    $(MAKE) LAYOUT=slim signoff_layout || status=1; \
+	else \
+	    $(MAKE) LAYOUT=slim signoff_layout > build/slim/signoff_make.log 2>&1 & slim=$$!; \
+	    $(MAKE) signoff_layout || status=1; \
+	    wait $$slim || { status=1; echo "make signoff: the slim derivative's sign-off failed"; }; \
+	    cat build/slim/signoff_make.log; \
+	fi; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) grades || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status
+
+# The slim derivative's targets, as slim_TARGET
+slim_%:
+	$(MAKE) LAYOUT=slim $*
 
 # Release: the whole sign-off from a clean checkout of the committed HEAD, with nothing open
 # The clone has an empty build folder, so every result is rebuilt. Its log and stage runtimes stay in the clone.

@@ -7,7 +7,7 @@ source eco/common.tcl
 set_thread_count 6
 
 set base_dir $flow_dir
-set flow_dir build/eco
+set flow_dir [file dirname $base_dir]/eco
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 

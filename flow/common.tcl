@@ -85,9 +85,22 @@ proc mode_sdc_files {mode} {
     return [list constraints/curlew_pimc_$mode.sdc]
 }
 
+# The first part of every view's name: the slim derivative's views are kept apart from the product's, since both
+# describe a cell curlew_pimc
+proc view_prefix {} {
+    global layout
+    return [expr {$layout eq "product" ? "curlew_pimc" : "curlew_pimc_$layout"}]
+}
+
+# Words that name the slim derivative in a generated file's header
+proc layout_words {} {
+    global layout
+    return [expr {$layout eq "product" ? "" : ", $layout derivative"}]
+}
+
 # The name of a mode's views: the functional ones carry their grade
 proc view_name {mode} {
-    return [expr {$mode eq "func" ? "curlew_pimc_[flow_grade]_func" : "curlew_pimc_$mode"}]
+    return [expr {$mode eq "func" ? "[view_prefix]_[flow_grade]_func" : "[view_prefix]_$mode"}]
 }
 
 proc read_mode_constraints {mode} {

@@ -132,32 +132,40 @@ foreach net [$block getNets] {
 }
 puts "$moved registers moved off branch nets"
 
-# Give the far leaves of clk_core a branch of their own
+# Give the far leaves of a domain a branch of their own
 # The tree builder hung the leaf buffers of the through-bus stage 2 registers at the east edge on level-5 buffers
 # 108 to 131 um away across the SRAM field, so they came 30 to 44 ps after the domain mean (run S5: 301 to 314 ps at
 # SS against a mean of 270, skew 61.7 ps). They move to one buffer at their centroid, fed from the tree root by a
-# chain whose length is chosen by the timed arrivals: a stage is added while the far registers are early.
-progress "far leaves of clk_core"
+# chain whose length is chosen by the timed arrivals: a stage is added while the far registers are early. The
+# domains in far_leaf_clocks get this step (clk_core in the product; every divided clock too in the slim derivative,
+# whose SRAM row splits clk_half and clk_quarter).
 set far_leaf_um 80
 set far_stage_limit 4
-set root_buffer [$block findInst clkbuf_0_clk_core_tree]
-set root_out [[$root_buffer findITerm Y] getNet]
-set far_leaves {}
-set old_parents {}
-foreach leaf [leaf_buffers $core_net] {
-    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
-    lassign [$leaf getLocation] x y
-    lassign [[$parent getInst] getLocation] parent_x parent_y
-    set distance [expr {double(abs($x - $parent_x) + abs($y - $parent_y)) / $dbu}]
-    if {$distance > $far_leaf_um} {
-        lappend far_leaves $leaf
-        if {[$parent getInst] ni $old_parents} {
-            lappend old_parents [$parent getInst]
-        }
-        puts [format "%s %.1f um from %s" [$leaf getName] $distance [[$parent getInst] getName]]
+foreach clock $far_leaf_clocks {
+    progress "far leaves of $clock"
+    set tree_name [expr {$clock eq "clk_core" ? "clk_core_tree" : $clock}]
+    set tree_net [$block findNet $tree_name]
+    set root_buffer [$block findInst clkbuf_0_$tree_name]
+    if {$tree_net eq "NULL" || $root_buffer eq "NULL"} {
+        error "far leaves: no tree net or root buffer for $clock"
     }
-}
-if {[llength $far_leaves]} {
+    set root_out [[$root_buffer findITerm Y] getNet]
+    set far_leaves {}
+    set old_parents {}
+    foreach leaf [leaf_buffers $tree_net] {
+        set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+        lassign [$leaf getLocation] x y
+        lassign [[$parent getInst] getLocation] parent_x parent_y
+        set distance [expr {double(abs($x - $parent_x) + abs($y - $parent_y)) / $dbu}]
+        if {$distance > $far_leaf_um} {
+            lappend far_leaves $leaf
+            if {[$parent getInst] ni $old_parents} {
+                lappend old_parents [$parent getInst]
+            }
+            puts [format "%s %.1f um from %s" [$leaf getName] $distance [[$parent getInst] getName]]
+        }
+    }
+    if {![llength $far_leaves]} continue
     set sum_x 0
     set sum_y 0
     foreach leaf $far_leaves {
@@ -168,9 +176,9 @@ if {[llength $far_leaves]} {
     set centre_x [expr {$sum_x / [llength $far_leaves]}]
     set centre_y [expr {$sum_y / [llength $far_leaves]}]
     lassign [$root_buffer getLocation] root_buffer_x root_buffer_y
-    set far_net [odb::dbNet_create $block clk_core_far]
+    set far_net [odb::dbNet_create $block ${clock}_far]
     $far_net setSigType CLOCK
-    set far_driver [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] clk_core_far_drive]
+    set far_driver [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_far_drive]
     [$far_driver findITerm Y] connect $far_net
     $far_driver setLocation $centre_x $centre_y
     $far_driver setPlacementStatus PLACED
@@ -178,7 +186,7 @@ if {[llength $far_leaves]} {
         [$leaf findITerm A] disconnect
         [$leaf findITerm A] connect $far_net
     }
-    # Remove the level-5 buffers left without a load
+    # Remove the buffers left without a load
     foreach parent $old_parents {
         set parent_net [[$parent findITerm Y] getNet]
         if {[llength [$parent_net getITerms]] == 1} {
@@ -193,8 +201,8 @@ if {[llength $far_leaves]} {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     while 1 {
-        set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] clk_core_far_chain_$stages]
-        set stage_net [odb::dbNet_create $block clk_core_far_link_$stages]
+        set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_far_chain_$stages]
+        set stage_net [odb::dbNet_create $block ${clock}_far_link_$stages]
         $stage_net setSigType CLOCK
         [$stage findITerm A] connect $chain_in
         [$stage findITerm Y] connect $stage_net
@@ -206,11 +214,11 @@ if {[llength $far_leaves]} {
         incr stages
         detailed_placement
         estimate_parasitics -placement
-        # Mean arrival at the slow corner of the far registers and of the rest of clk_core
+        # Mean arrival at the slow corner of the far registers and of the rest of the domain
         set far_nets [lmap leaf $far_leaves {[[$leaf findITerm Y] getNet] getName}]
         set far_times {}
         set other_times {}
-        dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+        dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
             set time [sta::time_sta_ui [dict get $by_corner $slow_corner]]
             if {[[[sta::sta_to_db_pin $pin] getNet] getName] in $far_nets} {
                 lappend far_times $time
@@ -220,7 +228,7 @@ if {[llength $far_leaves]} {
         }
         set far_mean [expr {[tcl::mathop::+ {*}$far_times] / [llength $far_times]}]
         set other_mean [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
-        puts [format "far chain of %d: %d far registers %.1f ps, %d others %.1f ps (%.1f to %.1f)" $stages \
+        puts [format "%s far chain of %d: %d far registers %.1f ps, %d others %.1f ps (%.1f to %.1f)" $clock $stages \
                   [llength $far_times] $far_mean [llength $other_times] $other_mean \
                   [tcl::mathfunc::min {*}$other_times] [tcl::mathfunc::max {*}$other_times]]
         if {$far_mean > $other_mean - 10.0 || $stages >= $far_stage_limit} break

@@ -71,13 +71,18 @@ if {[llength $basis_macros] != 4 || [llength $output_macros] != 4 || [llength $d
 
 # Place the SRAM field against the east strip
 # Kit SRAM pins sit on the west edge, so the west macro of each pair is mirrored (MY) to face the channel.
+# With two rows (product) the output windows form a row of two pairs north of the basis pairs. With one row (slim)
+# the output windows stand two high as a third pair east of the basis pairs, O0 over O1 west of the channel and O2
+# over O3 east of it, so that the row is as high as a basis window.
 set sram_width 16.72
 set basis_height 84.0
 set output_height 42.0
-set field_width [expr {4 * $sram_width + 2 * $sram_channel}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set field_width [expr {($field_rows == 2 ? 2 : 3) * $pair_width}]
 set field_x1 [expr {$core_x1 - $east_strip}]
 set field_x0 [expr {$field_x1 - $field_width}]
-set spare_height [expr {$core_height - $basis_height - $output_height - $macro_row_gap}]
+set field_height [expr {$field_rows == 2 ? $basis_height + $output_height + $macro_row_gap : $basis_height}]
+set spare_height [expr {$core_height - $field_height}]
 if {$spare_height < 4 * $macro_halo} {
     error "floorplan: core height $core_height um leaves no room around the SRAM rows"
 }
@@ -95,7 +100,14 @@ proc place_pair_row {names y x0} {
     }
 }
 place_pair_row $basis_macros $basis_y $field_x0
-place_pair_row $output_macros $output_y $field_x0
+if {$field_rows == 2} {
+    place_pair_row $output_macros $output_y $field_x0
+} else {
+    lassign $output_macros o0 o1 o2 o3
+    set stack_x [expr {$field_x0 + 2 * $pair_width}]
+    place_pair_row [list $o1 $o3] $basis_y $stack_x
+    place_pair_row [list $o0 $o2] [expr {$basis_y + $output_height}] $stack_x
+}
 
 # Stack the register files west of the field, pins east towards the FIR
 set rf_width 8.36

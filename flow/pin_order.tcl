@@ -37,11 +37,12 @@ set die_mid_x [expr {$die_width / 2}]
 set die_mid_y [expr {$die_height / 2}]
 set clock_x0 [expr {$field_x0 - 16.0}]
 set test_x1 [expr {0.15 * $die_width}]
+set rx_out_x0 [expr {$rx_split eq "field" ? $field_x0 + 5 : $die_mid_x + 5}]
 set regions [list \
     $west_upper "left:[expr {$die_mid_y + 10}]-[expr {$die_height - 5}]" \
     $west_lower "left:5-[expr {$die_mid_y + 5}]" \
     $north_west "top:5-[expr {$die_mid_x - 5}]" \
-    $north_east "top:[expr {$field_x0 + 5}]-[expr {$die_width - 5}]" \
+    $north_east "top:$rx_out_x0-[expr {$die_width - 5}]" \
     $east_side "right:5-[expr {$die_height - 5}]" \
     $south_test "bottom:5-$test_x1" \
     $south_ahb "bottom:[expr {$test_x1 + 2}]-[expr {$clock_x0 - 2}]" \

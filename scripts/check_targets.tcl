@@ -44,6 +44,8 @@ set die_width [um [expr {[$die xMax] - [$die xMin]}]]
 set die_height [um [expr {[$die yMax] - [$die yMin]}]]
 set ratio [expr {$die_width / $die_height}]
 judge [expr {abs($ratio - $aspect_ratio) < 0.01}] outline [format "die %.3f x %.3f um, ratio %.3f, west to east long" $die_width $die_height $ratio]
+set die_area [expr {$die_width * $die_height}]
+judge [expr {$die_area <= $die_area_max_um2}] "die area" [format "%.1f um2 (at most %.0f)" $die_area $die_area_max_um2]
 
 # Check utilization at the floorplan, with each flop grown to its scan twin
 if {!$scan_inserted} {
@@ -80,30 +82,89 @@ proc by_master {name} {
 
 set field_x0 1e9
 set field_x1 -1e9
-foreach {master row} {fakeram_256x128 south fakeram_256x64 north} {
-    set macros [lmap item [by_master $master] {lindex $item 0}]
-    judge [expr {[llength $macros] == 4}] "$master count" "[llength $macros] placed"
-    if {[llength $macros] != 4} continue
-    set bottoms [lsort -unique [lmap inst $macros {lindex [macro_box $inst] 1}]]
-    judge [expr {[llength $bottoms] == 1}] "$master row" "one row at y [join $bottoms { }] um"
-    foreach {west east} $macros {
-        set west_box [macro_box $west]
-        set east_box [macro_box $east]
-        set channel [expr {[lindex $east_box 0] - [lindex $west_box 2]}]
-        set orientations "[$west getOrient] [$east getOrient]"
-        judge [expr {$orientations eq "MY R0"}] "[$west getName] pair orientation" $orientations
-        judge [expr {$channel >= $sram_channel - 0.5 && $channel <= $sram_channel + 2.0}] "[$west getName] pair channel" [format "%.2f um" $channel]
-        set field_x0 [expr {min($field_x0, [lindex $west_box 0])}]
-        set field_x1 [expr {max($field_x1, [lindex $east_box 2])}]
+proc judge_pair {west east} {
+    global sram_channel field_x0 field_x1
+    set west_box [macro_box $west]
+    set east_box [macro_box $east]
+    set channel [expr {[lindex $east_box 0] - [lindex $west_box 2]}]
+    set orientations "[$west getOrient] [$east getOrient]"
+    judge [expr {$orientations eq "MY R0"}] "[$west getName] pair orientation" $orientations
+    judge [expr {$channel >= $sram_channel - 0.5 && $channel <= $sram_channel + 2.0}] "[$west getName] pair channel" [format "%.2f um" $channel]
+    set field_x0 [expr {min($field_x0, [lindex $west_box 0])}]
+    set field_x1 [expr {max($field_x1, [lindex $east_box 2])}]
+}
+if {$field_rows == 2} {
+    # Product: basis windows in one row of two pairs, output windows in a row north of it
+    foreach {master row} {fakeram_256x128 south fakeram_256x64 north} {
+        set macros [lmap item [by_master $master] {lindex $item 0}]
+        judge [expr {[llength $macros] == 4}] "$master count" "[llength $macros] placed"
+        if {[llength $macros] != 4} continue
+        set bottoms [lsort -unique [lmap inst $macros {lindex [macro_box $inst] 1}]]
+        judge [expr {[llength $bottoms] == 1}] "$master row" "one row at y [join $bottoms { }] um"
+        foreach {west east} $macros {
+            judge_pair $west $east
+        }
+    }
+    set basis_top [lindex [macro_box [lindex [by_master fakeram_256x128] 0 0]] 3]
+    set output_bottom [lindex [macro_box [lindex [by_master fakeram_256x64] 0 0]] 1]
+    judge [expr {$output_bottom > $basis_top}] "window rows" "output windows north of basis windows"
+} else {
+    # Slim derivative: one row, the basis windows as two pairs and the output windows stacked two high as a third
+    # pair east of them, within the row's height
+    set basis [lmap item [by_master fakeram_256x128] {lindex $item 0}]
+    set outputs [lmap item [by_master fakeram_256x64] {lindex $item 0}]
+    judge [expr {[llength $basis] == 4 && [llength $outputs] == 4}] "SRAM count" "[llength $basis] basis and [llength $outputs] output windows placed"
+    if {[llength $basis] == 4 && [llength $outputs] == 4} {
+        set bottoms [lsort -unique [lmap inst $basis {lindex [macro_box $inst] 1}]]
+        judge [expr {[llength $bottoms] == 1}] "fakeram_256x128 row" "one row at y [join $bottoms { }] um"
+        foreach {west east} $basis {
+            judge_pair $west $east
+        }
+        set row_y0 [lindex [macro_box [lindex $basis 0]] 1]
+        set row_y1 [lindex [macro_box [lindex $basis 0]] 3]
+        set basis_x1 $field_x1
+        # Output windows: two columns of two, each column's macros over each other inside the row's height
+        set columns [lsort -real -unique [lmap inst $outputs {lindex [macro_box $inst] 0}]]
+        set stacked [expr {[llength $columns] == 2}]
+        set column_macros {}
+        foreach x $columns {
+            set column [lsort -real -index 1 [lmap inst $outputs {
+                if {[lindex [macro_box $inst] 0] != $x} continue
+                list $inst [lindex [macro_box $inst] 1]
+            }]]
+            set column [lmap item $column {lindex $item 0}]
+            lappend column_macros $column
+            if {[llength $column] != 2} {
+                set stacked 0
+                continue
+            }
+            lassign [macro_box [lindex $column 0]] - low_y0 - low_y1
+            lassign [macro_box [lindex $column 1]] - high_y0 - high_y1
+            if {abs($low_y0 - $row_y0) > 0.01 || $high_y0 < $low_y1 - 0.01 || $high_y1 > $row_y1 + 0.01} {
+                set stacked 0
+            }
+        }
+        judge $stacked "output windows stacked" "[llength $columns] columns, each two high within the row at y [format %.2f $row_y0] to [format %.2f $row_y1] um"
+        if {$stacked} {
+            foreach west [lindex $column_macros 0] east [lindex $column_macros 1] {
+                judge_pair $west $east
+            }
+            set output_x0 [lindex [macro_box [lindex $column_macros 0 0]] 0]
+            judge [expr {$output_x0 >= $basis_x1 - 0.01}] "output windows east of basis windows" \
+                [format "output pair from %.2f um, basis pairs end at %.2f um" $output_x0 $basis_x1]
+        }
     }
 }
-set basis_top [lindex [macro_box [lindex [by_master fakeram_256x128] 0 0]] 3]
-set output_bottom [lindex [macro_box [lindex [by_master fakeram_256x64] 0 0]] 1]
-judge [expr {$output_bottom > $basis_top}] "window rows" "output windows north of basis windows"
 set strip [expr {$core_x1 - $field_x1}]
-judge [expr {$strip >= $east_strip}] "east strip" [format "%.2f um beside the SRAM field" $strip]
-set centre [expr {($core_x0 + $core_x1) / 2}]
-judge [expr {$field_x0 >= $centre - 0.05 * $core_width}] "SRAM field" [format "west edge %.2f um, core centre %.2f um" $field_x0 $centre]
+judge [expr {$strip >= $east_strip - 0.01}] "east strip" [format "%.2f um beside the SRAM field" $strip]
+if {[llength $field_span_um]} {
+    lassign $field_span_um span_x0 span_x1
+    judge [expr {abs($field_x0 - $span_x0) <= 0.5 && abs($field_x1 - $span_x1) <= 0.5}] "SRAM field" \
+        [format "x = %.2f to %.2f um, target %.0f to %.0f um" $field_x0 $field_x1 $span_x0 $span_x1]
+} else {
+    set centre [expr {($core_x0 + $core_x1) / 2}]
+    judge [expr {$field_x0 >= $centre - 0.05 * $core_width}] "SRAM field" [format "west edge %.2f um, core centre %.2f um" $field_x0 $centre]
+}
 
 foreach item [by_master fakeregfile_64x64] {
     set inst [lindex $item 0]
@@ -170,6 +231,7 @@ set die_x1 [$die xMax]
 set die_y1 [$die yMax]
 set die_mid_x [expr {([$die xMin] + $die_x1) / 2}]
 set misplaced {}
+set wrong_layer {}
 set ports 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -177,8 +239,10 @@ foreach bterm [$block getBTerms] {
     incr ports
     set edge none
     set x 0
+    set layers {}
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
+            lappend layers [[$box getTechLayer] getName]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             if {[$box xMin] <= [$die xMin]} { set edge west }
             if {[$box xMax] >= $die_x1} { set edge east }
@@ -189,7 +253,12 @@ foreach bterm [$block getBTerms] {
     if {$edge ne [expected_edge $name $x]} {
         lappend misplaced "$name ($edge)"
     }
+    set layers [lsort -unique $layers]
+    if {$layers ne [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]} {
+        lappend wrong_layer "$name ($layers)"
+    }
 }
+judge [expr {![llength $wrong_layer]}] "pin layers" "[expr {$ports - [llength $wrong_layer]}] of $ports ports on $pin_layer_horizontal (west, east) or $pin_layer_vertical (north, south) [lrange $wrong_layer 0 9]"
 judge [expr {![llength $misplaced]}] "pin edges" "[expr {$ports - [llength $misplaced]}] of $ports ports on their edge [lrange $misplaced 0 9]"
 
 # Check tap reach along both wells of every cell

@@ -11,12 +11,13 @@ set check_threads [setting VIEWS_CHECK_THREADS 2]
 set_thread_count $check_threads
 
 set views_dir [setting VIEWS_DIR $flow_dir/views]
-set block_lef [setting BLOCK_LEF $views_dir/curlew_pimc.lef]
-set netlist [setting NETLIST $views_dir/curlew_pimc.v]
-set pin_order [setting PIN_ORDER $views_dir/curlew_pimc_pins.csv]
+set block_lef [setting BLOCK_LEF $views_dir/[view_prefix].lef]
+set netlist [setting NETLIST $views_dir/[view_prefix].v]
+set pin_order [setting PIN_ORDER $views_dir/[view_prefix]_pins.csv]
 set work_dir [setting VIEWS_CHECK_DIR build/views_check]
 set wrapper $work_dir/curlew_pimc_wrapper.v
-set view_names {standard_func_SS standard_func_FF fast_func_SS fast_func_FF shift_SS shift_FF}
+set view_names [expr {$layout eq "product" ? {standard_func_SS standard_func_FF fast_func_SS fast_func_FF shift_SS shift_FF}
+                      : {standard_func_SS standard_func_FF shift_SS shift_FF}}]
 set clock_ports {clk_core hclk}
 
 # Clock pins of each mode's views
@@ -152,7 +153,7 @@ set inputs [list $block_lef]
 if {$view eq ""} {
     lappend inputs $netlist $pin_order
 } else {
-    set liberty $views_dir/curlew_pimc_$view.lib
+    set liberty $views_dir/[view_prefix]_$view.lib
     lappend inputs $liberty $wrapper
 }
 foreach path $inputs {

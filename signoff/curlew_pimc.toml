@@ -1,6 +1,6 @@
 # Curlew-PIMC sign-off, standard grade (clk_core 1.0625 GHz)
 
-include = ["signoff/curlew_pimc.limits.toml", "signoff/curlew_pimc_design.toml", "signoff/curlew_pimc_common.toml"]
+include = ["signoff/curlew_pimc.limits.toml", "signoff/curlew_pimc_design.toml", "signoff/curlew_pimc_common.toml", "signoff/curlew_pimc_faults.toml"]
 design = "design.json"
 patience = 4
 

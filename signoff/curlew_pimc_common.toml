@@ -37,7 +37,7 @@ built = "build/flow/views/curlew_pimc_spares.csv"
 figure = "placed_cells"
 max = 66500
 
-# Own checks, each with a bad input
+# Own checks on this layout, each with a bad input
 [[fault]]
 name = "scan_enable_tied"
 build = "python3 tests/faults/scan_enable_tied.py"
@@ -45,12 +45,6 @@ command = "scripts/scan_shift.sh build/flow/final.v"
 says = "scan_shift: FAIL shift mismatch on chains"
 release = true
 needs = ["build/flow/final.v"]
-
-[[fault]]
-name = "pending_no_reset"
-patch = "tests/faults/pending_no_reset.patch"
-command = "scripts/fourstate.sh"
-says = "fourstate: FAIL"
 
 [[fault]]
 name = "clock_branch_downsized"
@@ -75,24 +69,3 @@ command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_t
 says = "FAIL scan chains"
 release = true
 needs = ["build/flow/final.odb"]
-
-# The clip flag, each fault caught by the bench
-[[fault]]
-patch = "tests/faults/clip_set_without_valid.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_set_over_clears.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_read_clear_unserved.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_flag_in_bit5.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_clear_by_hresetn.patch"
-fails = "bench"

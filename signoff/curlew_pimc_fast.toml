@@ -1,6 +1,6 @@
 # Curlew-PIMC sign-off, fast grade (clk_core 1.2288 GHz)
 
-include = ["signoff/curlew_pimc_fast.limits.toml", "signoff/curlew_pimc_design.toml", "signoff/curlew_pimc_common.toml"]
+include = ["signoff/curlew_pimc_fast.limits.toml", "signoff/curlew_pimc_design.toml", "signoff/curlew_pimc_common.toml", "signoff/curlew_pimc_faults.toml"]
 design = "design_fast.json"
 patience = 4
 

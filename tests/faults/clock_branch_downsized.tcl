@@ -1,7 +1,7 @@
 # Downsized clk_half branch buffer
 source flow/config.tcl
 
-set database build/flow/final.odb
+set database $flow_dir/final.odb
 read_db $database
 set block [ord::get_db_block]
 

@@ -1,8 +1,9 @@
 # Scan enable tied low
+import os
 import re
 import sys
 
-netlist = "build/flow/final.v"
+netlist = os.environ.get("FAULT_NETLIST", "build/flow/final.v")
 
 with open(netlist) as handle:
     text = handle.read()

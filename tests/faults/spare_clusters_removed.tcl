@@ -1,5 +1,7 @@
 # Spare clusters missing from the west half
-set database build/flow/final.odb
+source flow/config.tcl
+
+set database $flow_dir/final.odb
 read_db $database
 set block [ord::get_db_block]
 set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]

@@ -17,16 +17,18 @@ HANDOFF_CHECKS := standard:func fast:func standard:shift
 ECO_CONFIG := signoff/curlew_pimc_eco.toml
 ECO_OUT := build/signoff/eco
 SIGNOFF_RUNS := signoff/curlew_pimc.toml:full signoff/curlew_pimc_fast.toml:fast
+EARLY_RUNS := signoff/curlew_pimc.toml:early signoff/curlew_pimc_fast.toml:early_fast
 else ifeq ($(LAYOUT),slim)
 BUILD := build/slim
 FLOW := build/slim/flow
 VIEW_PREFIX := curlew_pimc_slim
-HANDOFF_DIR := handoff/slim
+HANDOFF_DIR := handoff_slim
 VIEW_GRADES := standard
 HANDOFF_CHECKS := standard:func standard:shift
 ECO_CONFIG := signoff/curlew_pimc_slim_eco.toml
 ECO_OUT := build/signoff/slim_eco
 SIGNOFF_RUNS := signoff/curlew_pimc_slim.toml:slim
+EARLY_RUNS := signoff/curlew_pimc_slim.toml:slim_early
 else
 $(error LAYOUT is '$(LAYOUT)': product or slim)
 endif
@@ -46,12 +48,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 export RTL_FILES RTL_INCLUDES
 
-FLOW_COMMON := flow/config.tcl flow/common.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(if $(filter slim,$(LAYOUT)),flow/layout_slim.tcl)
 FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
 
-.PHONY: signoff_layout grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: own_checks clock_report_cts region_report targets_floorplan product_def_check grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -295,6 +297,7 @@ eco_signoff: $(ECO)/final.gds
 # lack those additions; the figure is for the record, and the sign-off verdict stays the full run's.
 IR_LIBERTY := build/ir_liberty
 ir_liberty: $(FLOW)/final.odb $(FLOW)/final.gds
+	test "$(LAYOUT)" = product || { echo "ir_liberty: judges the product's layout only"; exit 1; }
 	mkdir -p $(IR_LIBERTY)
 	grep -v '^macro_mw' signoff/curlew_pimc.limits.toml > $(IR_LIBERTY)/liberty_macros.limits.toml
 	sed -e 's|^include = .*|include = ["$(IR_LIBERTY)/liberty_macros.limits.toml", "signoff/curlew_pimc_common.toml"]|' \
@@ -308,6 +311,26 @@ clock_report: $(CLOCK_DB)
 	    CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner $(OPENROAD) -log $(FLOW)/clock_report_$$corner.log scripts/clock_report.tcl; \
 	done
 
+# Clock report of the first tree, on placement estimates
+clock_report_cts: $(FLOW)/cts.odb
+	for corner in SS FF; do \
+	    CHECK_DB=$(FLOW)/cts.odb CHECK_SPEF= CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(FLOW)/reports/cts_clock \
+	        $(OPENROAD) -log $(FLOW)/clock_report_cts_$$corner.log scripts/clock_report.tcl; \
+	done
+
+# Region densities, congestion map, repair buffers by class and layout picture of the placed database
+region_report: $(FLOW)/place_shift.odb
+	$(OPENROAD) -log $(FLOW)/region_report.log scripts/region_report.tcl
+	python3 scripts/congestion_picture.py $(FLOW)/reports/place_shift_congestion.csv $(FLOW)/reports/place_shift_congestion.png
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(FLOW)/reports/no_power.tsv
+	python3 scripts/repair_buffers.py $(FLOW)/reports/place_shift.v $(FLOW)/reports/no_power.tsv \
+	    --def $(FLOW)/reports/place_shift.def > $(FLOW)/reports/place_shift_repair_buffers.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/reports/place_shift.def $(FLOW)/reports/place_shift.png
+
+# Floorplan targets on the power grid's database alone, without placement
+targets_floorplan: $(FLOW)/pdn.odb
+	CHECK_DB=$(FLOW)/pdn.odb $(OPENROAD) -log $(FLOW)/targets_pdn.log scripts/check_targets.tcl
+
 targets: $(FLOW)/floorplan.odb $(FLOW)/place_shift.odb
 	CHECK_DB=$(FLOW)/floorplan.odb $(OPENROAD) -log $(FLOW)/targets_floorplan.log scripts/check_targets.tcl
 	CHECK_DB=$(FLOW)/place_shift.odb $(OPENROAD) -log $(FLOW)/targets_place.log scripts/check_targets.tcl
@@ -318,9 +341,15 @@ scan_shift: $(FLOW)/final.v
 targets_final: $(FLOW)/final.odb
 	CHECK_DB=$(FLOW)/final.odb $(OPENROAD) -log $(FLOW)/targets_final.log scripts/check_targets.tcl
 
-early: $(FLOW)/place_shift.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place_shift.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
-	signoff run $(FAST_CONFIG) --early $(FLOW)/place_shift.odb --out build/signoff/early_fast -j $(SIGNOFF_JOBS)
+EARLY_DB ?= $(FLOW)/place_shift.odb
+early: $(EARLY_DB)
+	for run in $(EARLY_RUNS); do \
+	    signoff run $${run%:*} --early $(EARLY_DB) --out build/signoff/$${run#*:} -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+
+# The product's final DEF against release 2.0's (run R5), whose digest is committed
+product_def_check: build/flow/final.def
+	grep -v '^#' runs/release-2.0-final-def.sha256 | sha256sum --check --strict
 
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py
@@ -336,58 +365,75 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out build/signoff/bench_fast -j $(SIGNOFF_JOBS)
 
-# Sign-off of one layout: the sign-off command in each of its configurations, one after the other, the spare-cell
-# trial on the same layout, and the project's own checks. The trial is built beside the sign-offs and signed off
-# beside the own checks. Every step runs even after a failure, and the target fails if any did. The run is compared
-# with the committed record; after a change that moves the figures, renew it with 'make signoff RECORD=1' and commit
-# runs/signoff.csv.
 RECORD ?= 0
 RELEASE ?= 0
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
-signoff_layout: views
+
+# Full sign-off of the layouts in LAYOUTS (both by default) from one netlist
+# The flows run side by side at eight threads each (R5's detailed route peaked at 13.4 GB). The sign-off runs then go
+# one after the other, each with at most one spare-cell trial or its sign-off, or one layout's own checks, beside it,
+# since three sign-offs with other runs beside them ran the machine's 47 GB out of memory in run F1. The layout-free
+# checks (four-state reset, grade files) end the run. Every step runs even after a failure, and the target fails if
+# any did. With RECORD=1 each run rewrites its rows in runs/signoff.csv.
+LAYOUTS ?= product slim
+signoff:
+	test "$(LAYOUT)" = product || { echo "make signoff: run it without LAYOUT, and choose layouts with LAYOUTS"; exit 1; }
 	status=0; \
-	mkdir -p $(ECO); \
-	$(MAKE) eco_trial > $(ECO)/eco_trial_make.log 2>&1 & trial=$$!; \
-	for run in $(SIGNOFF_RUNS); do \
-	    signoff run $${run%:*} --out build/signoff/$${run#*:} $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/eco build/slim/eco; \
+	$(MAKE) synth || status=1; \
+	pids=; for layout in $(LAYOUTS); do \
+	    $(MAKE) LAYOUT=$$layout views > build/views_make_$$layout.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	wait $$trial || { status=1; echo "make signoff: the spare-cell trial failed"; }; \
-	tail -n 40 $(ECO)/eco_trial_make.log; \
-	$(MAKE) eco_signoff > $(ECO)/eco_signoff.log 2>&1 & trial=$$!; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for layout in $(LAYOUTS); do tail -n 20 build/views_make_$$layout.log; done; \
+	if [[ " $(LAYOUTS) " == *" product "* ]]; then \
+	    $(MAKE) LAYOUT=product eco_trial > build/eco/eco_trial_make.log 2>&1 & trial=$$!; \
+	    signoff run signoff/curlew_pimc.toml --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	    wait $$trial || { status=1; echo "make signoff: the product's spare-cell trial failed"; }; \
+	    tail -n 40 build/eco/eco_trial_make.log; \
+	    if [[ " $(LAYOUTS) " == *" slim "* ]]; then \
+	        $(MAKE) LAYOUT=slim eco_trial > build/slim/eco/eco_trial_make.log 2>&1 & trial=$$!; \
+	    else \
+	        $(MAKE) LAYOUT=product eco_signoff > build/eco/eco_signoff.log 2>&1 & trial=$$!; \
+	    fi; \
+	    signoff run signoff/curlew_pimc_fast.toml --out build/signoff/fast $(SIGNOFF_FLAGS) || status=1; \
+	    wait $$trial || { status=1; echo "make signoff: a spare-cell trial or its sign-off failed"; }; \
+	fi; \
+	if [[ " $(LAYOUTS) " == *" slim "* ]]; then \
+	    if [[ " $(LAYOUTS) " == *" product "* ]]; then \
+	        tail -n 40 build/slim/eco/eco_trial_make.log; \
+	        ( $(MAKE) LAYOUT=product eco_signoff > build/eco/eco_signoff.log 2>&1; \
+	          $(MAKE) LAYOUT=product own_checks > build/own_checks_product.log 2>&1 ) & beside=$$!; \
+	    else \
+	        $(MAKE) LAYOUT=slim eco_trial > build/slim/eco/eco_trial_make.log 2>&1 & beside=$$!; \
+	    fi; \
+	    signoff run signoff/curlew_pimc_slim.toml --out build/signoff/slim $(SIGNOFF_FLAGS) || status=1; \
+	    wait $$beside || { status=1; echo "make signoff: the runs beside the slim sign-off failed"; }; \
+	    $(MAKE) LAYOUT=slim eco_signoff > build/slim/eco/eco_signoff.log 2>&1 & trial=$$!; \
+	    $(MAKE) LAYOUT=slim own_checks || status=1; \
+	    wait $$trial || { status=1; echo "make signoff: the slim derivative's spare-cell trial's sign-off failed"; }; \
+	else \
+	    $(MAKE) LAYOUT=product own_checks > build/own_checks_product.log 2>&1 || status=1; \
+	fi; \
+	for log in build/eco/eco_trial_make.log build/eco/eco_signoff.log build/own_checks_product.log \
+	           build/slim/eco/eco_trial_make.log build/slim/eco/eco_signoff.log; do \
+	    [ -f $$log ] && { echo "=== $$log"; tail -n 60 $$log; }; \
+	done; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) grades || status=1; \
+	echo "make signoff ($(LAYOUTS)): exit $$status"; \
+	exit $$status
+
+# The project's own checks on one layout's final database
+own_checks:
+	status=0; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) views_check || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
-	wait $$trial || { status=1; echo "make signoff: the spare-cell trial's sign-off failed"; }; \
-	cat $(ECO)/eco_signoff.log; \
-	echo "make signoff_layout ($(LAYOUT)): exit $$status"; \
-	exit $$status
-
-# Full sign-off of both layouts from one netlist: the product's and the slim derivative's flows side by side (eight
-# threads each), then each layout's sign-off, side by side too, and the layout-free checks (four-state reset, grade
-# files). With RECORD=1 the layouts are signed off one after the other, since each run rewrites its rows in
-# runs/signoff.csv.
-signoff:
-	status=0; \
-	mkdir -p build/slim; \
-	$(MAKE) synth || status=1; \
-	$(MAKE) LAYOUT=slim views > build/slim/views_make.log 2>&1 & slim=$$!; \
-	$(MAKE) views || status=1; \
-	wait $$slim || { status=1; echo "make signoff: the slim derivative's views failed"; }; \
-	tail -n 20 build/slim/views_make.log; \
-	if [ "$(RECORD)" = 1 ]; then \
-	    $(MAKE) signoff_layout || status=1; \
-	    $(MAKE) LAYOUT=slim signoff_layout || status=1; \
-	else \
-	    $(MAKE) LAYOUT=slim signoff_layout > build/slim/signoff_make.log 2>&1 & slim=$$!; \
-	    $(MAKE) signoff_layout || status=1; \
-	    wait $$slim || { status=1; echo "make signoff: the slim derivative's sign-off failed"; }; \
-	    cat build/slim/signoff_make.log; \
-	fi; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) grades || status=1; \
-	echo "make signoff: exit $$status"; \
+	if [ "$(LAYOUT)" = product ]; then $(MAKE) product_def_check || status=1; fi; \
+	echo "make own_checks ($(LAYOUT)): exit $$status"; \
 	exit $$status
 
 # The slim derivative's targets, as slim_TARGET
@@ -398,13 +444,15 @@ slim_%:
 # The clone has an empty build folder, so every result is rebuilt. Its log and stage runtimes stay in the clone.
 RELEASE_DIR ?= ../curlew_pimc_release
 release:
+	test "$(LAYOUT)" = product || { echo "make release: run it without LAYOUT, and choose layouts with LAYOUTS"; exit 1; }
 	test -z "$$(git status --porcelain --untracked-files=no)" || { echo "release: the work tree has uncommitted changes"; exit 1; }
 	rm -rf $(RELEASE_DIR)
 	git clone --quiet --no-hardlinks . $(RELEASE_DIR)
 	cd $(RELEASE_DIR); \
 	git log -1 --format='release: commit %H' | tee release.log; \
 	start=$$(date +%s); \
-	set +e; $(MAKE) signoff RELEASE=1 2>&1 | tee -a release.log; status=$${PIPESTATUS[0]}; set -e; \
+	echo "release: layouts $(LAYOUTS)" | tee -a release.log; \
+	set +e; $(MAKE) signoff RELEASE=1 LAYOUTS="$(LAYOUTS)" 2>&1 | tee -a release.log; status=$${PIPESTATUS[0]}; set -e; \
 	echo "release: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a release.log; \
 	exit $$status
 

@@ -16,24 +16,15 @@ set corners {SS FF}
 set slow_corner SS
 set fast_corner FF
 
-# Layout
-# One netlist in two outlines: the product (3:2) and the slim derivative (2:1), chosen by LAYOUT in the environment.
-# Each has its own build folder; the settings that differ follow under Floorplan, Clock tree and Spare cells.
-set layout [expr {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne "" ? $::env(LAYOUT) : "product"}]
-if {$layout ni {product slim}} {
-    error "LAYOUT is '$layout': product or slim"
-}
-
 # Build
-set flow_dir [dict get {product build/flow slim build/slim/flow} $layout]
-set report_dir $flow_dir/reports
+set flow_dir build/flow
+set report_dir build/flow/reports
 set thread_count 8
 
 # Grade
-# The product's layout is closed at the fast grade (clk_core 813.8 ps) and signed off in both; the slim derivative
-# is closed and signed off at the standard grade (941.2 ps). GRADE in the environment gives a session the other
-# grade's clocks (constraints/curlew_pimc_grade_*.sdc).
-set default_grade [expr {$layout eq "product" ? "fast" : "standard"}]
+# The layout is closed at the fast grade (clk_core 813.8 ps) and signed off in both. GRADE=standard in the
+# environment gives a session the standard grade's clocks (constraints/curlew_pimc_grade_*.sdc).
+set default_grade fast
 
 # Cell flavour budgets, checked at every stage
 # Release 1.3 leaked 2.0 mW at SS by report_power, and SLVT may add 3.0 mW to it.
@@ -61,32 +52,19 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
 # Floorplan
 set site asap7sc7p5t
-# The product's core (3:2 die of 227.772 x 151.740 um with the margin), which release 1.0 sized at 52 % starting
-# utilization from its netlist; every later release keeps it. The slim derivative's core is 4,780 sites by 470 rows
-# (2:1 die of 262.44 x 131.22 um, 52.5 % starting utilization), inside the product's area bound.
-# field_rows: 2 puts the basis windows in one row and the output windows in a row north of it (product); 1 puts all
-# eight SRAMs in one row, the output windows stacked two high as a third facing pair (slim).
-# rx_split: where the north edge's Rx pins divide, at the SRAM field's west edge plus 5 um (product) or at the die's
-# middle (slim, where the field starts 27 um west of the middle).
-# field_span_um: the slim derivative's target x span of the SRAM row; the product's target is its field east of the
-# core's centre.
-if {$layout eq "product"} {
-    set core_size {223.452 147.420}
-    set aspect_ratio 1.5
-    set field_rows 2
-    set rx_split field
-    set field_span_um {}
-} else {
-    set core_size {258.120 126.900}
-    set aspect_ratio 2.0
-    set field_rows 1
-    set rx_split middle
-    set field_span_um {104 246}
-}
-# Floorplan targets that scripts/check_targets.tcl holds the layout to: starting utilization 52 +- 2 %, the die's
-# aspect ratio above and its area within the product's bound
+# The released core (3:2 die of 227.772 x 151.740 um with the margin), which release 1.0 sized at 52 % starting
+# utilization from its netlist; every later release keeps it.
+set core_size {223.452 147.420}
+# Floorplan targets that scripts/check_targets.tcl holds the layout to: starting utilization 52 +- 2 %, 3:2 die
+# within the area bound, the SRAM field east of the core's centre (an empty field span)
 set target_utilization 0.52
+set aspect_ratio 1.5
 set die_area_max_um2 34563
+set field_span_um {}
+# The basis windows form a row and the output windows a row north of it; the Rx pins divide 5 um east of the
+# field's west edge
+set field_rows 2
+set rx_split field
 set core_margin 2.16
 set sram_channel 14.0
 set east_strip 14.0
@@ -134,10 +112,8 @@ set clock_layers M4-M7
 set clock_wire_layer M5
 
 # Clock tree
-# Domains whose far leaves (over 80 um from their parent buffer) get a branch of their own from the tree root. In the
-# product only clk_core's leaves crossed the SRAM field; in the slim derivative clk_half and clk_quarter span the
-# SRAM row as well.
-set far_leaf_clocks [expr {$layout eq "product" ? {clk_core} : {clk_core clk_half clk_quarter}}]
+# Domains whose far leaves, over 80 um from their parent buffer, get a branch of their own from the tree root
+set far_leaf_clocks {clk_core}
 
 # Hold repair cells
 # The HB delay cells, which the synthesis list bars with every *xp* cell, cut the tree-stage hold repair of run
@@ -164,8 +140,17 @@ set spare_mix {
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_pins_per_tie 8
-# Grid columns and rows over the core: about 25 um a cell in both layouts
-set spare_grid [expr {$layout eq "product" ? {9 6} : {10 5}}]
+set spare_grid {9 6}
 set spare_grid_min_cells 40
 set spare_place_reach_um 20.0
 set spare_reach_um 25.0
+
+# Layout
+# LAYOUT=slim in the environment lays the same netlist out in the slim derivative's 2:1 outline, whose settings
+# replace some of the above.
+set layout [expr {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne "" ? $::env(LAYOUT) : "product"}]
+if {$layout eq "slim"} {
+    source flow/layout_slim.tcl
+} elseif {$layout ne "product"} {
+    error "LAYOUT is '$layout': product or slim"
+}

@@ -7,6 +7,9 @@ set corner [setting CLOCK_CORNER $slow_corner]
 set core_limit [setting CORE_LIMIT_PS 350]
 set divided_limit [setting DIVIDED_LIMIT_PS 420]
 set skew_limit [setting SKEW_LIMIT_PS 80]
+set core_target [setting CORE_TARGET_PS 320]
+set divided_target [setting DIVIDED_TARGET_PS 390]
+set skew_target [setting SKEW_TARGET_PS 60]
 set crossing_target [setting CROSSING_TARGET_PS 60]
 set report_dir [setting CLOCK_REPORT_DIR $report_dir]
 file mkdir $report_dir
@@ -102,8 +105,17 @@ proc judge_limit {value limit label} {
     }
 }
 
+proc judge_target {value target label} {
+    global failures
+    if {$target ne "" && $value > $target} {
+        incr failures
+        record [format "FAIL %s %.1f ps over the design target of %s ps" $label $value $target]
+    }
+}
+
 # Report insertion delay and skew per domain
 set insertion_limits [dict create clk_core $core_limit clk_half $divided_limit clk_quarter $divided_limit hclk ""]
+set insertion_targets [dict create clk_core $core_target clk_half $divided_target clk_quarter $divided_target hclk ""]
 record "$stem at $corner"
 record [format "%-12s %6s %10s %10s %10s %10s" clock sinks min_ps mean_ps max_ps skew_ps]
 foreach clock {clk_core clk_half clk_quarter hclk} {
@@ -119,6 +131,8 @@ foreach clock {clk_core clk_half clk_quarter hclk} {
     record [format "%-12s %6d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] $low $mean $high [expr {$high - $low}]]
     judge_limit $high [dict get $insertion_limits $clock] "$clock insertion"
     judge_limit [expr {$high - $low}] $skew_limit "$clock skew"
+    judge_target $high [dict get $insertion_targets $clock] "$clock insertion"
+    judge_target [expr {$high - $low}] $skew_target "$clock skew"
 }
 
 # Report skew at crossing register pairs
@@ -149,10 +163,7 @@ foreach {launch capture} {clk_core clk_half clk_half clk_quarter clk_core clk_qu
     set high [tcl::mathfunc::max {*}$skews]
     record [format "%-26s %6d %10.1f %10.1f" $class [llength $skews] $low $high]
     judge_limit [expr {max(abs($low), abs($high))}] $skew_limit "$class skew"
-    if {max(abs($low), abs($high)) > $crossing_target} {
-        incr failures
-        record [format "FAIL %s skew %.1f ps over the design target of %s ps" $class [expr {max(abs($low), abs($high))}] $crossing_target]
-    }
+    judge_target [expr {max(abs($low), abs($high))}] $crossing_target "$class skew"
 }
 close $handle
 
@@ -160,4 +171,4 @@ if {$failures} {
     puts "clock_report: $failures limits exceeded at $corner"
     exit 1
 }
-puts "clock_report: every limit and crossing target met at $corner"
+puts "clock_report: every limit and design target met at $corner"

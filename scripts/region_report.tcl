@@ -114,13 +114,21 @@ foreach unit [lsort $units] {
 close $handle
 puts "region_report: wrote $out_dir/${stem}_regions.txt"
 
+# Hold every region to the placement density
+foreach {name region} $regions {
+    if {$row_area($name) <= 0} continue
+    set density [expr {$cell_area($name) / $row_area($name)}]
+    judge [expr {$density <= $place_density}] "$name region density" [format "%.1f %% (at most %.0f %%)" [expr {100.0 * $density}] [expr {100.0 * $place_density}]]
+}
+
 # Write the placement as DEF and netlist for the layout picture and the repair buffer census
 write_def $out_dir/$stem.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/$stem.v
 
 # Route globally for the congestion map, unless only densities are wanted
 if {[setting REGION_CONGESTION 1] eq "0"} {
-    exit 0
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed ? 1 : 0}]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 tee -quiet -variable route_log {global_route -allow_congestion -congestion_iterations 30 -verbose \
@@ -134,8 +142,8 @@ foreach line [split $route_log \n] {
         puts $line
     }
 }
+judge [expr {$overflow ne "" && $overflow == 0}] "global route overflow" [expr {$overflow eq "" ? "no figure in the log" : $overflow}]
 if {$overflow eq ""} {
-    puts "FAIL no overflow figure in the global route log"
     exit 1
 }
 # Map the routing demand of the global route guides on a grid of 5.4 um tiles
@@ -186,3 +194,5 @@ for {set row 0} {$row < $rows} {incr row} {
 close $handle
 puts [format "region_report: global route overflow %s, busiest tile %.1f %% of M2 to M7 tracks, map in %s" \
           $overflow [expr {100.0 * $busiest}] $out_dir/${stem}_congestion.csv]
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -37,10 +37,11 @@ built = "build/flow/views/curlew_pimc_spares.csv"
 figure = "placed_cells"
 max = 66500
 
-# Own checks on this layout, each with a bad input
+# Own checks on the product's layout, each with a bad input; LAYOUT is named so that a shell set up for the
+# derivative cannot point them at its layout
 [[fault]]
 name = "scan_enable_tied"
-build = "python3 tests/faults/scan_enable_tied.py"
+build = "FAULT_NETLIST=build/flow/final.v python3 tests/faults/scan_enable_tied.py"
 command = "scripts/scan_shift.sh build/flow/final.v"
 says = "scan_shift: FAIL shift mismatch on chains"
 release = true
@@ -48,24 +49,24 @@ needs = ["build/flow/final.v"]
 
 [[fault]]
 name = "clock_branch_downsized"
-build = "openroad -exit -no_init tests/faults/clock_branch_downsized.tcl"
-command = "CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=SS openroad -exit -no_init scripts/clock_report.tcl"
+build = "LAYOUT=product openroad -exit -no_init tests/faults/clock_branch_downsized.tcl"
+command = "LAYOUT=product CHECK_DB=build/flow/final.odb CHECK_SPEF=build/flow/final.spef CLOCK_CORNER=SS openroad -exit -no_init scripts/clock_report.tcl"
 says = "limits exceeded at SS"
 release = true
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
 
 [[fault]]
 name = "spare_clusters_removed"
-build = "openroad -exit -no_init tests/faults/spare_clusters_removed.tcl"
-command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_spares.tcl"
+build = "LAYOUT=product openroad -exit -no_init tests/faults/spare_clusters_removed.tcl"
+command = "LAYOUT=product CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_spares.tcl"
 says = "FAIL spare reach"
 release = true
 needs = ["build/flow/final.odb"]
 
 [[fault]]
 name = "chain_ends_on_sync"
-build = "openroad -exit -no_init tests/faults/chain_ends_on_sync.tcl"
-command = "CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_targets.tcl"
+build = "LAYOUT=product openroad -exit -no_init tests/faults/chain_ends_on_sync.tcl"
+command = "LAYOUT=product CHECK_DB=build/flow/final.odb openroad -exit -no_init scripts/check_targets.tcl"
 says = "FAIL scan chains"
 release = true
 needs = ["build/flow/final.odb"]

@@ -20,39 +20,39 @@ sdc = ["constraints/curlew_pimc_shift.sdc"]
 
 # The derivative's hand-off views: each committed file equals the one that make slim_views just built
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim.lef"
+committed = "handoff_slim/curlew_pimc_slim.lef"
 built = "build/slim/flow/views/curlew_pimc_slim.lef"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_standard_func_SS.lib"
+committed = "handoff_slim/curlew_pimc_slim_standard_func_SS.lib"
 built = "build/slim/flow/views/curlew_pimc_slim_standard_func_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_standard_func_FF.lib"
+committed = "handoff_slim/curlew_pimc_slim_standard_func_FF.lib"
 built = "build/slim/flow/views/curlew_pimc_slim_standard_func_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_standard_func.sdc"
+committed = "handoff_slim/curlew_pimc_slim_standard_func.sdc"
 built = "build/slim/flow/views/curlew_pimc_slim_standard_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_shift_SS.lib"
+committed = "handoff_slim/curlew_pimc_slim_shift_SS.lib"
 built = "build/slim/flow/views/curlew_pimc_slim_shift_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_shift_FF.lib"
+committed = "handoff_slim/curlew_pimc_slim_shift_FF.lib"
 built = "build/slim/flow/views/curlew_pimc_slim_shift_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_shift.sdc"
+committed = "handoff_slim/curlew_pimc_slim_shift.sdc"
 built = "build/slim/flow/views/curlew_pimc_slim_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_pins.csv"
+committed = "handoff_slim/curlew_pimc_slim_pins.csv"
 built = "build/slim/flow/views/curlew_pimc_slim_pins.csv"
 
 [[rebuilt]]
-committed = "handoff/slim/curlew_pimc_slim_spares.csv"
+committed = "handoff_slim/curlew_pimc_slim_spares.csv"
 built = "build/slim/flow/views/curlew_pimc_slim_spares.csv"
 
 # Release goals of the standard grade

@@ -16,7 +16,11 @@ change) against the requirements; release 1.3 takes them in. Rows G1
 to G4 come from reading the plan of the fast grade, and G5 to G14 from
 reviewing its specification text, constraints and configurations
 (Curlew-PIMC specification, Speed grades) against the requirements;
-release 2.0 takes them in.
+release 2.0 takes them in. Rows D1 to D5 come from reading the plan of
+the slim derivative against the released design, and D6 to D15 from
+reviewing its settings, scripts, configurations and first floorplan
+(Curlew-PIMC specification, Slim derivative); release 2.1 takes them
+in.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +528,147 @@ release 2.0 takes them in.
      - Every functional view carries its grade in its name, and the
        hand-off SDC drops the source's title lines.
      - ``[[rebuilt]]`` in both configurations
+   * - D1
+     - The plan said that every requirement holds as written while the
+       requirements fix a 3:2 rectangle, and called 34,563 um2 the area
+       that 52 % gives the netlist. At 2:1 the product's core needs a
+       34,628 um2 die, so the bound is the product's carried over.
+     - serious
+     - The derivative's 2:1 outline replaces the 3:2 one for the
+       derivative alone, with a fixed die of 262.44 x 131.22 um (4,780
+       sites by 470 rows, 34,437 um2) at 52.50 % starting utilization.
+     - Outline goals of ``curlew_pimc_slim``; ``make slim_targets``
+       (die area, aspect, utilization)
+   * - D2
+     - The west region (about 11,900 um2 of rows) would hold most of
+       the logic at about 53 % before repair against the product's
+       40 %, while the strips sit near 20 %, and the FIR would spill
+       into the strips.
+     - moderate
+     - The adaptation and the AHB slave sit in the south strip, and
+       region densities are reported at the first placement. See D11
+       for how this was done.
+     - ``make slim_region_report`` on run L1: west 46.2 %, north
+       30.1 %, south 39.1 %, 0 overflow
+   * - D3
+     - clk_quarter sinks lie in both strips, 107 um apart across the
+       row, and the flow corrected far leaves for clk_core alone, so
+       clk_quarter's skew would grow to 68 to 82 ps.
+     - moderate
+     - clk_core's east sinks and clk_quarter's north sinks get trees of
+       their own on chains from their roots, the far-leaf step serves
+       every domain, and the tree is judged against the design targets.
+     - ``make slim_clock_report_cts`` at SS and FF on the tree database
+       and ``make slim_clock_report`` on the final one
+   * - D4
+     - The product's floorplan targets fail on a correct slim floorplan:
+       the row starts 27 um west of the centre, the outputs are stacked,
+       and the product's Rx pin regions overlap on the slim die.
+     - moderate
+     - The derivative has its own targets by configuration: one row
+       with stacked outputs from x = 104 to 246 um, register files west
+       of it, ``rx_in`` west and ``rx_out`` east of the die's middle.
+     - ``make slim_targets``, ``make slim_targets_final``; the fault
+       ``output_windows_out_of_row``
+   * - D5
+     - Nothing of the derivative was in CI, while its flow to placement
+       would take CI over its 20 minutes.
+     - moderate
+     - CI builds the derivative's floorplan, power grid and scan
+       database beside the product's placement, checks its floorplan
+       targets and runs an early sign-off (with its lock) on the scan
+       database; its placement runs in ``make signoff``.
+     - CI's derivative step and its time
+   * - D6
+     - ``make slim_signoff`` turned the product's half of ``make
+       signoff`` into a second slim run, so two makes built the same
+       stages and two sign-offs emptied one folder, and the product was
+       never signed off. Nothing allowed two release runs, one a layout.
+     - moderate
+     - Every sub-make names its layout; ``make signoff`` and ``make
+       release`` refuse ``LAYOUT`` and take ``LAYOUTS`` (both by
+       default, or one).
+     - ``make slim_signoff`` stops at once
+   * - D7
+     - Both layouts' sign-offs with both spare trials side by side
+       would run 28 threads on 15 cores and about 50 GB at the routers'
+       peaks, the mix that ran out of memory in run F1.
+     - serious
+     - The flows run side by side; the sign-off runs go one after the
+       other, each with at most one trial, trial sign-off or set of own
+       checks beside it.
+     - The release run's log and time
+   * - D8
+     - ``make early`` and ``make ir_liberty`` judged the derivative with
+       the product's configurations, and the targets needed a placed
+       database, too slow for CI.
+     - moderate
+     - Early runs per layout, ``ir_liberty`` refuses the derivative,
+       ``make targets_floorplan`` needs the power grid alone, and CI has
+       the derivative's steps.
+     - CI's derivative step
+   * - D9
+     - The far-leaf step, applied to the divided clocks, puts one driver
+       at the centroid of far leaves in both strips (inside the SRAM
+       row), drives the whole distance with one wire, sizes its chain
+       before the SRAM clock buffers join, and balances means alone.
+     - moderate
+     - Split trees for clk_core's east sinks and clk_quarter's north
+       sinks, each on its own driver with chain stages spread along the
+       way; the far-leaf step stays for what the split trees leave; the
+       clock report judges every crossing class on the tree database.
+     - ``make slim_clock_report_cts`` (runs L4 and L5)
+   * - D10
+     - The clock report judged insertion and in-domain skew only against
+       the limits (350, 420 and 80 ps), so a 68 ps clk_quarter skew
+       passed, and on the tree database it read the final SPEF.
+     - moderate
+     - The report fails over the design targets (320 and 390 ps, 60 ps)
+       too, and ``make clock_report_cts`` times the tree database on
+       placement estimates.
+     - Seen failing at 324.0 ps of clk_core insertion on run L4's tree
+   * - D11
+     - The AHB pins lie at x = 41 to 86 um, under the west region, so
+       "the AHB slave in the south strip beside its pins" cannot both
+       hold, and nothing in the flow placed it.
+     - moderate
+     - The pins stay, as in the product's order. The placer puts the AHB
+       slave at the west end of the south strip and the adaptation in the
+       strip by itself; no fence is used. The region report fails a
+       region over the 0.60 placement density.
+     - ``make slim_region_report`` on run L1
+   * - D12
+     - The derivative's hand-off folder lay inside ``handoff/``, so an
+       integrator copying it would get two LEF macros ``curlew_pimc`` of
+       different sizes.
+     - minor
+     - The derivative's set is in ``handoff_slim/``; the integration
+       guide says that the two sets are never read together.
+     - ``[[rebuilt]]`` of ``curlew_pimc_slim``
+   * - D13
+     - The product's faults followed ``LAYOUT`` from the environment, so
+       a shell set up for the derivative planted them in its database
+       while the checks read the product's.
+     - minor
+     - The product's faults and checks name ``LAYOUT=product``; the
+       derivative's name ``LAYOUT=slim``.
+     - ``faults`` in each configuration
+   * - D14
+     - Nothing held the digest of release 2.0's final DEF, and ``make
+       release`` deletes the clone that built it, so "byte-equal to R5"
+       had no reference.
+     - moderate
+     - The digest of run F1's final DEF, which R5 equals, is committed
+       with a make target that compares the product's DEF with it.
+     - ``make product_def_check`` in ``make signoff``; seen failing on
+       a changed DEF
+   * - D15
+     - The derivative's settings in ``flow/config.tcl`` invalidated
+       every product stage, and its configuration copied the standard
+       one with nothing holding the two together.
+     - minor
+     - The derivative's settings are in ``flow/layout_slim.tcl``, which
+       only its stages read; ``scripts/check_grades.py`` holds the
+       derivative's configuration to the standard one's modes, design
+       file and settings.
+     - ``make grades``

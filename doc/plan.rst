@@ -954,6 +954,149 @@ spare inventory for both grades, and functional Liberty at SS and FF and
 a functional SDC for each grade (Curlew-PIMC integration guide, Fast
 grade).
 
+Slim derivative
+---------------
+
+From release 2.1 the block is also delivered as the slim derivative,
+for a chip that places four instances in a row along the DFE in slots
+twice as wide as they are high. It is release 2.0's synthesized
+netlist, byte for byte, laid out in a 2:1 outline and signed off in the
+standard grade. The function, the ports, the software settings and the
+constraints are the product's. The derivative's outline replaces the
+3:2 rectangle for the derivative alone; every other target of this
+specification holds as written. The product's layout stays release
+2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product
+     - Slim derivative
+   * - Sign-off configuration
+     - ``curlew_pimc``, ``curlew_pimc_fast``
+     - ``curlew_pimc_slim`` (standard grade)
+   * - Die (um)
+     - 227.772 x 151.740 (34,562 um2)
+     - 262.440 x 131.220 (34,437 um2)
+   * - Core (um), sites by rows
+     - 223.452 x 147.420, 4,138 by 546
+     - 258.120 x 126.900, 4,780 by 470
+   * - Starting utilization, scan flops and taps included
+     - 52.24 %
+     - 52.50 %
+   * - SRAM field
+     - two rows, x = 116.73 to 211.61 um
+     - one row, x = 103.96 to 246.28 um, y = 23.52 to 107.52 um
+   * - Build folder, hand-off folder
+     - ``build/flow``, ``handoff/``
+     - ``build/slim/flow``, ``handoff_slim/``
+
+The die keeps the 2.16 um margin and stays within the product's area
+bound of 34,563 um2. A 2:1 die of the product's core area would need
+34,628 um2, so the derivative's core is smaller (32,755 um2) and starts
+at 52.50 %.
+
+The core is 126.9 um high, so the product's two macro rows (84 um of
+basis windows over 42 um of output windows) do not stack. The eight
+SRAMs form one row 84 um high: the four basis windows as two facing
+pairs, and the four output windows stacked two high as a third facing
+pair, the west column mirrored so that all four face one channel. Each
+pair shares a 14 um channel and the pairs abut back to back, so the row
+is 3 x (2 x 16.72 + 14) = 142.32 um wide and ends at the 14 um east
+strip. The row leaves a south strip of 21.36 um and a north strip of
+21.54 um, each less its 2 um halo. The register files stand in the
+west region between the half-band and the FIR, east edge at x = 72.99
+um, with 31 um (12 % of the core width) left for the FIR between them
+and the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Rows at the first placement (um2)
+     - Holds
+   * - West
+     - x = 2.16 to 101.96, full height
+     - 11,862
+     - NCO, expansion, half-band, delay, FIR, Tx ingress, stage 1
+   * - North strip
+     - y = 109.5 to 129.1 over the row
+     - 2,847
+     - Rx path, part of the FIR
+   * - South strip
+     - y = 2.2 to 21.5 under the row
+     - 2,811
+     - adaptation, window writes, decode return, AHB slave (west end)
+   * - Channels
+     - three, 14 um wide, 84 um high
+     - in the field's 2,633
+     - FIR and adaptation logic beside the SRAM pins
+   * - East strip
+     - x = 248.3 to 260.3
+     - 1,522
+     - through-bus stage 2
+
+The AHB pins lie at x = 41 to 86 um on the south edge, west of the
+row, so the AHB slave is placed at the west end of the south strip
+beside its pins, and the adaptation fills the south strip. No region is
+fenced: the placer keeps every region within the 0.60 placement
+density, and the region report holds it there at the first placement.
+
+Pins keep the product's edges and order by interface, on M4 for the
+west and east edges and M5 for the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Span (um)
+   * - West
+     - ``dl_in`` (264), then ``tx_*`` (66)
+     - y = 5 to 70.61, y = 75.61 to 126.22
+   * - North
+     - ``rx_in_*`` (65), ``rx_out_*`` (65)
+     - x = 5 to 126.22, x = 136.22 to 257.44
+   * - East
+     - ``dl_out`` (264)
+     - y = 5 to 126.22
+   * - South
+     - test and scan (34), AHB (95), clocks, ``align_pulse`` and
+       ``rst_n`` (5), decode return (66)
+     - x = 5 to 39.37, 41.37 to 85.96, 87.96 to 103.96, 105.96 to 257.44
+
+The through-bus runs about 257 um on M6 from stage 1 at the west edge
+to stage 2 at the east edge, about 70 ps of unrepeated wire against the
+941 ps period, with repeaters in the west region, the channels and the
+east strip.
+
+The clock tree follows the product's (Clock tree) with three changes
+for the outline. The through-bus stage 2 registers east of the row get
+a clk_core tree of their own, hung on a chain from the main tree's
+root, so that the main tree is built over the west region alone. The
+far-leaf step that moves leaves more than 80 um from their parent onto
+a branch of their own serves clk_half and clk_quarter as well, whose
+sinks lie in both strips across the row. The domain means are balanced
+within 12 ps, half a balance buffer. Insertion, skew within each domain
+and skew at the six crossing classes are judged on the first tree
+database at SS and FF against the design targets (320 and 390 ps, 60
+ps).
+
+Spare clusters follow a 10 by 5 grid, the product's cell pitch of about
+25 um. The floorplan targets of the derivative are its own: one SRAM
+row with the output windows stacked, the row from x = 104 to 246 um,
+the register files west of it, ``rx_in`` west and ``rx_out`` east of
+the die's middle (x = 131.22 um), aspect 2:1 within 0.01 and the area
+bound. The rest (pin edges and layers, orientations, keep-outs, taps,
+chains, starting utilization) are the product's.
+
+The integrator gets a hand-off set of its own in ``handoff_slim/``,
+every file named ``curlew_pimc_slim*`` (Curlew-PIMC integration guide,
+Slim derivative). Both sets describe a cell ``curlew_pimc``, so the two
+are never read together.
+
 RTL freeze
 ----------
 

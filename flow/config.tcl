@@ -114,6 +114,11 @@ set clock_wire_layer M5
 # Clock tree
 # Domains whose far leaves, over 80 um from their parent buffer, get a branch of their own from the tree root
 set far_leaf_clocks {clk_core}
+# Sink groups that get a tree of their own, as clock and side of the SRAM field (none: one tree a domain)
+set clock_splits {}
+# A domain's mean arrival is balanced to within this of the latest domain's, taken again every round
+set balance_tolerance_ps 8.0
+set balance_fixed_target 0
 
 # Hold repair cells
 # The HB delay cells, which the synthesis list bars with every *xp* cell, cut the tree-stage hold repair of run

@@ -80,10 +80,62 @@ foreach {name master input output} [list clk_core_root_a INVx4$cell_suffix $port
 puts "clk_core_tree drives [llength $core_loads] sinks"
 detailed_placement
 
+# Split sink groups off before the trees are built
+# In the slim derivative the through-bus stage 2 registers at the east edge stretch clk_core's sink box over the die's
+# whole width, and the tree builder put its root in an SRAM channel 40 um east of the logic it feeds (run L2: 293 to
+# 321 ps in the west, 349 to 368 ps at the east edge). clk_quarter's sinks lie in both strips, north and south of the
+# SRAM row. Each group in clock_splits gets a tree of its own, hung on the port net until the trees exist and then on
+# a chain from its domain's root. The product keeps one tree a domain (no splits).
+set split_nets {}
+set splits {}
+if {[llength $clock_splits]} {
+    set field_x1 0
+    set field_y1 0
+    foreach inst [block_instances] {
+        if {[string match fakeram_* [[$inst getMaster] getName]]} {
+            set field_x1 [expr {max($field_x1, [[$inst getBBox] xMax])}]
+            set field_y1 [expr {max($field_y1, [[$inst getBBox] yMax])}]
+        }
+    }
+}
+foreach {clock side} $clock_splits {
+    progress "$side sinks of $clock"
+    set tree_net [$block findNet [expr {$clock eq "clk_core" ? "clk_core_tree" : $clock}]]
+    set group_net [odb::dbNet_create $block ${clock}_$side]
+    $group_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$tree_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {($side eq "east" && $x <= $field_x1) || ($side eq "north" && $y <= $field_y1)} continue
+        $iterm disconnect
+        $iterm connect $group_net
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} {
+        error "clock split: no $clock sink $side of the SRAM field"
+    }
+    set drive [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_${side}_drive]
+    [$drive findITerm A] connect $port_net
+    [$drive findITerm Y] connect $group_net
+    $drive setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $drive setPlacementStatus PLACED
+    lappend split_nets ${clock}_$side
+    lappend splits $clock $side $drive $group_net
+    puts "${clock}_$side drives $count sinks $side of the SRAM field"
+}
+if {[llength $splits]} {
+    detailed_placement
+}
+
 # Build the trees
 # Listing the nets keeps the port net free of buffers, and leaves each gated tree to be balanced by its root.
 progress "clock_tree_synthesis"
-clock_tree_synthesis -clk_nets [list clk_core_tree clk_half clk_quarter hclk_tree] \
+clock_tree_synthesis -clk_nets [concat [list clk_core_tree clk_half clk_quarter hclk_tree] $split_nets] \
     -buf_list $clock_buffers -root_buf BUFx12$cell_suffix -sink_clustering_enable \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
@@ -131,6 +183,35 @@ foreach net [$block getNets] {
     }
 }
 puts "$moved registers moved off branch nets"
+
+# Hang each split tree on its domain's start
+# A split tree hangs on the port net (clk_core) or on its divider gate's output, beside the main tree's own start,
+# through one stage there. Hung on the main tree's root buffer instead, the east registers of clk_core came 44 ps
+# after the rest (run L3). The chain is sized once the domains are balanced.
+set split_chains {}
+foreach {clock side drive group_net} $splits {
+    if {$clock eq "clk_core"} {
+        set source_net $port_net
+        set source [$block findInst clk_core_root_a]
+    } else {
+        set source [$block findInst [lindex $divider_gates [lsearch {clk_half clk_quarter} $clock]]]
+        set source_net [[$source findITerm GCLK] getNet]
+    }
+    set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_${side}_chain_0]
+    set stage_net [odb::dbNet_create $block ${clock}_${side}_link_0]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $source_net
+    [$stage findITerm Y] connect $stage_net
+    [$drive findITerm A] disconnect
+    [$drive findITerm A] connect $stage_net
+    lassign [$source getLocation] source_x source_y
+    $stage setLocation [expr {$source_x + 540}] [expr {$source_y + 540}]
+    $stage setPlacementStatus PLACED
+    lappend split_chains $clock $side $drive $group_net [list $stage] $source_x $source_y
+}
+if {[llength $split_chains]} {
+    detailed_placement
+}
 
 # Give the far leaves of a domain a branch of their own
 # The tree builder hung the leaf buffers of the through-bus stage 2 registers at the east edge on level-5 buffers
@@ -321,12 +402,14 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     foreach clock {clk_core clk_half clk_quarter} {
         dict set means $clock [mean_clock_arrival $clock $slow_corner]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {!$balance_fixed_target || $round == 0} {
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     puts [format "balance round %d: clk_core %.1f, clk_half %.1f, clk_quarter %.1f ps" $round \
               [dict get $means clk_core] [dict get $means clk_half] [dict get $means clk_quarter]]
     set added 0
     dict for {clock mean} $means {
-        if {$mean > $latest - 8.0} continue
+        if {$mean > $latest - $balance_tolerance_ps} continue
         lassign [dict get $root_stages $clock] input_net load_iterm x y
         set stage [insert_root_stage $input_net $load_iterm BUFx8$cell_suffix ${clock}_balance_$round $x $y]
         dict set root_stages $clock [list [[$stage findITerm Y] getNet] $load_iterm $x [expr {$y + 270 * 2}]]
@@ -338,6 +421,53 @@ for {set round 0} {$round < $balance_limit} {incr round} {
 }
 if {$round == $balance_limit} {
     error "domain balance: not within half a stage after $balance_limit rounds"
+}
+
+# Size the chains of the split trees
+# Stages are added while a group comes more than 10 ps before the rest of its domain. They are spread evenly from the
+# start towards the group's driver, so that no stage drives the whole distance and the start's net stays short.
+foreach {clock side drive group_net stages source_x source_y} $split_chains {
+    progress "$side branch of $clock"
+    lassign [$drive getLocation] group_x group_y
+    set group_nets [concat [list ${clock}_$side] [lmap leaf [leaf_buffers $group_net] {[[$leaf findITerm Y] getNet] getName}]]
+    while 1 {
+        estimate_parasitics -placement
+        set group_times {}
+        set other_times {}
+        dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+            set time [sta::time_sta_ui [dict get $by_corner $slow_corner]]
+            if {[[[sta::sta_to_db_pin $pin] getNet] getName] in $group_nets} {
+                lappend group_times $time
+            } else {
+                lappend other_times $time
+            }
+        }
+        set group_mean [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}]
+        set other_mean [expr {[tcl::mathop::+ {*}$other_times] / [llength $other_times]}]
+        puts [format "%s %s chain of %d: %d registers %.1f ps, %d others %.1f ps (%.1f to %.1f)" $clock $side \
+                  [llength $stages] [llength $group_times] $group_mean [llength $other_times] $other_mean \
+                  [tcl::mathfunc::min {*}$other_times] [tcl::mathfunc::max {*}$other_times]]
+        if {$group_mean > $other_mean - 10.0} break
+        if {[llength $stages] >= 8} {
+            error "$side branch of $clock: still [format %.1f [expr {$other_mean - $group_mean}]] ps early after 8 stages"
+        }
+        set last [lindex $stages end]
+        set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_${side}_chain_[llength $stages]]
+        set stage_net [odb::dbNet_create $block ${clock}_${side}_link_[llength $stages]]
+        $stage_net setSigType CLOCK
+        [$stage findITerm A] connect [[$last findITerm Y] getNet]
+        [$stage findITerm Y] connect $stage_net
+        [$drive findITerm A] disconnect
+        [$drive findITerm A] connect $stage_net
+        lappend stages $stage
+        set count [llength $stages]
+        foreach link $stages step [lrange {0 1 2 3 4 5 6 7} 0 [expr {$count - 1}]] {
+            $link setPlacementStatus PLACED
+            $link setLocation [expr {$source_x + 540 + ($group_x - $source_x) * $step / $count}] \
+                [expr {$source_y + 540 + ($group_y - $source_y) * $step / $count}]
+        }
+        detailed_placement
+    }
 }
 
 # Legalize the tree

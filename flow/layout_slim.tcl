@@ -19,8 +19,17 @@ set field_span_um {104 246}
 set rx_split middle
 
 # Clock tree
-# clk_half and clk_quarter span the SRAM row as well as clk_core.
+# clk_half and clk_quarter span the SRAM row as well as clk_core. The through-bus stage 2 registers east of the row and
+# the clk_quarter registers north of it get trees of their own, so that each main tree stays compact (run L4: clk_core
+# 272 to 324 ps and clk_quarter 294 to 350 ps at SS with the east split alone; run L5 sized the chains before the
+# domain balance, which then moved the main trees alone and left the north group 40 ps early). One balance buffer moves a domain
+# by about 23 ps, and with the latest mean taken again every round the domains overtook each other for eight rounds
+# (runs L2, L3), so each domain is brought to within 10 ps, under half a buffer, of the first round's latest mean. At
+# 12 ps clk_core stayed 12 ps under the target and its crossing pairs into clk_half reached -57.7 ps (run L6).
 set far_leaf_clocks {clk_core clk_half clk_quarter}
+set clock_splits {clk_core east clk_quarter north}
+set balance_tolerance_ps 10.0
+set balance_fixed_target 1
 
 # Spare cells
 # Same cell pitch as the product's 9 x 6 grid, about 25 um

@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 STANDARD_JSON = os.environ.get("STANDARD_JSON", "design.json")
 FAST_JSON = os.environ.get("FAST_JSON", "design_fast.json")
@@ -13,6 +14,8 @@ GRADE_SDC = {
     "fast": os.environ.get("FAST_GRADE_SDC", "constraints/curlew_pimc_grade_fast.sdc"),
 }
 CONFIGS = {"standard": "signoff/curlew_pimc.toml", "fast": "signoff/curlew_pimc_fast.toml"}
+SLIM_CONFIG = os.environ.get("SLIM_CONFIG", "signoff/curlew_pimc_slim.toml")
+SLIM_ECO_CONFIG = os.environ.get("SLIM_ECO_CONFIG", "signoff/curlew_pimc_slim_eco.toml")
 
 passed = 0
 failed = 0
@@ -101,7 +104,37 @@ try:
         design_file = STANDARD_JSON if grade == "standard" else FAST_JSON
         ok = f'design = "{os.path.basename(design_file)}"' in text
         judge(ok, f"{grade} configuration design file", f"{path} names {os.path.basename(design_file)}" if ok else f"{path} names another design file")
-except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
+    # The slim derivative's configurations are the standard grade's, with their own layout
+    def read_config(path):
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+        goals = {}
+        for name in config["include"]:
+            if name.endswith("_common.toml"):
+                with open(name, "rb") as handle:
+                    goals.update({goal["figure"]: goal for goal in tomllib.load(handle).get("goal", [])})
+        goals.update({goal["figure"]: goal for goal in config.get("goal", [])})
+        return config, goals
+
+    standard, standard_goals = read_config(CONFIGS["standard"])
+    for path in (SLIM_CONFIG, SLIM_ECO_CONFIG):
+        slim, slim_goals = read_config(path)
+        for key in ("design", "patience", "mode"):
+            judge(slim.get(key) == standard.get(key), f"{os.path.basename(path)} {key}",
+                  "as in the standard grade's configuration" if slim.get(key) == standard.get(key) else f"{slim.get(key)} against {standard.get(key)}")
+        wanted = ["signoff/curlew_pimc_slim.limits.toml", "signoff/curlew_pimc_design.toml"]
+        ok = slim["include"][:2] == wanted
+        judge(ok, f"{os.path.basename(path)} includes", "the derivative's limits and the design settings" if ok else f"includes {slim['include']}")
+        ok = slim_goals == standard_goals
+        judge(ok, f"{os.path.basename(path)} goals", ", ".join(f"{name} {goal.get('max')}" for name, goal in sorted(slim_goals.items())) if ok
+              else f"{sorted(slim_goals.items())} against {sorted(standard_goals.items())}")
+        ok = all(value.startswith("build/slim/") for value in slim["files"].values())
+        judge(ok, f"{os.path.basename(path)} files", "in build/slim" if ok else f"{slim['files']}")
+    faults = SLIM_CONFIG, "signoff/curlew_pimc_faults.toml"
+    with open(SLIM_CONFIG, "rb") as handle:
+        ok = faults[1] in tomllib.load(handle)["include"]
+    judge(ok, "derivative faults", f"{SLIM_CONFIG} includes {faults[1]}" if ok else f"{SLIM_CONFIG} lacks {faults[1]}")
+except (OSError, ValueError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
     judge(False, "inputs", str(error))
 
 print(f"{'PASS' if failed == 0 else 'FAIL'} check_grades: {passed} passed, {failed} failed")

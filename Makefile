@@ -53,7 +53,7 @@ FUNC_SDC := constraints/curlew_pimc_func.sdc
 SHIFT_SDC := constraints/curlew_pimc_shift.sdc
 GRADE_SDCS := constraints/curlew_pimc_grade_standard.sdc constraints/curlew_pimc_grade_fast.sdc
 
-.PHONY: own_checks clock_report_cts region_report targets_floorplan product_def_check grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
+.PHONY: own_checks grade_timing clock_report_cts region_report targets_floorplan product_def_check grades synth floorplan pdn scan place place_shift cts cts_hold cts_shift route func_eco func_hold shift_eco final gds views handoff views_check release clock_report targets targets_final spares ir_liberty scan_shift early model bench fourstate eco_trial eco_signoff signoff clean_flow FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
@@ -327,6 +327,11 @@ region_report: $(FLOW)/place_shift.odb
 	    --def $(FLOW)/reports/place_shift.def > $(FLOW)/reports/place_shift_repair_buffers.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/reports/place_shift.def $(FLOW)/reports/place_shift.png
 
+# Setup at SS of the final layout in the fast grade's clocks, in one session: a figure for the slim derivative, which
+# is signed off in the standard grade alone
+grade_timing: $(FLOW)/final.odb
+	GRADE=fast $(OPENROAD) -log $(FLOW)/grade_timing_fast.log scripts/grade_timing.tcl
+
 # Floorplan targets on the power grid's database alone, without placement
 targets_floorplan: $(FLOW)/pdn.odb
 	CHECK_DB=$(FLOW)/pdn.odb $(OPENROAD) -log $(FLOW)/targets_pdn.log scripts/check_targets.tcl
@@ -432,7 +437,7 @@ own_checks:
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) targets targets_final || status=1; \
-	if [ "$(LAYOUT)" = product ]; then $(MAKE) product_def_check || status=1; fi; \
+	if [ "$(LAYOUT)" = product ]; then $(MAKE) product_def_check || status=1; else $(MAKE) grade_timing || status=1; fi; \
 	echo "make own_checks ($(LAYOUT)): exit $$status"; \
 	exit $$status
 

@@ -1073,16 +1073,19 @@ to stage 2 at the east edge, about 70 ps of unrepeated wire against the
 east strip.
 
 The clock tree follows the product's (Clock tree) with three changes
-for the outline. The through-bus stage 2 registers east of the row get
-a clk_core tree of their own, hung on a chain from the main tree's
-root, so that the main tree is built over the west region alone. The
-far-leaf step that moves leaves more than 80 um from their parent onto
-a branch of their own serves clk_half and clk_quarter as well, whose
-sinks lie in both strips across the row. The domain means are balanced
-within 12 ps, half a balance buffer. Insertion, skew within each domain
-and skew at the six crossing classes are judged on the first tree
-database at SS and FF against the design targets (320 and 390 ps, 60
-ps).
+for the outline. The through-bus stage 2 registers east of the row and
+the clk_quarter registers north of it get trees of their own, so that
+the main clk_core tree covers the west region and the main clk_quarter
+tree the south strip and the west. Each split tree starts where its
+domain's main tree starts (the ``clk_core`` port net, or the divider
+gate's output) through a chain of BUFx12 stages spread towards it,
+sized after the domains are balanced so that the group arrives within
+10 ps of the rest of its domain. The far-leaf step, which moves leaves
+more than 80 um from their parent onto a branch of their own, serves
+every domain. The domain balance brings each mean to within 10 ps of
+the first round's latest mean. Insertion, skew within each domain and
+skew at the six crossing classes are judged on the tree database at SS
+and FF against the design targets (320 and 390 ps, 60 ps).
 
 Spare clusters follow a 10 by 5 grid, the product's cell pitch of about
 25 um. The floorplan targets of the derivative are its own: one SRAM

@@ -73,7 +73,7 @@ if {[llength $basis_macros] != 4 || [llength $output_macros] != 4 || [llength $d
 # Kit SRAM pins sit on the west edge, so the west macro of each pair is mirrored (MY) to face the channel.
 # With two rows (product) the output windows form a row of two pairs north of the basis pairs. With one row (slim)
 # the output windows stand two high as a third pair east of the basis pairs, O0 over O1 west of the channel and O2
-# over O3 east of it, so that the row is as high as a basis window.
+# over O3 east of it, so that the row is about as high as a basis window.
 set sram_width 16.72
 set basis_height 84.0
 set output_height 42.0
@@ -106,7 +106,7 @@ if {$field_rows == 2} {
     lassign $output_macros o0 o1 o2 o3
     set stack_x [expr {$field_x0 + 2 * $pair_width}]
     place_pair_row [list $o1 $o3] $basis_y $stack_x
-    place_pair_row [list $o0 $o2] [expr {$basis_y + $output_height}] $stack_x
+    place_pair_row [list $o0 $o2] [expr {$basis_y + $output_height + $output_stack_gap}] $stack_x
 }
 
 # Stack the register files west of the field, pins east towards the FIR

@@ -17,6 +17,9 @@ set aspect_ratio 2.0
 set field_rows 1
 set field_span_um {104 246}
 set rx_split middle
+# The stacked output windows stand 0.54 um apart: abutted, the upper one's rdata[0] pin at its south edge broke the M4
+# spacing to the lower one's obstruction (run L8, two violations left by the detailed router).
+set output_stack_gap 0.54
 
 # Clock tree
 # clk_half and clk_quarter span the SRAM row as well as clk_core. The through-bus stage 2 registers east of the row and

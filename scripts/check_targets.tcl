@@ -140,11 +140,11 @@ if {$field_rows == 2} {
             }
             lassign [macro_box [lindex $column 0]] - low_y0 - low_y1
             lassign [macro_box [lindex $column 1]] - high_y0 - high_y1
-            if {abs($low_y0 - $row_y0) > 0.01 || $high_y0 < $low_y1 - 0.01 || $high_y1 > $row_y1 + 0.01} {
+            if {abs($low_y0 - $row_y0) > 0.01 || $high_y0 < $low_y1 - 0.01 || $high_y1 > $row_y1 + $output_stack_gap + 0.01} {
                 set stacked 0
             }
         }
-        judge $stacked "output windows stacked" "[llength $columns] columns, each two high within the row at y [format %.2f $row_y0] to [format %.2f $row_y1] um"
+        judge $stacked "output windows stacked" "[llength $columns] columns, each two high within the row at y [format %.2f $row_y0] to [format %.2f [expr {$row_y1 + $output_stack_gap}]] um"
         if {$stacked} {
             foreach west [lindex $column_macros 0] east [lindex $column_macros 1] {
                 judge_pair $west $east

@@ -115,10 +115,11 @@ close $handle
 puts "region_report: wrote $out_dir/${stem}_regions.txt"
 
 # Hold every region to the placement density
+set density_max [setting REGION_DENSITY_MAX $place_density]
 foreach {name region} $regions {
     if {$row_area($name) <= 0} continue
     set density [expr {$cell_area($name) / $row_area($name)}]
-    judge [expr {$density <= $place_density}] "$name region density" [format "%.1f %% (at most %.0f %%)" [expr {100.0 * $density}] [expr {100.0 * $place_density}]]
+    judge [expr {$density <= $density_max}] "$name region density" [format "%.1f %% (at most %.0f %%)" [expr {100.0 * $density}] [expr {100.0 * $density_max}]]
 }
 
 # Write the placement as DEF and netlist for the layout picture and the repair buffer census

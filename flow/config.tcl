@@ -148,6 +148,8 @@ set spare_pins_per_tie 8
 set spare_grid {9 6}
 set spare_grid_min_cells 40
 set spare_place_reach_um 20.0
+# Clusters are placed ahead of repair_design, whose buffers then stand where the logic already is
+set spares_after_repair 0
 set spare_reach_um 25.0
 
 # Layout

@@ -37,14 +37,23 @@ foreach {cell port} [concat $tie_low $tie_high] {
 }
 
 # Insert the spare cell clusters where the logic has settled
-progress "spare cells"
-source flow/spares.tcl
+if {!$spares_after_repair} {
+    progress "spare cells"
+    source flow/spares.tcl
+}
 
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 progress "repair_design"
 repair_design
+
+# Insert the spare cell clusters with the repair buffers in place
+if {$spares_after_repair} {
+    progress "spare cells"
+    source flow/spares.tcl
+    estimate_parasitics -placement
+}
 
 # Repair setup on the base flavour by sizing and buffering
 # Placement alone left the rotator's flops at x1 drive with 195 ps of slew into their adders.

@@ -128,6 +128,34 @@ proc reroute_nets {touched_nets label} {
     }
     set violations [detailed_route_num_drvs]
     puts "$label: $violations DRC violations after detailed route"
+
+    # Route the nets of each violation again, at most twice
+    # The slim derivative's shift ECO left one M2 spacing violation between a new hold buffer's net and its
+    # neighbour (run L10); the router had cleared it in the full route.
+    for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+        set handle [open $report_dir/${label}_drc.rpt]
+        set report [read $handle]
+        close $handle
+        set nets {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            dict set touched_nets [$net getName] $net
+            lappend nets [$net getName]
+        }
+        if {![llength $nets]} break
+        progress "detailed_route again for [llength [lsort -unique $nets]] nets of $violations violations, round $attempt"
+        detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "$label: $violations DRC violations after routing their nets again"
+    }
     if {$violations > 0} {
         error "the $label route left $violations DRC violations"
     }

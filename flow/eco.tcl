@@ -129,19 +129,46 @@ proc reroute_nets {touched_nets label} {
     set violations [detailed_route_num_drvs]
     puts "$label: $violations DRC violations after detailed route"
 
-    # Route the nets of each violation again, at most twice
+    # Route the nets around each violation again, at most twice
     # The slim derivative's shift ECO left one M2 spacing violation between a new hold buffer's net and its
-    # neighbour (run L10); the router had cleared it in the full route.
+    # neighbour (run L10), and routing those two nets again gave the same wires, so every signal net on a cell
+    # within 2 um of a violation is routed again with them.
     for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
         set handle [open $report_dir/${label}_drc.rpt]
         set report [read $handle]
         close $handle
+        set dbu [$block getDbUnitsPerMicron]
+        set margin [expr {2 * $dbu}]
+        set boxes {}
+        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
+            lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                               [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+        }
         set nets {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            set near 0
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                dict set touched_nets [$net getName] $net
+                lappend nets [$net getName]
+            }
+        }
         foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
             set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ ""} $name]]
-            }
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             set wire [$net getWire]
             if {$wire ne "NULL"} {
@@ -151,7 +178,7 @@ proc reroute_nets {touched_nets label} {
             lappend nets [$net getName]
         }
         if {![llength $nets]} break
-        progress "detailed_route again for [llength [lsort -unique $nets]] nets of $violations violations, round $attempt"
+        progress "detailed_route again for [llength [lsort -unique $nets]] nets around $violations violations, round $attempt"
         detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1
         set violations [detailed_route_num_drvs]
         puts "$label: $violations DRC violations after routing their nets again"

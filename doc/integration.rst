@@ -456,6 +456,88 @@ in its LEF shape on the given edge and layer, and every signal port has
 an arc to a clock pin; it then runs the constraints check for both
 modes and both grades.
 
+Slim derivative
+---------------
+
+The slim derivative is the same block in a 2:1 outline, for a floorplan
+that gives each instance a slot twice as wide as it is high, the four
+in a row along the DFE. It is release 2.0's netlist laid out again and
+signed off in the standard grade (clk_core at 1.0625 GHz). The function,
+the ports and their order along each edge, the registers, the software
+settings, the latency, the port budgets and the constraints are the
+product's, so everything in this guide holds for it except what this
+section gives. It is not sold in the fast grade: its setup at SS in the
+fast grade's clocks is -228.2 ps (run L9), a figure and not a
+sign-off. Figures here are from run L9, the derivative's last complete
+run, which is not its closing layout: its spare clusters miss their
+reach above the SRAM row, and the closing run adds clusters there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Product
+     - Slim derivative
+   * - Die (um), area
+     - 227.772 x 151.740, 34,562.1 um2
+     - 262.440 x 131.220, 34,437.4 um2
+   * - Hand-off folder, file names
+     - ``handoff/``, ``curlew_pimc*``
+     - ``handoff_slim/``, ``curlew_pimc_slim*``
+   * - Mean insertion at SS: clk_core, clk_half, clk_quarter, hclk
+     - 267.6, 266.4, 300.3, 118.2 ps
+     - 258.7, 272.4, 283.1, 122.3 ps
+   * - Power at SS on the bench workload, leakage
+     - 47.7 mW, 2.1 mW
+     - 47.9 mW, 2.1 mW
+   * - Static IR drop at SS
+     - 1.09 % (6.9 mV)
+     - 1.06 % (6.7 mV)
+   * - Scan chain lengths (clk_core, clk_half, clk_quarter, hclk)
+     - 360 and 361, 321 and 322, 375 and 376, 224
+     - 360 and 361, 321 and 322, 375 and 376, 224
+   * - Spare clusters
+     - 47 (705 cells)
+     - 42 (630 cells)
+
+Both sets describe a cell ``curlew_pimc`` with the same pins at other
+places, so read one set or the other, never both, and keep the folders
+apart. The set has the product's files under the derivative's names:
+``curlew_pimc_slim.lef``, ``curlew_pimc_slim_standard_func_SS.lib`` and
+``_FF.lib``, ``curlew_pimc_slim_shift_SS.lib`` and ``_FF.lib``,
+``curlew_pimc_slim_standard_func.sdc``, ``curlew_pimc_slim_shift.sdc``,
+``curlew_pimc_slim_pins.csv`` and ``curlew_pimc_slim_spares.csv``. ``make
+slim_views`` writes them into ``build/slim/flow/views`` and ``make
+slim_handoff`` copies them into ``handoff_slim/``; the configuration
+``curlew_pimc_slim`` compares them with the build.
+
+The pins keep the product's edges, layers and order. Their centres in
+the abstract:
+
+================  =====================  ====  ==================================================
+Edge, layer       Span (um)              Pins  Ports in order
+================  =====================  ====  ==================================================
+West, M4          y 25.212 to 50.460     264   ``dl_in[0]`` to ``dl_in[263]``
+West, M4          y 81.564 to 87.804     66    ``tx_tdata[0]`` to ``[63]``, ``tx_tready``, ``tx_tvalid``
+North, M5         x 120.060 to 126.204   65    ``rx_in_data[0]`` to ``[63]``, ``rx_in_valid``
+North, M5         x 142.812 to 148.956   65    ``rx_out_data[0]`` to ``[63]``, ``rx_out_valid``
+East, M4          y 52.956 to 78.204     264   ``dl_out[0]`` to ``dl_out[263]``
+South, M5         x 34.044 to 37.212     34    ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+South, M5         x 69.756 to 78.780     95    AHB-Lite with ``hclk`` and ``hresetn``, by name
+South, M5         x 103.356 to 103.740   5     ``align_pulse``, ``clk_core``, ``clk_phase``, ``rst_n``
+South, M5         x 131.580 to 137.820   66    ``dec_data[0]`` to ``[63]``, ``dec_ready``, ``dec_valid``
+================  =====================  ====  ==================================================
+
+The power grid has the product's layers, widths and pitches over the
+new core, so the abstract has 25 VDD and 25 VSS vertical M7 pins from
+y = 2.151 to 129.069 um, the pairs repeating every 10.8 um. The port budgets are the same
+figures as the product's and count from the mean register arrival, so
+the timing that your logic sees at each port is the same; the mean
+insertion delays above differ, which matters only where you balance
+your own clock to the block's. The through-bus crosses 262 um instead
+of 228 um and still passes exactly two registers. The spare procedure
+is the product's; the inventory lists the derivative's clusters.
+
 Estimates
 ---------
 

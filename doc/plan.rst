@@ -987,7 +987,8 @@ specification holds as written. The product's layout stays release
      - 52.50 %
    * - SRAM field
      - two rows, x = 116.73 to 211.61 um
-     - one row, x = 103.96 to 246.28 um, y = 23.52 to 107.52 um
+     - one row, x = 103.96 to 246.28 um, y = 23.52 to 107.52 um (108.06
+       um at the output windows)
    * - Build folder, hand-off folder
      - ``build/flow``, ``handoff/``
      - ``build/slim/flow``, ``handoff_slim/``
@@ -1001,11 +1002,14 @@ The core is 126.9 um high, so the product's two macro rows (84 um of
 basis windows over 42 um of output windows) do not stack. The eight
 SRAMs form one row 84 um high: the four basis windows as two facing
 pairs, and the four output windows stacked two high as a third facing
-pair, the west column mirrored so that all four face one channel. Each
-pair shares a 14 um channel and the pairs abut back to back, so the row
-is 3 x (2 x 16.72 + 14) = 142.32 um wide and ends at the 14 um east
-strip. The row leaves a south strip of 21.36 um and a north strip of
-21.54 um, each less its 2 um halo. The register files stand in the
+pair, the west column mirrored so that all four face one channel. The
+stacked windows stand 0.54 um apart, because abutted, the upper one's
+``rdata[0]`` pin at its south edge broke the M4 spacing to the lower
+one (run L8). Each pair shares a 14 um channel and the pairs abut back
+to back, so the row is 3 x (2 x 16.72 + 14) = 142.32 um wide and ends
+at the 14 um east strip. The row leaves a south strip of 21.36 um and a
+north strip of 21.54 um (21.0 um over the output windows), each less
+its 2 um halo. The register files stand in the
 west region between the half-band and the FIR, east edge at x = 72.99
 um, with 31 um (12 % of the core width) left for the FIR between them
 and the row.
@@ -1088,7 +1092,10 @@ skew at the six crossing classes are judged on the tree database at SS
 and FF against the design targets (320 and 390 ps, 60 ps).
 
 Spare clusters follow a 10 by 5 grid, the product's cell pitch of about
-25 um. The floorplan targets of the derivative are its own: one SRAM
+25 um, and are inserted after the placement's slew repair, so that
+their reach covers its repeaters too: inserted ahead of it, as in the
+product, they left through-bus repeaters above the SRAM row 28.4 um
+from the nearest cluster (run L9). The floorplan targets of the derivative are its own: one SRAM
 row with the output windows stacked, the row from x = 104 to 246 um,
 the register files west of it, ``rx_in`` west and ``rx_out`` east of
 the die's middle (x = 131.22 um), aspect 2:1 within 0.01 and the area

@@ -36,6 +36,6 @@ set balance_fixed_target 1
 
 # Spare cells
 # Same cell pitch as the product's 9 x 6 grid, about 25 um. The clusters follow repair_design here, because its
-# through-bus repeaters above the SRAM row stood 28.7 um from the nearest cluster (run L9).
+# through-bus repeaters above the SRAM row stood 28.4 um from the nearest cluster (run L9).
 set spare_grid {10 5}
 set spares_after_repair 1

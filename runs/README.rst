@@ -470,3 +470,107 @@ power per grade: standard / fast).
      - +144.0
      - +8.0
      - ``release-2.0.rst``
+
+Release 2.1 runs
+----------------
+
+From release 2.1 the slim derivative lays the same netlist out in a 2:1
+outline, closed and signed off in the standard grade (Curlew-PIMC
+specification, Slim derivative). Setup is at SS in the standard grade,
+hold at FF, insertion and skew at SS on the run's database (placement
+estimates before routing, extracted wires after), and leakage and power
+at SS from the sign-off's power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Placed cells
+     - SLVT cells (share)
+     - Setup WNS, core and half (ps)
+     - Insertion, SS (ps): core, half, quarter
+     - Worst in-domain skew, crossing (ps)
+     - Record
+   * - L1
+     - c82b2ba, dd8a4fb
+     - first placement: west region 46.2 %, 0 overflow, busiest tile 50.2 %, 3,429 repair buffers
+     - 63,020
+     - 0
+     - +0.3, -21.4
+     - -
+     - -
+     - ``l1-l7-slim-placement-and-tree.rst``
+   * - L2, L3
+     - (uncommitted)
+     - tree: domain balance did not settle (L2); east chain on the root 44 ps late (L3); both stopped
+     - -
+     - -
+     - -
+     - 293 to 368, 239 to 268, 287 to 335 (L2)
+     - -
+     - ``l1-l7-slim-placement-and-tree.rst``
+   * - L4 to L6
+     - (uncommitted)
+     - tree: clk_core over 320 ps (L4), clk_quarter skew 76.4 ps (L5), targets met (L6)
+     - -
+     - 12
+     - +12.3, +6.0 (L6)
+     - 252 to 285, 273 to 310, 275 to 321 (L6)
+     - 46.2, -57.7 (L6)
+     - ``l1-l7-slim-placement-and-tree.rst``
+   * - L7
+     - d750740
+     - tree: every design target met at SS and FF
+     - -
+     - 12
+     - +12.3, +6.2
+     - 274 to 307, 273 to 310, 275 to 321
+     - 46.2, -38.0
+     - ``l1-l7-slim-placement-and-tree.rst``
+   * - L8
+     - d750740
+     - detailed route left 2 M4 spacing violations between the abutted output windows; stopped
+     - 65,525 (global route)
+     - 116
+     - -19.7 (route, half)
+     - -
+     - -
+     - ``l8-l10-slim-closure.rst``
+   * - L9
+     - b203dc7
+     - final: SIGNOFF PASS (30 passed); spare reach 28.4 um against 25 um
+     - 65,707
+     - 140 (0.21 %)
+     - +33.0, +18.6
+     - 268.5 to 300.7, 268.8 to 316.9, 272.4 to 323.0 (tree)
+     - 50.6, -39.6 (tree)
+     - ``l8-l10-slim-closure.rst``
+   * - L10
+     - 5ba6b30 to 0641838
+     - spares after the slew repair (48 clusters, farthest cell 19.4 um at placement); shift ECO run again with wider rerouting; running
+     - -
+     - -
+     - +15.9, -1.6 (route); +15.9, +2.2 (functional ECO)
+     - 268.5 to 300.7, 268.8 to 316.9, 272.5 to 323.5 (tree)
+     - 51.0, -39.6 (tree)
+     - ``l8-l10-slim-closure.rst``
+   * - V1
+     - d750740
+     - the product's flow and views: final DEF byte-equal to R5's, 12 of 12 hand-off files byte-equal
+     - 66,154
+     - 578 (0.88 %)
+     - as F1
+     - as F1
+     - as F1
+     - ``l8-l10-slim-closure.rst``
+   * - CI
+     - b203dc7
+     - fresh clone, empty HOME: 9 passed, 1,045 s with the derivative's flow beside it; derivative's steps 725 s in the background
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``l8-l10-slim-closure.rst``

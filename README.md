@@ -12,6 +12,80 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
+Release 2.1 adds the slim derivative, `curlew_pimc_slim`: release 2.0's
+synthesized netlist, byte for byte, laid out in a 2:1 outline of
+262.44 x 131.22 um for a chip that puts its four instances in a row,
+and signed off in the standard grade with a hand-off set of its own in
+`handoff_slim/` (Curlew-PIMC specification, Slim derivative).
+
+The product (the 3:2 layout of release 2.0, signed off in the standard
+and the fast grade) stays as it is. The derivative is not signed off
+yet. Its last complete run, L9 on commit b203dc7 (the flow in the
+derivative's own build folder, then `signoff run --record` in
+`curlew_pimc_slim`, the clock report and the spare check on its
+layout), ended SIGNOFF PASS (30 passed) and met every clock design
+target at SS and FF, but its spare clusters missed the 25 um reach by
+3.4 um above the SRAM row, where the
+placement's slew repair had put through-bus repeaters after the
+clusters. Run L10 inserts the derivative's clusters after that repair
+and was in its shift-mode ECO when this was written; its sign-off,
+spare trial and own scripts, and the release runs of 2.1 (`make
+release`, both layouts from a clean clone with `--release`), have not
+been run. The derivative's figures below are L9's. The product's
+figures are release 2.0's (run F1, release run R5 on ec91eed). The
+shared scripts were changed for the derivative so that the product's
+path stays as it was: run V1, the product's flow and views on d750740,
+rebuilt release 2.0's final DEF byte for byte (its digest is committed,
+`make product_def_check`) and all twelve hand-off files of both grades,
+and run V2 on 5ba6b30 rebuilt V1's databases through the clock tree
+byte for byte.
+
+| Figure (standard grade) | Product, 2.0 (F1, R5) | Slim derivative, 2.1 (L9) |
+|---|---|---|
+| Configuration, grade | `curlew_pimc` standard (and `curlew_pimc_fast`) | `curlew_pimc_slim`, standard |
+| Die | 227.772 x 151.740 um, 34,562.1 um2, 3:2 | 262.440 x 131.220 um, 34,437.4 um2, 2:1 |
+| Setup WNS, func, SS / TT / FF | +144.0 / +287.8 / +325.7 ps | +18.6 / +255.4 / +308.3 ps |
+| Hold WNS, func, SS / TT / FF | +26.1 / +14.4 / +8.0 ps | +24.1 / +12.9 / +7.2 ps |
+| Setup WNS, shift, SS / TT / FF | +4,993.8 / +5,246.3 / +5,375.0 ps | +4,973.5 / +5,251.6 / +5,394.4 ps |
+| Hold WNS, shift, SS / TT / FF | +26.1 / +14.4 / +8.0 ps | +17.4 / +12.9 / +7.2 ps |
+| Setup WNS at SS in the fast grade's clocks | +15.7 ps, signed off (`curlew_pimc_fast`) | -228.2 (clk_half; clk_core -90.4) ps, a figure (`make slim_grade_timing`) |
+| Insertion min / max, skew, SS: clk_core | 253.6 / 280.1, 26.6 ps | 245.5 / 278.7, 33.2 ps |
+| Insertion min / max, skew, SS: clk_half | 259.8 / 293.5, 33.7 ps | 252.7 / 301.2, 48.5 ps |
+| Insertion min / max, skew, SS: clk_quarter | 284.8 / 322.5, 37.7 ps | 262.6 / 308.9, 46.2 ps |
+| Insertion min / max, skew, SS: hclk | 115.0 / 120.7, 5.7 ps | 117.3 / 125.3, 8.1 ps |
+| Crossing core to half, SS | -28.3 to +9.5 ps | -46.0 to +20.1 ps |
+| Crossing half to quarter, SS | -40.6 to -20.1 ps | -33.7 to +24.7 ps |
+| Crossing core to quarter, SS | -45.2 to -29.6 ps | -25.1 to -11.1 ps |
+| Crossing half to core, SS | -9.0 to +12.4 ps | -2.9 to +11.9 ps |
+| Crossing quarter to half, SS | +13.7 to +48.4 ps | -3.9 to +41.0 ps |
+| Crossing quarter to core, SS | +41.2 to +47.7 ps | +21.7 to +36.6 ps |
+| Crossing core to half, FF | -16.6 to +8.0 ps | -25.9 to +22.3 ps |
+| Crossing half to quarter, FF | -29.1 to -9.9 ps | -27.1 to +17.7 ps |
+| Crossing core to quarter, FF | -31.9 to -20.3 ps | -21.9 to -5.7 ps |
+| Crossing half to core, FF | -1.6 to +11.4 ps | -7.7 to +3.4 ps |
+| Crossing quarter to half, FF | +11.3 to +34.2 ps | +1.3 to +35.4 ps |
+| Crossing quarter to core, FF | +27.0 to +31.6 ps | +18.2 to +28.4 ps |
+| Static IR drop, SS | 1.09 % (6.9 mV) | 1.06 % (6.7 mV) |
+| Power, workload, SS (goal 50.6 mW) | 47.69 mW | 47.91 mW |
+| Leakage, SS | 2.12 mW | 2.09 mW |
+| Placed cells (goal 66,500) | 66,154 | 65,707 |
+| Repair buffers: through-bus, scan enable, resets, high-fanout, data (total) | 800, 92, 22, 2,122, 719 (3,755) | 844, 92, 22, 2,006, 560 (3,524) |
+| Starting utilization, final utilization | 52.24 %, 54.62 % | 52.50 %, 54.80 % |
+| Wire length | 390,427 um | 407,109 um |
+| SLVT share | 0.88 % (578 of 65,791 cells) | 0.21 % (140 of 65,364 cells) |
+
+![Slim derivative, final layout](doc/layout_slim.png)
+
+The picture shows the derivative's layout of run L9, drawn by
+`scripts/layout_picture.py` like the product's below: the SRAMs in one
+row from x = 104 to 246 um, the basis windows as two facing pairs and
+the output windows stacked two high as a third pair, the west region
+with the data path in flow order, the Rx path in the north strip, the
+adaptation and the AHB slave in the south strip, and the through-bus
+stages at the west and east edges.
+
+## Release 2.0, the product
+
 Release 2.0 adds a fast speed grade, clk_core at 1.2288 GHz, signed off
 on the same layout as the standard grade at 1.0625 GHz (Curlew-PIMC
 specification, Speed grades). Its function is release 1.3's cycle for
@@ -93,6 +167,10 @@ buildable from their commits too.
 
 ## Targets and results
 
+This table is the product's. The slim derivative's figures are in the
+table at the top, and its targets, which are the product's apart from
+the outline, are met as given there.
+
 Every figure below is from run F1 (the flow, `signoff run --record` in
 both grades, and the own scripts on its layout) unless the last column
 names another run. Both configurations passed every check that applies:
@@ -154,6 +232,28 @@ target within and between domains, the spare-cell targets and both
 grades' release goals (placed cells, power) are met. Review rows G1 to
 G14 of the fast grade are taken in (G6 and G11 as text, G10 kept with
 its reason).
+
+Closed for release 2.1: the slim derivative's floorplan, placement,
+clock tree and routing from release 2.0's netlist (runs L1 to L9),
+its own floorplan targets, its sign-off configuration with the
+product's design settings and faults, CI's steps for it, and review
+rows D1 to D15. The closing run of the derivative and its sign-off are open (below).
+
+Open for release 2.1:
+
+- The derivative's closing run L10, its sign-off, the spare trial on
+  its layout and that trial's sign-off, and its own scripts; its
+  hand-off set in `handoff_slim/` is L9's until then.
+- The release runs. Release 2.1 needs `make release` from a clean clone
+  of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
+  `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
+  and the own scripts on both layouts, and the product's final DEF
+  equal to release 2.0's. They were not made: the derivative's closing
+  layout came too late for both layouts' runs, about three and a
+  quarter hours one after the other. Until then the
+  derivative is signed off by a working run only, and the product's
+  rebuild is shown on d750740 (run V1) and its databases through the clock tree on 5ba6b30 (run V2),
+byte-equal to V1's.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -263,12 +363,19 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make views` | GDS, abstract LEF, Liberty per mode, grade and corner, self-contained SDC per mode and grade with its port timing, pin table, netlist and SPEF in `build/flow/views` |
 | `make handoff` | copies the hand-off set (abstract, six Liberty views, three SDC files, pin table and spare inventory) from the views into `handoff/`, to be committed |
 | `make views_check` | reads the abstract and each Liberty view back in a fresh OpenROAD session, links them in a wrapper, and compares their pins with the netlist and the pin table (edge, layer and place too); fails on a port without an arc to a clock pin; then times the final layout with each hand-off SDC and fails unless every port's clock and slack equal those under the flow's constraints |
-| `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout |
+| `make clock_report` | insertion delay and skew per domain and crossing class at SS and FF on the final layout, failing over the limits and the design targets |
 | `make scan_shift` | traces the 16 chains in the final netlist and shifts a pattern through them in Icarus |
 | `make targets_final` | the floorplan, scan and SLVT targets on the final database |
-| `make signoff` | every result rebuilt, `signoff run` in the standard and then the fast grade, each compared with its rows of the committed record `runs/signoff.csv`, with the spare-cell trial built beside them (`make eco_trial`), then the trial's sign-off (`make eco_signoff`) beside the spare, views read-back, scan shift, four-state, clock and target scripts; fails if any step fails |
+| `make LAYOUT=slim TARGET`, `make slim_TARGET` | any target below on the slim derivative's layout, in `build/slim/flow` (synthesis is the product's, copied when its content changes) |
+| `make signoff` | every result of both layouts rebuilt (the two flows side by side), then `signoff run` in the standard and the fast grade on the product and in `curlew_pimc_slim` on the derivative, one after the other, each compared with its rows of the committed record `runs/signoff.csv`, each layout's spare-cell trial and its sign-off, and each layout's own checks (`make own_checks`), with at most one of these beside a sign-off; then four-state and the grade check; fails if any step fails. `LAYOUTS=product` or `LAYOUTS=slim` signs off one layout |
+| `make own_checks` | spares, views read-back, scan shift, clock report, targets on the floorplan, placed and final databases, and `make product_def_check` (product) or `make grade_timing` (derivative) |
+| `make product_def_check` | compares the product's final DEF with release 2.0's digest in `runs/release-2.0-final-def.sha256` |
+| `make slim_grade_timing` | the derivative's final layout timed at SS in the fast grade's clocks, a figure (`scripts/grade_timing.tcl`) |
+| `make slim_region_report` | region densities against the placement density, global route overflow, the congestion map, repair buffers by class and the layout picture of the placed database |
+| `make slim_clock_report_cts` | the clock report on the tree database, on placement estimates |
+| `make slim_targets_floorplan` | the floorplan targets on the power grid's database, without placement |
 | `make signoff RECORD=1` | the same, with `signoff run --record` in every configuration, which renews `runs/signoff.csv` after a change that moves the figures; commit the file |
-| `make release` | clones the committed HEAD into `../curlew_pimc_release` and runs `make signoff RELEASE=1` there, which adds `--release` in both grades' configurations: every check, the planted faults that need the layout, and nothing open; the log is `release.log` in the clone |
+| `make release` | clones the committed HEAD into `../curlew_pimc_release` (`RELEASE_DIR`) and runs `make signoff RELEASE=1` there, which adds `--release` in every configuration: every check, the planted faults that need the layout, and nothing open; `LAYOUTS` chooses the layouts, so that the product and the derivative can be two runs of one commit; the log is `release.log` in the clone |
 | `make fourstate` | Icarus four-state reset run of the top |
 | `scripts/hold_by_corner.tcl` | the FF hold slack of every endpoint of a stage database, in a session with the corners given (`HOLD_DB`, `HOLD_SPEF`, `HOLD_MODE`, `HOLD_CORNERS`, `HOLD_OUT`) |
 | `scripts/repair_buffers.py` | repair buffers by net class with their power, from a netlist and the sign-off power table |
@@ -279,7 +386,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make ir_liberty` | the sign-off's power and IR checks on a copy of the configuration without the specification's macro powers, for the drop with Liberty's macro power alone (a figure, not a verdict) |
 | `scripts/route_diff.py` | nets whose pins or wiring differ between two DEFs, and the layers of the new wiring |
 | `make early` | `signoff run --early` on the placed database in both grades |
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check in both grades and the target check, and beside the flow the fast grade's lock, design and bench |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow to the shift-mode placement repair, the early check in both grades and the target check, and beside the flow the fast grade's lock, design and bench and the slim derivative's floorplan, power grid, floorplan targets, scan database and early check (with its lock) |
 
 ## Layout of the repository
 
@@ -291,10 +398,11 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `tests/cases/` | generated test inputs and expected outputs |
 | `tests/genclk_corners/` | minimal case of a generated clock timed with one and with two corners loaded |
 | `constraints/` | SDC for the `func` and `shift` modes, and the two grade files that the functional SDC reads |
-| `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints, and the spare-cell insertion |
+| `flow/` | one script per flow stage, from synthesis to the final database, GDS, views and hand-off constraints, and the spare-cell insertion; `config.tcl` holds the product's settings and `layout_slim.tcl` the derivative's |
 | `eco/` | the function-neutral spare-cell trial and the procedures of a metal-only change |
-| `handoff/` | the generated hand-off set: abstract, Liberty per mode and corner (functional per grade), SDC per mode (functional per grade), pin table, spare-cell inventory; release 1.3's set until 2.0 is released |
+| `handoff/` | the product's generated hand-off set: abstract, Liberty per mode and corner (functional per grade), SDC per mode (functional per grade), pin table, spare-cell inventory |
+| `handoff_slim/` | the slim derivative's hand-off set, every file named `curlew_pimc_slim*`; never read together with `handoff/` |
 | `scripts/` | clock, target, scan shift, four-state, view and hand-off constraint checks, and the layout picture |
-| `signoff/` | sign-off configurations of the block in the standard and the fast grade with the settings they share, of the ECO trial, the locked limits of both grades and the open items |
+| `signoff/` | sign-off configurations of the product in the standard and the fast grade and of the slim derivative, with the settings and faults they share, of both layouts' ECO trials, the locked limits of the grades and the derivative, and the open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |

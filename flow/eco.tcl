@@ -167,15 +167,42 @@ proc reroute_nets {touched_nets label} {
                 lappend nets [$net getName]
             }
         }
+        # In the second round, move the driver of each net of this change that a violation names by two sites,
+        # since in run L10 the same wires came back around a new hold buffer however many nets were routed again
+        set moved_before [instance_states]
         foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {$attempt == 2 && [dict exists $touched_nets [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+                set driver [[$net getFirstOutput] getInst]
+                if {[$driver getPlacementStatus] eq "PLACED" && ![[$driver getMaster] isBlock]} {
+                    lassign [$driver getLocation] x y
+                    $driver setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+                    puts "$label: moved [$driver getName] by two sites"
+                }
+            }
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
             dict set touched_nets [$net getName] $net
             lappend nets [$net getName]
+        }
+        if {$attempt == 2} {
+            detailed_placement
+            dict for {name state} [instance_states] {
+                if {[dict exists $moved_before $name] && [dict get $moved_before $name] eq $state} continue
+                foreach iterm [[$block findInst $name] getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
+                    dict set touched_nets [$net getName] $net
+                    lappend nets [$net getName]
+                }
+            }
         }
         if {![llength $nets]} break
         progress "detailed_route again for [llength [lsort -unique $nets]] nets around $violations violations, round $attempt"

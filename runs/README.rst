@@ -549,7 +549,7 @@ at SS from the sign-off's power check.
      - ``l8-l10-slim-closure.rst``
    * - L10
      - 5ba6b30 to 0641838
-     - spares after the slew repair (48 clusters, farthest cell 19.4 um at placement); shift ECO run again with wider rerouting; running
+     - spares after the slew repair (48 clusters, farthest cell 19.4 um at placement); the shift ECO stops on one M2 spacing violation that three rerouting attempts leave; no final layout
      - -
      - -
      - +15.9, -1.6 (route); +15.9, +2.2 (functional ECO)

@@ -35,11 +35,11 @@ ps, the flow's own stage reports (clk_core, clk_half):
    * - final
      - -
      - +14.6, +0.5
-     - running
+     - not reached
    * - after the flavour swap
      - -
      - +33.0, +18.6 (76 cells)
-     - running
+     - not reached
 
 L8's detailed route left two M4 spacing violations, both at y = 65.52
 um, where the upper output window's ``rdata[0]`` pin at its south edge
@@ -69,8 +69,37 @@ no violation is left.
 L10's tree matched L9's (every design target met on the tree database,
 clk_quarter 272.5 to 323.5 ps, worst crossing -39.6 ps), its detailed
 route was clean, and its functional ECO and hold stages ran as L9's. Its
-shift-mode ECO is being run again with the wider rerouting when this is
-written.
+shift-mode ECO inserted 64 cells (hold buffers on scan paths) and
+rerouted 131 nets, then 67 more around ``u_delay.taps[7]_reg/SI``, which
+had lost its access points, and left one M2 spacing violation (four
+markers at x = 81.47, y = 74.66 um) between ``delay0[2]`` and
+``net17197``, the output of the new ``hold17198``. The router had
+cleared everything in the full route of the same layout. Three
+attempts, each in its own run of the stage, left the marker where it
+was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Result
+   * - route the two named nets again, twice
+     - be3ce4a
+     - the same wires, 4 markers
+   * - route every signal net on the cells within 2 um again (113 nets)
+     - 0641838
+     - 4 markers
+   * - then move the drivers of both nets (``hold17198``, ``_066985_``)
+       by two sites, legalize and route every net of the moved cells
+     - db9680f
+     - 4 markers at the same place
+
+Since moving both drivers changed nothing, the conflict lies at a pin
+of a cell that none of the attempts moved, most likely a load of both
+nets side by side. The next attempt is to read the cells under the
+marker and move or resize that load, or to keep the shift ECO's hold
+buffers off the spot before routing.
 
 V1: the product's flow after the shared changes
 -----------------------------------------------
@@ -95,9 +124,12 @@ the one that shows the whole.
 What was not done
 -----------------
 
-L10's final stage, sign-off, spare trial and own scripts had not run
-when this was written, and neither had the release runs of 2.1, which
-need the derivative's closing layout. On L9 the spare trial stopped at
+L10 has no final layout, so its sign-off, spare trial and own scripts
+were not run, and neither were the release runs of 2.1, which need the
+derivative's closing layout. Each of L10's resumed stages had its
+earlier stages' stamps renewed by hand where only a comment or code
+that does nothing without a violation had changed; the databases were
+the ones those stages had written. On L9 the spare trial stopped at
 its spare check, which failed for the reach as above, so its rerouting
 and sign-off were not run. L9's views read-back, scan shift and targets
 on the final database were not run either. The L10 row of the run table

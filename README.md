@@ -28,10 +28,15 @@ target at SS and FF, but its spare clusters missed the 25 um reach by
 3.4 um above the SRAM row, where the
 placement's slew repair had put through-bus repeaters after the
 clusters. Run L10 inserts the derivative's clusters after that repair
-and was in its shift-mode ECO when this was written; its sign-off,
-spare trial and own scripts, and the release runs of 2.1 (`make
-release`, both layouts from a clean clone with `--release`), have not
-been run. The derivative's figures below are L9's. The product's
+(48 clusters, farthest cell 19.4 um at placement) and met every clock
+design target on its tree, but its shift-mode ECO stops on one M2
+spacing violation (four markers at x = 81.47, y = 74.66 um, between
+`delay0[2]` and a new hold buffer's net) that routing the two nets
+again, routing every net within 2 um again and moving both drivers by
+two sites all left in place. So L10 has no final layout, and its
+sign-off, spare trial and own scripts, and the release runs of 2.1
+(`make release`, both layouts from a clean clone with `--release`),
+have not been run. The derivative's figures below are L9's. The product's
 figures are release 2.0's (run F1, release run R5 on ec91eed). The
 shared scripts were changed for the derivative so that the product's
 path stays as it was: run V1, the product's flow and views on d750740,
@@ -241,9 +246,19 @@ rows D1 to D15. The closing run of the derivative and its sign-off are open (bel
 
 Open for release 2.1:
 
-- The derivative's closing run L10, its sign-off, the spare trial on
-  its layout and that trial's sign-off, and its own scripts; its
-  hand-off set in `handoff_slim/` is L9's until then.
+- The derivative's closing layout. Run L10 stops in the shift-mode ECO
+  on one M2 spacing violation between `delay0[2]` and the net of a hold
+  buffer that the ECO inserts (four markers at x = 81.47, y = 74.66
+  um). `flow/eco.tcl` routes the named nets again, then every signal
+  net within 2 um (113 nets), then moves the two drivers by two sites
+  and routes again; the violation stayed through all three, so it
+  lies at a pin that none of them moved. The next step is to find the
+  cells under the marker and move or resize the load, or to keep the
+  shift ECO's hold buffers off that spot. Until then the derivative has
+  no closing layout: its sign-off, the spare trial on its layout and
+  that trial's sign-off, and its own scripts are open, and its
+  hand-off set in `handoff_slim/` is L9's, whose spare reach misses by
+  3.4 um.
 - The release runs. Release 2.1 needs `make release` from a clean clone
   of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
   `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
@@ -275,6 +290,27 @@ Open, in `signoff/pending` as the project's own row with its figures:
   high-fanout control nets).
 
 Known weaknesses:
+
+- The derivative's setup at SS in the standard grade is met by 18.6 ps
+  (run L9), after the flow's last stage swapped 76 cells to SLVT; the
+  derivative is closed at the standard grade, so in the fast grade's
+  clocks it misses by 228.2 ps (a figure, not a target).
+- The ECO stages' retry after a route violation (`flow/eco.tcl`: route
+  the named nets, then every net within 2 um, then move the drivers)
+  did not clear run L10's violation, so it is shown to run but not to
+  help.
+- Runs L4 to L10 resumed at a later stage with the earlier stages'
+  stamps renewed by hand where only tree settings, a comment or code
+  that does nothing without a route violation had changed; a clean
+  build runs every stage.
+- The congestion map of the region report is the demand of the global
+  route's guides on 5.4 um tiles against the tracks of M2 to M7, since
+  OpenROAD's own congestion heat map is not filled in a batch session.
+- Run V2 showed the product unchanged only through the clock tree; the
+  later shared changes are off or do nothing on the product's path by
+  reading, and the release run shows the whole.
+- CI took 1,045 s with the derivative's flow running beside it on the
+  machine, 155 s under its 20 minutes.
 
 - The fast grade is met by 15.7 ps at SS (run F1), and only after the
   flow's last stage swapped 137 logic cells to SLVT: the routed

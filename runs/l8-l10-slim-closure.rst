@@ -95,11 +95,14 @@ was:
      - db9680f
      - 4 markers at the same place
 
-Since moving both drivers changed nothing, the conflict lies at a pin
-of a cell that none of the attempts moved, most likely a load of both
-nets side by side. The next attempt is to read the cells under the
-marker and move or resize that load, or to keep the shift ECO's hold
-buffers off the spot before routing.
+Since moving both drivers changed nothing, the conflict lies at a load.
+Read on L10's hold-stage database, the marker falls inside
+``_068601_`` (AO221x1 at x = 81.216 to 81.756, y = 74.520 to 74.790
+um), whose neighbouring inputs A1 and A2 carry ``net17197`` and
+``delay0[2]``: the two pins' M2 access wires are too close once the
+ECO routes ``net17197`` anew. The next attempt is to resize that cell
+(AO221x2 has other pin shapes) or move it by a site in the ECO before
+routing, which the retry does not yet do.
 
 V1: the product's flow after the shared changes
 -----------------------------------------------

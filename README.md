@@ -251,10 +251,10 @@ Open for release 2.1:
   buffer that the ECO inserts (four markers at x = 81.47, y = 74.66
   um). `flow/eco.tcl` routes the named nets again, then every signal
   net within 2 um (113 nets), then moves the two drivers by two sites
-  and routes again; the violation stayed through all three, so it
-  lies at a pin that none of them moved. The next step is to find the
-  cells under the marker and move or resize the load, or to keep the
-  shift ECO's hold buffers off that spot. Until then the derivative has
+  and routes again; the violation stayed through all three. It lies
+  inside `_068601_` (AO221x1), whose neighbouring inputs A1 and A2
+  carry the two nets, so the next step is to resize or move that load
+  in the ECO before routing. Until then the derivative has
   no closing layout: its sign-off, the spare trial on its layout and
   that trial's sign-off, and its own scripts are open, and its
   hand-off set in `handoff_slim/` is L9's, whose spare reach misses by

@@ -130,7 +130,7 @@ proc reroute_nets {touched_nets label} {
     puts "$label: $violations DRC violations after detailed route"
 
     # Route the nets around each violation again, at most twice
-    # The slim derivative's shift ECO left one M2 spacing violation between a new hold buffer's net and its
+    # The slim derivative's shift ECO left one M2 spacing violation between a hold buffer's net and its
     # neighbour (run L10), and routing those two nets again gave the same wires, so every signal net on a cell
     # within 2 um of a violation is routed again with them.
     for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
@@ -168,7 +168,7 @@ proc reroute_nets {touched_nets label} {
             }
         }
         # In the second round, move the driver of each net of this change that a violation names by two sites,
-        # since in run L10 the same wires came back around a new hold buffer however many nets were routed again
+        # since in run L10 the same wires came back beside a hold buffer's net however many nets were routed again
         set moved_before [instance_states]
         foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
             set net [$block findNet $name]

@@ -60,7 +60,7 @@ placed before that repair, as in the product, and no logic stood there
 when they were placed. L10 inserts the derivative's clusters after the
 slew repair (48 clusters against 42, farthest cell 19.4 um at
 placement). Its shift-mode ECO then left one M2 spacing violation
-between a new hold buffer's net and its neighbour, and the ECO stages
+between a hold buffer's net and its neighbour, and the ECO stages
 now route the nets of a violation again, at most twice, before they
 stop; L10 was resumed from that stage with the route, functional ECO
 and hold stamps renewed by hand, since the change does nothing where
@@ -73,7 +73,8 @@ shift-mode ECO inserted 64 cells (hold buffers on scan paths) and
 rerouted 131 nets, then 67 more around ``u_delay.taps[7]_reg/SI``, which
 had lost its access points, and left one M2 spacing violation (four
 markers at x = 81.47, y = 74.66 um) between ``delay0[2]`` and
-``net17197``, the output of the new ``hold17198``. The router had
+``net17197``, the output of the hold buffer ``hold17198`` from an
+earlier stage, which the ECO routed anew. The router had
 cleared everything in the full route of the same layout. Three
 attempts, each in its own run of the stage, left the marker where it
 was:

@@ -15,8 +15,8 @@ instances.
 Release 2.1 adds the slim derivative, `curlew_pimc_slim`: release 2.0's
 synthesized netlist, byte for byte, laid out in a 2:1 outline of
 262.44 x 131.22 um for a chip that puts its four instances in a row,
-and signed off in the standard grade with a hand-off set of its own in
-`handoff_slim/` (Curlew-PIMC specification, Slim derivative).
+to be signed off in the standard grade with a hand-off set of its own
+in `handoff_slim/` (Curlew-PIMC specification, Slim derivative).
 
 The product (the 3:2 layout of release 2.0, signed off in the standard
 and the fast grade) stays as it is. The derivative is not signed off
@@ -31,7 +31,8 @@ clusters. Run L10 inserts the derivative's clusters after that repair
 (48 clusters, farthest cell 19.4 um at placement) and met every clock
 design target on its tree, but its shift-mode ECO stops on one M2
 spacing violation (four markers at x = 81.47, y = 74.66 um, between
-`delay0[2]` and a new hold buffer's net) that routing the two nets
+`delay0[2]` and `net17197`, a hold buffer's net that the ECO routes
+anew) that routing the two nets
 again, routing every net within 2 um again and moving both drivers by
 two sites all left in place. So L10 has no final layout, and its
 sign-off, spare trial and own scripts, and the release runs of 2.1
@@ -247,9 +248,9 @@ rows D1 to D15. The closing run of the derivative and its sign-off are open (bel
 Open for release 2.1:
 
 - The derivative's closing layout. Run L10 stops in the shift-mode ECO
-  on one M2 spacing violation between `delay0[2]` and the net of a hold
-  buffer that the ECO inserts (four markers at x = 81.47, y = 74.66
-  um). `flow/eco.tcl` routes the named nets again, then every signal
+  on one M2 spacing violation between `delay0[2]` and `net17197`, the
+  net of a hold buffer that the ECO routes anew (four markers at
+  x = 81.47, y = 74.66 um). `flow/eco.tcl` routes the named nets again, then every signal
   net within 2 um (113 nets), then moves the two drivers by two sites
   and routes again; the violation stayed through all three. It lies
   inside `_068601_` (AO221x1), whose neighbouring inputs A1 and A2

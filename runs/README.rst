@@ -566,8 +566,8 @@ at SS from the sign-off's power check.
      - as F1
      - ``l8-l10-slim-closure.rst``
    * - CI
-     - b203dc7
-     - fresh clone, empty HOME: 9 passed, 1,045 s with the derivative's flow beside it; derivative's steps 725 s in the background
+     - b203dc7, dbc8a03
+     - fresh clone, empty HOME: 9 passed, 1,045 s (with the derivative's flow beside it on the machine) and 1,088 s; the derivative's steps 725 and 755 s in the background
      - -
      - -
      - -

@@ -167,8 +167,9 @@ proc reroute_nets {touched_nets label} {
                 lappend nets [$net getName]
             }
         }
-        # In the second round, move the driver of each net of this change that a violation names by two sites,
-        # since in run L10 the same wires came back beside a hold buffer's net however many nets were routed again
+        # In the second round, move the driver of each net of this change that a violation names by two sites, and
+        # resize the cell under each marker, since in run L10 the same wires came back beside a hold buffer's net
+        # however many nets were routed again, and moving the drivers left the marker inside their common load
         set moved_before [instance_states]
         foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
             set net [$block findNet $name]
@@ -189,6 +190,23 @@ proc reroute_nets {touched_nets label} {
             lappend nets [$net getName]
         }
         if {$attempt == 2} {
+            # Resize the cell under each marker to its next drive, whose pins lie elsewhere
+            foreach area $boxes {
+                lassign $area x0 y0 x1 y1
+                set mx [expr {($x0 + $x1) / 2}]
+                set my [expr {($y0 + $y1) / 2}]
+                foreach inst [$block getInsts] {
+                    set box [$inst getBBox]
+                    if {[$box xMin] > $mx || [$box xMax] < $mx || [$box yMin] > $my || [$box yMax] < $my} continue
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
+                    if {![regexp {^(.*x)(\d+)(_ASAP7_.*)$} [$master getName] -> stem drive tail]} continue
+                    set bigger [[ord::get_db] findMaster $stem[expr {$drive + 1}]$tail]
+                    if {$bigger eq "NULL"} continue
+                    $inst swapMaster $bigger
+                    puts "$label: resized [$inst getName] to [$bigger getName]"
+                }
+            }
             detailed_placement
             dict for {name state} [instance_states] {
                 if {[dict exists $moved_before $name] && [dict get $moved_before $name] eq $state} continue

@@ -254,8 +254,9 @@ Open for release 2.1:
   net within 2 um (113 nets), then moves the two drivers by two sites
   and routes again; the violation stayed through all three. It lies
   inside `_068601_` (AO221x1), whose neighbouring inputs A1 and A2
-  carry the two nets, so the next step is to resize or move that load
-  in the ECO before routing. Until then the derivative has
+  carry the two nets. From 6bbec87 the last attempt also resizes the
+  cell under each marker to its next drive; a run of L10's layout with
+  it (L11) was started last and had not ended when this was written. Until then the derivative has
   no closing layout: its sign-off, the spare trial on its layout and
   that trial's sign-off, and its own scripts are open, and its
   hand-off set in `handoff_slim/` is L9's, whose spare reach misses by

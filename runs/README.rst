@@ -550,7 +550,7 @@ at SS from the sign-off's power check.
    * - L10
      - 5ba6b30 to 0641838
      - spares after the slew repair (48 clusters, farthest cell 19.4 um at placement); the shift ECO stops on one M2 spacing violation that three rerouting attempts leave; no final layout
-       (L11, 6bbec87: the same from the shift ECO on, whose last attempt also resizes the cell under the marker; not ended when this was written)
+       (L11, 6bbec87: the same from the shift ECO on, whose last attempt also resized ``_068601_`` to AO221x2; the marker stayed at the same place)
      - -
      - -
      - +15.9, -1.6 (route); +15.9, +2.2 (functional ECO)

@@ -101,9 +101,14 @@ Read on L10's hold-stage database, the marker falls inside
 ``_068601_`` (AO221x1 at x = 81.216 to 81.756, y = 74.520 to 74.790
 um), whose neighbouring inputs A1 and A2 carry ``net17197`` and
 ``delay0[2]``: the two pins' M2 access wires are too close once the
-ECO routes ``net17197`` anew. The next attempt is to resize that cell
-(AO221x2 has other pin shapes) or move it by a site in the ECO before
-routing, which the retry does not yet do.
+ECO routes ``net17197`` anew. Run L11 (6bbec87) repeated the stage
+with the last attempt also resizing the cell under the marker, and it
+did (``_068601_`` to AO221x2, then legalized), but the marker came back
+at the same place to the nanometre, so neither that cell's pins nor the
+two drivers cause it: the router gives the same wires at that spot
+whatever is routed again. The stage writes no database when it stops,
+so the wires and fixed shapes at the marker could not be read; writing
+the failing database first is the next step.
 
 V1: the product's flow after the shared changes
 -----------------------------------------------

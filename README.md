@@ -255,8 +255,14 @@ Open for release 2.1:
   and routes again; the violation stayed through all three. It lies
   inside `_068601_` (AO221x1), whose neighbouring inputs A1 and A2
   carry the two nets. From 6bbec87 the last attempt also resizes the
-  cell under each marker to its next drive; a run of L10's layout with
-  it (L11) was started last and had not ended when this was written. Until then the derivative has
+  cell under each marker to its next drive, and run L11 (L10's layout
+  from the shift ECO on) did so (`_068601_` to AO221x2): the marker
+  stayed at the same place to the nanometre, so neither that cell's
+  pins nor the two drivers cause it, and the router gives the same
+  wires at that spot whatever is routed again. The next step is to
+  read the wires and fixed shapes at x = 81.47, y = 74.66 um on the
+  failing stage's database, which the stage does not write when it
+  stops, so the stage should first write it. Until then the derivative has
   no closing layout: its sign-off, the spare trial on its layout and
   that trial's sign-off, and its own scripts are open, and its
   hand-off set in `handoff_slim/` is L9's, whose spare reach misses by

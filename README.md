@@ -173,9 +173,9 @@ buildable from their commits too.
 
 ## Targets and results
 
-This table is the product's. The slim derivative's figures are in the
-table at the top, and its targets, which are the product's apart from
-the outline, are met as given there.
+This table is the product's. The slim derivative's figures (run L9)
+are in the table at the top; its targets are the product's apart from
+the outline, and L9 misses the spare reach (28.4 um against 25 um).
 
 Every figure below is from run F1 (the flow, `signoff run --record` in
 both grades, and the own scripts on its layout) unless the last column
@@ -245,24 +245,21 @@ its own floorplan targets, its sign-off configuration with the
 product's design settings and faults, CI's steps for it, and review
 rows D1 to D15. The closing run of the derivative and its sign-off are open (below).
 
-Open for release 2.1:
+Open for release 2.1, each also a row of its own in `signoff/pending`:
 
 - The derivative's closing layout. Run L10 stops in the shift-mode ECO
   on one M2 spacing violation between `delay0[2]` and `net17197`, the
   net of a hold buffer that the ECO routes anew (four markers at
-  x = 81.47, y = 74.66 um). `flow/eco.tcl` routes the named nets again, then every signal
-  net within 2 um (113 nets), then moves the two drivers by two sites
-  and routes again; the violation stayed through all three. It lies
-  inside `_068601_` (AO221x1), whose neighbouring inputs A1 and A2
-  carry the two nets. From 6bbec87 the last attempt also resizes the
-  cell under each marker to its next drive, and run L11 (L10's layout
-  from the shift ECO on) did so (`_068601_` to AO221x2): the marker
-  stayed at the same place to the nanometre, so neither that cell's
-  pins nor the two drivers cause it, and the router gives the same
-  wires at that spot whatever is routed again. The next step is to
-  read the wires and fixed shapes at x = 81.47, y = 74.66 um on the
-  failing stage's database, which the stage does not write when it
-  stops, so the stage should first write it. Until then the derivative has
+  x = 81.47, y = 74.66 um). Retries in the ECO's routing (runs L10
+  and L11, be3ce4a to 6bbec87) routed the named nets again, then every
+  signal net within 2 um (113 nets), then moved both drivers by two
+  sites and resized the cell under the marker (`_068601_`, AO221x1 to
+  x2); the marker stayed at the same place to the nanometre through
+  all of them. Since they did not touch the cause, they were taken out
+  again, and an ECO stage now writes its database
+  (`build/slim/flow/shift_eco_failed.odb`) before it stops on a
+  violation, so that the wires and shapes at the marker can be read;
+  that is the next step. Until then the derivative has
   no closing layout: its sign-off, the spare trial on its layout and
   that trial's sign-off, and its own scripts are open, and its
   hand-off set in `handoff_slim/` is L9's, whose spare reach misses by
@@ -303,10 +300,6 @@ Known weaknesses:
   (run L9), after the flow's last stage swapped 76 cells to SLVT; the
   derivative is closed at the standard grade, so in the fast grade's
   clocks it misses by 228.2 ps (a figure, not a target).
-- The ECO stages' retry after a route violation (`flow/eco.tcl`: route
-  the named nets, then every net within 2 um, then move the drivers)
-  did not clear run L10's violation, so it is shown to run but not to
-  help.
 - Runs L4 to L10 resumed at a later stage with the earlier stages'
   stamps renewed by hand where only tree settings, a comment or code
   that does nothing without a route violation had changed; a clean

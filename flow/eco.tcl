@@ -60,7 +60,7 @@ proc reroute_changed {before label} {
 # Route the given nets again, a dict of name and net
 # Call after 'global_route -start_incremental' and the edits.
 proc reroute_nets {touched_nets label} {
-    global report_dir
+    global report_dir flow_dir
     set block [ord::get_db_block]
     if {![dict size $touched_nets]} {
         global_route -end_incremental
@@ -129,107 +129,10 @@ proc reroute_nets {touched_nets label} {
     set violations [detailed_route_num_drvs]
     puts "$label: $violations DRC violations after detailed route"
 
-    # Route the nets around each violation again, at most twice
-    # The slim derivative's shift ECO left one M2 spacing violation between a hold buffer's net and its
-    # neighbour (run L10), and routing those two nets again gave the same wires, so every signal net on a cell
-    # within 2 um of a violation is routed again with them.
-    for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
-        set handle [open $report_dir/${label}_drc.rpt]
-        set report [read $handle]
-        close $handle
-        set dbu [$block getDbUnitsPerMicron]
-        set margin [expr {2 * $dbu}]
-        set boxes {}
-        foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $report] {
-            lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-                               [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-        }
-        set nets {}
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            set near 0
-            foreach area $boxes {
-                lassign $area x0 y0 x1 y1
-                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                    set near 1
-                    break
-                }
-            }
-            if {!$near} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-                dict set touched_nets [$net getName] $net
-                lappend nets [$net getName]
-            }
-        }
-        # In the second round, move the driver of each net of this change that a violation names by two sites, and
-        # resize the cell under each marker, since in run L10 the same wires came back beside a hold buffer's net
-        # however many nets were routed again, and moving the drivers left the marker inside their common load
-        set moved_before [instance_states]
-        foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            if {$attempt == 2 && [dict exists $touched_nets [$net getName]] && [$net getFirstOutput] ne "NULL"} {
-                set driver [[$net getFirstOutput] getInst]
-                if {[$driver getPlacementStatus] eq "PLACED" && ![[$driver getMaster] isBlock]} {
-                    lassign [$driver getLocation] x y
-                    $driver setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
-                    puts "$label: moved [$driver getName] by two sites"
-                }
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            dict set touched_nets [$net getName] $net
-            lappend nets [$net getName]
-        }
-        if {$attempt == 2} {
-            # Resize the cell under each marker to its next drive, whose pins lie elsewhere
-            foreach area $boxes {
-                lassign $area x0 y0 x1 y1
-                set mx [expr {($x0 + $x1) / 2}]
-                set my [expr {($y0 + $y1) / 2}]
-                foreach inst [$block getInsts] {
-                    set box [$inst getBBox]
-                    if {[$box xMin] > $mx || [$box xMax] < $mx || [$box yMin] > $my || [$box yMax] < $my} continue
-                    set master [$inst getMaster]
-                    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
-                    if {![regexp {^(.*x)(\d+)(_ASAP7_.*)$} [$master getName] -> stem drive tail]} continue
-                    set bigger [[ord::get_db] findMaster $stem[expr {$drive + 1}]$tail]
-                    if {$bigger eq "NULL"} continue
-                    $inst swapMaster $bigger
-                    puts "$label: resized [$inst getName] to [$bigger getName]"
-                }
-            }
-            detailed_placement
-            dict for {name state} [instance_states] {
-                if {[dict exists $moved_before $name] && [dict get $moved_before $name] eq $state} continue
-                foreach iterm [[$block findInst $name] getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    set wire [$net getWire]
-                    if {$wire ne "NULL"} {
-                        odb::dbWire_destroy $wire
-                    }
-                    dict set touched_nets [$net getName] $net
-                    lappend nets [$net getName]
-                }
-            }
-        }
-        if {![llength $nets]} break
-        progress "detailed_route again for [llength [lsort -unique $nets]] nets around $violations violations, round $attempt"
-        detailed_route -output_drc $report_dir/${label}_drc.rpt -verbose 1
-        set violations [detailed_route_num_drvs]
-        puts "$label: $violations DRC violations after routing their nets again"
-    }
+    # Keep the failing database, so that the wires and shapes at each marker can be read
     if {$violations > 0} {
-        error "the $label route left $violations DRC violations"
+        write_db $flow_dir/${label}_failed.odb
+        error "the $label route left $violations DRC violations, database in $flow_dir/${label}_failed.odb"
     }
 }
 

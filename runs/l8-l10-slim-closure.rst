@@ -60,11 +60,7 @@ placed before that repair, as in the product, and no logic stood there
 when they were placed. L10 inserts the derivative's clusters after the
 slew repair (48 clusters against 42, farthest cell 19.4 um at
 placement). Its shift-mode ECO then left one M2 spacing violation
-between a hold buffer's net and its neighbour, and the ECO stages
-now route the nets of a violation again, at most twice, before they
-stop; L10 was resumed from that stage with the route, functional ECO
-and hold stamps renewed by hand, since the change does nothing where
-no violation is left.
+between a hold buffer's net and its neighbour (below).
 
 L10's tree matched L9's (every design target met on the tree database,
 clk_quarter 272.5 to 323.5 ps, worst crossing -39.6 ps), its detailed
@@ -106,9 +102,11 @@ with the last attempt also resizing the cell under the marker, and it
 did (``_068601_`` to AO221x2, then legalized), but the marker came back
 at the same place to the nanometre, so neither that cell's pins nor the
 two drivers cause it: the router gives the same wires at that spot
-whatever is routed again. The stage writes no database when it stops,
-so the wires and fixed shapes at the marker could not be read; writing
-the failing database first is the next step.
+whatever is routed again. The stage wrote no database when it stopped,
+so the wires and fixed shapes at the marker could not be read. The
+three retries were taken out of ``flow/eco.tcl`` again, since they did
+not reach the cause, and an ECO stage now writes its database before it
+stops on a violation; reading it is the next step.
 
 V1: the product's flow after the shared changes
 -----------------------------------------------

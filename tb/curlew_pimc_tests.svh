@@ -357,6 +357,109 @@ task automatic test_stale();
   dec_hold_high = 0;
 endtask
 
+// Image registers for the reset pairs, with their reset values
+logic [11:0] pair_regs [6] = '{REG_NCO_WORD, REG_STEP, REG_WIN_START, REG_WIN_PERIOD, REG_TIMEOUT, REG_DELAY};
+logic [31:0] pair_resets [6] = '{32'h0, 32'd16, 32'h0, 32'd32768, 32'hFF_FFFF, 32'h0};
+logic [31:0] pair_written [6];
+bit pair_lost [6];
+
+// Write again each register whose value was lost
+task automatic pair_write();
+  for (int r = 0; r < 6; r++) begin
+    if (!pair_lost[r])
+      continue;
+    if (pair_regs[r] == REG_DELAY)
+      write_delay(int'(pair_written[r][5:0]), int'(pair_written[r][13:8]));
+    else
+      reg_write(pair_regs[r], pair_written[r]);
+    pair_lost[r] = 0;
+  end
+endtask
+
+// Compare the image with what was written
+task automatic pair_check(string what);
+  logic [31:0] data;
+  for (int r = 0; r < 6; r++) begin
+    reg_read(pair_regs[r], data);
+    if (data === pair_written[r])
+      continue;
+    pair_lost[r] = 1;
+    if (data === pair_resets[r])
+      fail($sformatf("%s: 0x%03h read its reset value 0x%08h, 0x%08h was written", what, pair_regs[r], data,
+                     pair_written[r]));
+    else
+      fail($sformatf("%s: 0x%03h read 0x%08h, neither written (0x%08h) nor its reset value", what, pair_regs[r],
+                     data, pair_written[r]));
+  end
+endtask
+
+// One reset that meets the resend or the reload that follows the other
+task automatic reset_pairs();
+  logic [31:0] data;
+  int errors;
+
+  // Refuse a preload in the first cycle after hresetn while ADAPT is set
+  reg_write(REG_CTRL, 1);
+  for (int k = 0; k < 4; k++) begin
+    reset_ahb_then(1, REG_COEF + 12'(4 * k), 32'(1000 + k), data, errors);
+    if (errors == 0)
+      fail($sformatf("COEF[%0d] write in the first cycle after hresetn with ADAPT set ended OKAY", k));
+  end
+  reg_write(REG_CTRL, 0);
+  check_coefficients("after preloads refused after hresetn");
+
+  // Write values that differ from the reset values and from 0
+  for (int r = 0; r < 6; r++) begin
+    data = mix32(32'(r + 4242));
+    case (r)
+      0: data = data | 32'h1;
+      1: data = (data[4:0] == 5'd0 || data[4:0] == 5'd16) ? 32'd17 : {27'd0, data[4:0]};
+      2: data = {8'd0, data[23:0] | 24'h1};
+      3: data = {8'd0, data[23:0] | 24'h1};
+      4: data = {8'd0, data[23:1] | 23'h1, 1'b0};
+      default: data = {18'd0, data[13:8] | 6'h1, 2'd0, data[5:0] | 6'h1};
+    endcase
+    pair_written[r] = data;
+    pair_lost[r] = 1;
+  end
+  pair_write();
+
+  // Reset the AHB side while the image is sent again after rst_n
+  for (int gap = 6; gap <= 80; gap += 2) begin
+    reset_core(64);
+    repeat (gap)
+      @(negedge hclk);
+    reset_ahb(8);
+    pair_check($sformatf("hresetn %0d hclk cycles after rst_n", gap));
+    pair_write();
+  end
+  note("hresetn during the resend after rst_n checked");
+
+  // Reset the datapath while the image is reloaded after hresetn
+  for (int step = 0; step < 140; step++) begin
+    reset_ahb(8);
+    wait_core(2 * step);
+    reset_core(64);
+    pair_check($sformatf("rst_n %0d clk_core cycles after hresetn", 2 * step));
+    pair_write();
+
+    // Wait until the image has been sent again
+    reg_read(REG_RUN, data);
+  end
+  note("rst_n during the reload after hresetn checked");
+
+  // Read the datapath's copy back through a reload of its own
+  reg_read(REG_STATUS, data);
+  reset_ahb(8);
+  pair_check("datapath copy after the reset pairs");
+
+  // Run the datapath on the kept configuration
+  preload_random(30000);
+  pulse_in_phase();
+  wait_beats(200);
+  note("configuration kept across reset pairs");
+endtask
+
 // Register map and AHB responses
 task automatic test_ahb();
   logic [31:0] data;
@@ -522,6 +625,9 @@ task automatic test_ahb();
   foreach (image[r])
     reg_expect(image[r], resets[r], "after both resets");
   check_coefficients("after both resets");
+
+  // Reset one side while the other recovers from its own reset
+  reset_pairs();
   note($sformatf("%0d Rx beats checked against the reference", beats_checked));
 endtask
 

@@ -352,9 +352,10 @@ early: $(EARLY_DB)
 	    signoff run $${run%:*} --early $(EARLY_DB) --out build/signoff/$${run#*:} -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 
-# The product's final DEF against release 2.0's (run R5), whose digest is committed
+# The product's final DEF against the committed digest of the layout signed off last (run H1)
+PRODUCT_DEF_DIGEST := runs/h1-final-def.sha256
 product_def_check: build/flow/final.def
-	grep -v '^#' runs/release-2.0-final-def.sha256 | sha256sum --check --strict
+	grep -v '^#' $(PRODUCT_DEF_DIGEST) | sha256sum --check --strict
 
 model:
 	python3 model/make_cases.py --check && python3 model/test_model.py

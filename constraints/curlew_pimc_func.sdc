@@ -98,9 +98,9 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 
 # Asynchronous reset
 set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports rst_n]
-# rst_n only enters its two-flop synchronizer on clk_core, so one clk_core period bounds it.
+# rst_n only enters its two-flop synchronizers on clk_core and hclk, so one clk_core period bounds it.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-# rst_n is asynchronous, so its hold check against clk_core means nothing.
+# rst_n is asynchronous, so its hold checks mean nothing.
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs

@@ -124,8 +124,8 @@ lies within 5 % of the clk_core period of the mean at SS (47.1 ps, or
 budgets assume a BUFx4_ASAP7_75t_L driving each input and 5 fF on each
 output.
 
-``rst_n`` is asynchronous and enters a two-flop synchronizer on
-clk_core. The block bounds it by one clk_core period with clock latency ignored and
+``rst_n`` is asynchronous and enters two-flop synchronizers on
+clk_core and on hclk. The block bounds it by one clk_core period with clock latency ignored and
 has no hold check on it, and the func views give it a setup arc only.
 ``scan_in`` is bounded the same way in the functional mode. In the
 shift mode every input other than ``clk_core`` and every output has
@@ -135,9 +135,14 @@ Resets
 ------
 
 ``rst_n`` is synchronized on clk_core and carried into the divided
-domains. ``hresetn`` must be released synchronously to hclk and resets
-the hclk flops directly. The specification fixes no order between the
-two. The four-state reset run passed with either order. Its second
+domains, and synchronized on hclk as well. ``hresetn`` must be released
+synchronously to hclk and resets the hclk flops directly. The
+specification fixes no order between the two. An ``hresetn`` that is
+low at an hclk edge at which the hclk side sees ``rst_n`` counts with it
+as both resets, and the configuration returns to its reset values; each
+reset alone keeps the configuration, whichever cycle of the other's
+resend or reload it meets (Curlew-PIMC specification, Resets, where the
+margins at each edge of ``rst_n`` are given). The four-state reset run passed with either order. Its second
 order releases ``hresetn`` after about three hclk cycles and gives the
 first alignment pulse only after ``rst_n``, so it runs below the minimum
 lengths in the table, which it does not test.
@@ -148,7 +153,11 @@ Reset          Minimum length                 Not reset
 ``rst_n``      64 clk_core cycles, counted    through-bus, phase counter,
                after the first alignment      AHB image (sent again when the
                pulse                          reset ends)
-``hresetn``    8 hclk cycles                  datapath and its configuration
+``hresetn``    8 hclk cycles                  datapath and its configuration,
+                                              AHB image's values (reloaded
+                                              from the datapath, or sent to
+                                              it while it waits after
+                                              ``rst_n``)
 both           the longer of the two
 =============  =============================  ================================
 
@@ -156,7 +165,10 @@ At power-up you should:
 
 #. Start both clocks with ``rst_n`` and ``hresetn`` low.
 #. Give ``align_pulse``, then hold ``rst_n`` low for at least 64
-   clk_core cycles and ``hresetn`` for at least 8 hclk cycles.
+   clk_core cycles and ``hresetn`` for at least 8 hclk cycles, and keep
+   ``hresetn`` low until at least four hclk cycles after ``rst_n`` has
+   fallen, so that the two count as both resets and the configuration
+   starts from its reset values.
 #. Wait five hclk cycles after releasing ``rst_n`` before an AHB access
    that needs the datapath. Such an access ends with an ERROR response
    while ``rst_n`` holds the datapath, and it waits while the image is

@@ -248,7 +248,8 @@ changes nothing. ``hburst`` and ``hprot`` are ignored, and bursts are
 taken as a sequence of single transfers.
 
 Configuration registers (the AHB image) are read from the hclk side
-with no wait state. A write to one of them, and every access to a
+with no wait state, except during the reload after ``hresetn``, when a
+read waits for it. A write to one of them, and every access to a
 datapath register, crosses to clk_quarter through the handshake and
 holds ``hreadyout`` low until it is acknowledged, typically 6 to 12
 hclk cycles. A write is also stalled until the previous one has been
@@ -412,15 +413,29 @@ Requests that meet
      - ERROR with ``hrdata`` = 0.
    * - ``rst_n`` while a handshake is in flight
      - The access ends with ERROR, or, where the datapath had already
-       taken it, with OKAY. A read that ends with OKAY can return 0 in
-       any of its bits, and a write can take effect. Discard a read that
-       overlaps ``rst_n``.
+       taken it, with OKAY. A read that ends with OKAY returns the word
+       that the datapath held when it took the read, and a write can
+       take effect. Discard a read that overlaps ``rst_n``.
    * - ``hresetn`` while a handshake is in flight
      - The datapath completes or ignores the transfer, according to
        whether its request had been seen. The held address and data
        are not reset, so a completed write carries the value that was
        written. After ``hresetn`` the image is reloaded from the
-       datapath once the old request and acknowledge have cleared.
+       datapath once the old request and acknowledge have cleared, or,
+       where the datapath still waits for the image after ``rst_n``,
+       the image is sent again.
+   * - ``hresetn`` alone during the resend after ``rst_n``
+     - The image keeps its values and is sent again from its first
+       register, so the image and the datapath both end with the
+       configuration that was written.
+   * - ``rst_n`` alone during the reload after ``hresetn``
+     - The reload is abandoned, and the image, which still holds the
+       configuration, is sent again when the reset ends. A read that
+       the datapath served before the reset returns the word that it
+       served.
+   * - A ``COEF`` write during the reload after ``hresetn``
+     - It waits for the reload, and ends with ERROR if the restored
+       ``CTRL.ADAPT`` is 1.
    * - A decode return beat and the capture into the same buffer
      - Cannot meet: a buffer is read by the return only after its
        capture has ended, and ``dec_ready`` is low until then.

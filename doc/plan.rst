@@ -509,12 +509,16 @@ Resets
 
 Every flop that holds state has a synchronous reset, because ASAP7's
 scan flops have none. Pure pipeline registers of the datapath and the
-through-bus have no reset. The datapath pipeline is 30 clk_core cycles
+through-bus have no reset. So has the handshake's read word, which
+holds the word that the datapath served until the next read, and the
+AHB image is reset by both resets only. The datapath pipeline is 30 clk_core cycles
 deep and is flushed by the zero samples that enter while ``rst_n`` is
-held for its minimum length. ``rst_n`` is asynchronous and is synchronized on clk_core, then
-registered into the clk_half and clk_quarter domains. ``hresetn`` is
-released synchronously to hclk, as AHB requires, and resets the hclk
-flops directly.
+held for its minimum length. ``rst_n`` is asynchronous, and both of its
+edges pass two-flop synchronizers: one on clk_core, whose output is
+registered into the clk_half and clk_quarter domains, and one on hclk,
+through which the AHB slave tells both resets from ``hresetn`` alone.
+``hresetn`` is released synchronously to hclk, as AHB requires, and
+resets the hclk flops directly.
 
 Each unit-enable clock gate is forced on while its domain's reset is
 asserted, so every flop sees reset edges. The divider gates are not
@@ -534,16 +538,37 @@ period shortens.
        and status; the hold state is entered; ports stop accepting
      - the through-bus, which keeps passing data two cycles late; the
        phase counter; the AHB image, which is sent again to the
-       datapath when the reset ends
+       datapath when the reset ends. A reload that the reset meets is
+       abandoned, and the image, which still holds the configuration,
+       is sent again.
    * - ``hresetn`` alone
      - 8 hclk cycles
      - the AHB slave's control and the handshake's request side
-     - the datapath and its configuration; the AHB image is reloaded
-       from the datapath before the next write completes
+     - the datapath and its configuration; the AHB image's values. The
+       image is reloaded from the datapath before the next write
+       completes, or, where the datapath still waits for the image
+       after ``rst_n``, sent again from its first register.
    * - both
      - the longer of the two
      - all of the above; configuration returns to its reset values
      -
+
+The two count as both resets when ``hresetn`` is low at an hclk edge at
+which the hclk side sees ``rst_n`` low through its synchronizer: from
+two to four hclk cycles after ``rst_n`` falls until one to three hclk
+cycles after it rises. So an ``hresetn`` that ends within four hclk
+cycles after ``rst_n`` falls may count as ``hresetn`` alone, and one
+that starts within three hclk cycles after ``rst_n`` rises may count as
+both resets. An ``rst_n`` that falls after ``hresetn`` has risen counts
+as ``rst_n`` alone, and so does an ``hresetn`` that starts later than
+three hclk cycles after ``rst_n`` rises.
+
+A configuration written over AHB survives any sequence of ``rst_n``
+alone and ``hresetn`` alone that do not overlap, in the image and in
+the datapath, whichever cycle of the other's resend or reload they
+meet: each recovery copies from the side that has not been reset, and
+the image keeps its values through ``hresetn`` alone. No register takes
+a value that was neither written nor its reset value.
 
 While ``rst_n`` holds the datapath in reset, an AHB access that needs
 the datapath ends with an ERROR response in two cycles. The hclk side
@@ -559,7 +584,11 @@ When the datapath's reset ends, the seven image registers are sent
 again, one handshake each. After ``hresetn`` alone they are read back
 into the image in the same way. Either takes up to 75 hclk cycles, and
 an access that needs the datapath waits until it is done. During a
-reload, a read of the image waits as well.
+reload, a read of the image waits as well, and so does a ``COEF``
+write, which is refused with ERROR once the reload has restored
+``CTRL`` if ``ADAPT`` is then 1. The datapath serves a reload's read
+with the word that it holds, and the word is kept when ``rst_n`` follows
+at once, so a reload never takes a cleared word.
 
 The minimum lengths cover the synchronizers and the handshake. A
 request cut short by ``hresetn`` is served or ignored, and its

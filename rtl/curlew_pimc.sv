@@ -80,6 +80,7 @@ module curlew_pimc #(
   logic rst_half;
   logic rst_quarter;
   logic rst_hclk;
+  logic rst_core_hclk;
   logic aligned_half;
   logic aligned_quarter;
 
@@ -100,6 +101,7 @@ module curlew_pimc #(
     .clk_core        (clk_core),
     .clk_half        (clk_half),
     .clk_quarter     (clk_quarter),
+    .hclk            (hclk_tree),
     .rst_n           (rst_n),
     .hresetn         (hresetn),
     .restart_mark    (restart_mark),
@@ -107,6 +109,7 @@ module curlew_pimc #(
     .rst_half        (rst_half),
     .rst_quarter     (rst_quarter),
     .rst_hclk        (rst_hclk),
+    .rst_core_hclk   (rst_core_hclk),
     .aligned_half    (aligned_half),
     .aligned_quarter (aligned_quarter)
   );
@@ -335,6 +338,7 @@ module curlew_pimc #(
   ) u_ahb (
     .hclk          (hclk_tree),
     .rst_hclk      (rst_hclk),
+    .rst_core_hclk (rst_core_hclk),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),

@@ -5,6 +5,7 @@ module pimc_ahb #(
 ) (
   input  logic        hclk,
   input  logic        rst_hclk,
+  input  logic        rst_core_hclk,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -56,6 +57,7 @@ module pimc_ahb #(
   logic        transfer_write;
   logic        transfer_link;
   logic        transfer_image;
+  logic        transfer_coef;
   logic [6:0]  transfer_index;
 
   logic        image_adapt;
@@ -72,6 +74,14 @@ module pimc_ahb #(
   logic        sequence_busy;
   logic [6:0]  sequence_index;
 
+  // Tell both resets from hresetn alone
+  // The image keeps its values through hresetn alone, so that a configuration lives on the hclk side until the
+  // datapath holds it again after rst_n, and on the datapath side while it is reloaded. Only an hresetn that meets
+  // rst_n, as this side sees it through its own synchronizer, returns the image to its reset values.
+  logic both_resets;
+
+  assign both_resets = rst_hclk && rst_core_hclk;
+
   // Decode the address phase
   logic [6:0] index;
   logic       low_page;
@@ -80,6 +90,7 @@ module pimc_ahb #(
   logic       is_run;
   logic       is_readout;
   logic       is_coef;
+  logic       coef_write;
   logic       refused;
   logic       accept;
 
@@ -91,11 +102,14 @@ module pimc_ahb #(
   assign is_readout = low_page && index >= INDEX_STATUS && index <= INDEX_DISCARD_COUNT;
   assign is_coef = haddr[11:8] == 4'h1 && 32'(haddr[7:2]) < NCOEF;
 
+  // A COEF write while CTRL.ADAPT is set is refused. During a reload the image's ADAPT may not be restored yet, so
+  // the write waits for the reload, and the refusal is decided then.
+  assign coef_write = hwrite && is_coef;
   assign refused = hsize != 3'd2
                    || haddr[1:0] != 2'd0
                    || !(is_id || is_image || is_run || is_readout || is_coef)
                    || (hwrite && (is_id || is_readout))
-                   || (hwrite && is_coef && image_adapt);
+                   || (coef_write && image_adapt && !reload_pending);
 
   assign accept = hsel && hready && htrans[1] && (state == IDLE || state == ERROR_LAST);
 
@@ -129,15 +143,18 @@ module pimc_ahb #(
   assign link_wdata = sequence_send ? image_word(sequence_index) : hwdata;
 
   // Resend and reload the image
+  // The side that has not been reset is the one copied from. After hresetn alone the image is reloaded from the
+  // datapath, unless the datapath still waits for the image after rst_n: then the image, which hresetn alone keeps,
+  // is sent again from its first register. A datapath reset abandons a reload, whose registers the image still
+  // holds, and the image is sent again.
   always_ff @(posedge hclk) begin
-    if (rst_hclk) begin
-      resend_pending <= 1'b0;
-      reload_pending <= 1'b1;
-      sequence_busy <= 1'b0;
-      sequence_index <= INDEX_CTRL;
-    end else if (related_reset) begin
+    if (related_reset || both_resets) begin
       resend_pending <= 1'b1;
       reload_pending <= 1'b0;
+      sequence_busy <= 1'b0;
+      sequence_index <= INDEX_CTRL;
+    end else if (rst_hclk) begin
+      reload_pending <= !resend_pending;
       sequence_busy <= 1'b0;
       sequence_index <= INDEX_CTRL;
     end else if (sequence_send) begin
@@ -155,17 +172,18 @@ module pimc_ahb #(
   end
 
   // Load the image from a completed write or a reload
+  // Nothing is loaded during hresetn, since the bus's write data need not hold then.
   logic        image_load;
   logic [6:0]  image_load_index;
   logic [31:0] image_load_data;
 
-  assign image_load = sequence_busy ? link_done && reload_pending && !related_reset
-                                    : state == BUSY && link_done && transfer_write && transfer_image;
+  assign image_load = !rst_hclk && (sequence_busy ? link_done && reload_pending && !related_reset
+                                                  : state == BUSY && link_done && transfer_write && transfer_image);
   assign image_load_index = sequence_busy ? sequence_index : transfer_index;
   assign image_load_data = sequence_busy ? link_rdata : hwdata;
 
   always_ff @(posedge hclk) begin
-    if (rst_hclk) begin
+    if (both_resets) begin
       image_adapt <= 1'b0;
       image_nco_word <= 32'd0;
       image_step <= 5'd16;
@@ -198,6 +216,7 @@ module pimc_ahb #(
       transfer_write <= 1'b0;
       transfer_link <= 1'b0;
       transfer_image <= 1'b0;
+      transfer_coef <= 1'b0;
       transfer_index <= 7'd0;
       hrdata <= 32'd0;
     end else begin
@@ -208,6 +227,7 @@ module pimc_ahb #(
             transfer_write <= hwrite;
             transfer_link <= hwrite || !(is_id || is_image);
             transfer_image <= is_image;
+            transfer_coef <= coef_write;
             transfer_index <= index;
             hrdata <= 32'd0;
             if (refused) begin
@@ -229,6 +249,8 @@ module pimc_ahb #(
 
         HOLD: begin
           if (transfer_link && related_reset) begin
+            state <= ERROR_FIRST;
+          end else if (transfer_coef && image_adapt && !reload_pending) begin
             state <= ERROR_FIRST;
           end else if (!transfer_link && !reload_pending) begin
             hrdata <= image_word(transfer_index);

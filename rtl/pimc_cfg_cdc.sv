@@ -159,10 +159,17 @@ module pimc_cfg_cdc #(
   // The quarter side never refuses, so an acknowledge always means done.
   assign serve = request_seen && !acknowledge;
 
+  // Hold the read word from its serving edge to the next read
+  // The word has no reset: an acknowledge that rst_n cuts short can still reach hclk, which then takes the word
+  // that was served, never a cleared one.
+  always_ff @(posedge clk_quarter) begin
+    if (serve && !held_write && !rst_quarter)
+      response <= read_word;
+  end
+
   always_ff @(posedge clk_quarter) begin
     if (rst_quarter) begin
       acknowledge <= 1'b0;
-      response <= 32'd0;
       adapt_en <= 1'b0;
       nco_word <= 32'd0;
       step <= 5'd16;
@@ -180,9 +187,6 @@ module pimc_cfg_cdc #(
       acknowledge <= request_seen;
       run_we <= 1'b0;
       coef_we <= 1'b0;
-
-      if (serve && !held_write)
-        response <= read_word;
 
       if (serve && held_write) begin
         case (held_index)

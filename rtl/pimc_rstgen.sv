@@ -4,6 +4,7 @@ module pimc_rstgen (
   input  logic clk_core,
   input  logic clk_half,
   input  logic clk_quarter,
+  input  logic hclk,
   input  logic rst_n,
   input  logic hresetn,
   input  logic restart_mark,
@@ -11,6 +12,7 @@ module pimc_rstgen (
   output logic rst_half,
   output logic rst_quarter,
   output logic rst_hclk,
+  output logic rst_core_hclk,
   output logic aligned_half,
   output logic aligned_quarter
 );
@@ -26,6 +28,18 @@ module pimc_rstgen (
   );
 
   assign rst_core = ~rst_n_sync;
+
+  // Synchronize rst_n on hclk as well
+  // The AHB slave takes an hresetn that it sees together with this as both resets.
+  logic rst_n_hclk;
+
+  pimc_sync2 u_rst_hclk_sync (
+    .clk (hclk),
+    .d   (rst_n),
+    .q   (rst_n_hclk)
+  );
+
+  assign rst_core_hclk = ~rst_n_hclk;
 
   // Carry the reset into the divided domains
   always_ff @(posedge clk_half)

@@ -39,18 +39,18 @@ reason = "four-phase request and acknowledge between hclk and clk_quarter, two f
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rstgen.u_rst_sync.stage_reg"]
-reason = "rst_n is asynchronous; it is asserted at once and released through a two-flop synchronizer on clk_core"
+to = ["u_rstgen.u_rst_sync.stage_reg", "u_rstgen.u_rst_hclk_sync.stage_reg"]
+reason = "rst_n is asynchronous, and no flop has an asynchronous reset: both of its edges pass a two-flop synchronizer on clk_core, which resets the datapath, and one on hclk, through which the AHB slave tells both resets from hresetn alone"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rstgen.rst_quarter_reg"]
-reason = "the clk_quarter reset is passed to hclk through a two-flop synchronizer so that a pending request is dropped"
+reason = "the clk_quarter reset is passed to hclk through a two-flop synchronizer, so that a pending request is dropped and the image is sent again when the datapath leaves reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_index[*]_reg", "u_cfg_cdc.held_wdata[*]_reg", "u_cfg_cdc.held_write_reg", "u_cfg_cdc.response[*]_reg"]
-reason = "request payload held in hclk until acknowledged, and response held in clk_quarter while acknowledge is high; each side takes them on its synchronized handshake bit"
+reason = "request payload held in hclk until acknowledged, and the read word held in clk_quarter from its serving edge until the next read, rst_n included (it has no reset), so it is held while acknowledge is high and while a cut-short acknowledge crosses; each side takes them on its synchronized handshake bit"
 
 # AHB-Lite attributes that a register slave does not use
 [[allow]]

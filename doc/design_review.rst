@@ -63,9 +63,10 @@ in.
      - A unit behind a clock gate whose enable resets to off never sees
        a reset edge, so its state stays unknown after reset.
      - serious
-     - Unit-enable gates are forced on during their domain's reset. The
-       phase counter runs through ``rst_n``. Minimum reset lengths are
-       stated.
+     - There are no unit-enable gates, and the divider gates follow the
+       phase counter throughout, so every flop sees its domain's clock
+       through reset. The phase counter runs through ``rst_n``. Minimum
+       reset lengths are stated.
      - four-state Icarus reset run; bench run ``resets``
    * - R5
      - A reset of one side alone breaks configuration: ``rst_n``
@@ -160,8 +161,8 @@ in.
      - Forcing every clock gate on during reset runs the divided clocks
        at clk_core rate, and the release can fall one cycle early.
      - serious
-     - Only unit-enable gates are forced on. The divider gates follow
-       the phase counter throughout.
+     - No gate is forced on: there are no unit-enable gates, and the
+       divider gates follow the phase counter throughout.
      - bench period assertions, active during reset
    * - R17
      - ``hresetn`` during a configuration transfer clears the held data

@@ -49,8 +49,8 @@ on the block's edges. The block drives its counter on ``clk_phase``,
 which is 1 or 3 in the cycle before a clk_half edge and 3 in the cycle
 before a common edge. Compare it with your own count to check the phase. A
 pulse that agrees with the running phase changes nothing. One that does
-not stretches a clk_half period to at most 3 clk_core cycles and a
-clk_quarter period to at most 7, and never shortens one. Until the first
+not stretches the divided periods and never shortens one; the stretch
+is bounded as the Curlew-PIMC specification, Alignment, states. Until the first
 pulse after ``rst_n``, ``tx_tready``, ``dec_ready`` and ``rx_out_valid``
 are low and ``rx_in_valid`` is ignored.
 
@@ -175,6 +175,10 @@ At power-up you should:
    sent again, which takes up to 75 hclk cycles.
 #. Give ``align_pulse`` once more. A pulse inside ``rst_n`` sets the
    clock phase, but the ports open only at the first pulse after it.
+   Give the first pulse after ``rst_n`` only once the image has been
+   sent again (an access that needs the datapath has completed). The
+   restart takes ``NCO_WORD`` from the datapath, which holds its reset
+   value until the resend delivers it.
 
 The rules for each reset alone are in the Curlew-PIMC specification,
 Resets.

@@ -223,6 +223,10 @@ and the beat sampled at *r* + 1 is the first that is ignored. Because
 ``rst_n`` is asynchronous, edge 1 can miss a fall close to it, so *h* and
 *r* are known to within one clk_core cycle.
 
+Numbered in the same way from its rise, a pulse first sampled high at
+edge 6 or later opens the ports at its common edge. An earlier one may
+count as inside the reset.
+
 Decode return
 ~~~~~~~~~~~~~
 
@@ -244,7 +248,9 @@ AHB-Lite
 The slave takes 32-bit word accesses (``hsize`` = 2) to aligned
 addresses. Any other size, an unaligned or unmapped address, or a write
 to a read-only register ends with a two-cycle ERROR response and
-changes nothing. ``hburst`` and ``hprot`` are ignored, and bursts are
+changes nothing. An ERROR response has no wait state before it. The
+exception is an access during the reload after ``hresetn``, which may
+first wait for the reload. ``hburst`` and ``hprot`` are ignored, and bursts are
 taken as a sequence of single transfers.
 
 Configuration registers (the AHB image) are read from the hclk side
@@ -351,7 +357,9 @@ last residual is written to its buffer, and bits 31:16 count the updates
 applied. ``DISCARD_COUNT`` counts a skipped window when its 512th return
 beat is taken. Beats taken in the hold state are not counted, and
 writing 0 to ``RUN`` clears every counter. ``STATUS.SCHEDULED`` is set at
-the schedule origin. The correlator busy bit is set from the edge that
+the schedule origin and cleared by a ``RUN`` = 0 write and by ``rst_n``.
+A ``WIN_PERIOD`` below 512 reads back as written and is taken as 512.
+The correlator busy bit is set from the edge that
 takes a buffer until its update is applied or the pass is abandoned.
 
 Clip flag
@@ -406,6 +414,10 @@ Requests that meet
        overwritten by an update.
    * - A ``COEF`` write and the shadow load of an update
      - Cannot meet: updates need ``ADAPT`` = 1 and preloads need 0.
+   * - An update due at the edge at which ``RUN`` = 0, ``ADAPT`` = 0 or
+       ``PAIR_ERR`` abandons the pass
+     - The update may or may not be applied: the order of the two at
+       that edge is free.
    * - A configuration write while ``rst_n`` holds the datapath in reset
      - ERROR, and the AHB image is unchanged. When the reset ends, the
        whole image is sent again before the next access completes.
@@ -415,7 +427,8 @@ Requests that meet
      - The access ends with ERROR, or, where the datapath had already
        taken it, with OKAY. A read that ends with OKAY returns the word
        that the datapath held when it took the read, and a write can
-       take effect. Discard a read that overlaps ``rst_n``.
+       take effect. Discard a read that overlaps ``rst_n``. A write that
+       ends with ERROR leaves the image unchanged.
    * - ``hresetn`` while a handshake is in flight
      - The datapath completes or ignores the transfer, according to
        whether its request had been seen. The held address and data

@@ -77,7 +77,8 @@ The Tx tap is sampled at every clk_half rising edge. A cycle with
 ``tx_tvalid`` low, or with ``tx_tready`` low, enters a zero sample for
 both antennas, so the time base never slips. Tx sample index *k* counts
 clk_half edges from the common edge that follows the latest alignment
-pulse (*k* = 0 at that edge).
+pulse (*k* = 0 at that edge). Tx samples taken between a pulse and its
+common edge keep the count, and the NCO phase, of the previous restart.
 
 NCO and rotator
 ~~~~~~~~~~~~~~~
@@ -300,9 +301,8 @@ sample 1 is the centre of Rx index 8. Because every common edge is a
 clk_quarter edge, a restart that agrees with the running phase leaves
 this relation unchanged.
 
-A restart that moves the phase disturbs the basis samples in flight.
-The delay line keeps the disturbed samples, so they reach the FIR for
-up to ``DELAY`` + ``MEM_TAPS`` Rx beats after the restart.
+A restart that moves the phase can disturb every estimate for up to
+``DELAY`` + ``MEM_TAPS`` Rx beats after it.
 
 Coefficient and delay changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,8 +311,10 @@ The FIR loads its shadow coefficients at the common clk_half edge at
 which it sees ``coef_load`` high, which is the clk_quarter edge after
 the one that registers ``coef_load``. If ``coef_load`` is registered
 high at clk_quarter edge *n0*, the first estimate that uses the new
-coefficients is the one for the Rx beat sampled at edge *n0* + 3. Both
-antennas of a beat always use the same set.
+coefficients is the one for the Rx beat sampled at edge *n0* + 3. The
+edge that loads an update's coefficients registers ``coef_load``, so the
+first estimate that uses them is for the Rx beat sampled three edges
+later. Both antennas of a beat always use the same set.
 
 A new ``DELAY`` copy registered at clk_quarter edge *n0* applies to
 memory tap 0 and to the window copy of the basis from the Rx beat
@@ -372,13 +374,17 @@ Setting the counter to 0 acts as if a common edge had just happened,
 while the last real divided edge lies at or before it. A restart
 therefore only holds the gates closed until the new common phase: a
 divided period can stretch to at most 7 (clk_quarter) or 3 (clk_half)
-clk_core cycles and never shortens. A pulse that agrees with the running
+clk_core cycles and never shortens. This holds for a pulse first sampled
+at or after the previous one's common edge. An earlier pulse restarts
+the count again, which can stretch the period further. A pulse that agrees with the running
 phase changes nothing. The phase is output on ``clk_phase`` so that the
 neighbouring logic and the testbench can check it.
 
 Until the first alignment pulse after ``rst_n``, ``tx_tready``,
 ``dec_ready`` and ``rx_out_valid`` are low, ``rx_in_valid`` is ignored
-and ``STATUS.ALIGNED`` reads 0.
+and ``STATUS.ALIGNED`` reads 0. The ports open at that pulse's common
+edge. The Tx and Rx beats sampled at that edge are taken as zero, and
+the first beats are taken at the next clk_half and clk_quarter edges.
 
 Crossings among the related clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,11 +424,14 @@ Schedule
 The schedule is held (no window is scheduled) after ``rst_n`` and while
 ``RUN`` is 0. After ``RUN`` is written to 1, the next alignment pulse
 is the schedule origin, and its common edge is clk_quarter cycle 0 of
-the schedule. Window *w* (numbered from 0) captures the Rx beats sampled
+the schedule. The origin is the first pulse whose common edge follows
+the edge that takes the ``RUN`` write. A pulse given after the write has
+completed always qualifies. Window *w* (numbered from 0) captures the Rx beats sampled
 at clk_quarter edges ``WIN_START + w * WIN_PERIOD + i``, *i* = 0 to 511,
 counted from that edge. Later alignment pulses do not move the
 schedule, nor change the window numbers. A ``WIN_PERIOD`` below 512 is
-taken as 512.
+taken as 512. Write ``WIN_START``, ``WIN_PERIOD`` and ``TIMEOUT`` only
+in the hold state.
 
 Buffers
 ~~~~~~~
@@ -451,7 +460,11 @@ indices in the other. A buffer passes through these states:
      -
 
 A window that starts while no buffer is free is skipped and counted.
-With ``ADAPT`` at 0 a returned buffer is freed without an update.
+A buffer freed at an edge takes a window that starts after that edge,
+not one that starts at it. With ``ADAPT`` at 0 a returned buffer is
+freed without an update, at the edge after its last residual is
+written. A returned buffer that waits for a busy correlator is taken at
+the edge after the update is applied.
 
 Decode return
 ~~~~~~~~~~~~~
@@ -484,7 +497,8 @@ have no timeout.
 
 Adaptation then stops. A correlator pass in progress is abandoned, a
 returned buffer is freed without an update, and no further window is
-scheduled. A window that is already being captured is completed, and
+scheduled. A window that starts at the edge that sets ``PAIR_ERR`` is
+still scheduled. A window that is already being captured is completed, and
 return beats are still taken by the rule above. ``PAIR_ERR`` stays set
 until ``RUN`` is written to 0.
 
@@ -520,9 +534,9 @@ through which the AHB slave tells both resets from ``hresetn`` alone.
 ``hresetn`` is released synchronously to hclk, as AHB requires, and
 resets the hclk flops directly.
 
-Each unit-enable clock gate is forced on while its domain's reset is
-asserted, so every flop sees reset edges. The divider gates are not
-forced: they follow the phase counter throughout, so that no divided
+The block has no unit-enable clock gates. Its only clock gates are the
+two divider gates, which follow the phase counter and are never forced,
+so every flop sees its domain's clock through reset, and no divided
 period shortens.
 
 .. list-table::
@@ -583,7 +597,11 @@ synchronous resets.
 When the datapath's reset ends, the seven image registers are sent
 again, one handshake each. After ``hresetn`` alone they are read back
 into the image in the same way. Either takes up to 75 hclk cycles, and
-an access that needs the datapath waits until it is done. During a
+an access that needs the datapath waits until it is done. Give the
+first pulse after ``rst_n`` only once the image has been sent again (an
+access that needs the datapath has completed). The restart takes
+``NCO_WORD`` from the datapath, which holds its reset value until the
+resend delivers it. During a
 reload, a read of the image waits as well, and so does a ``COEF``
 write, which is refused with ERROR once the reload has restored
 ``CTRL`` if ``ADAPT`` is then 1. The datapath serves a reload's read
@@ -860,9 +878,10 @@ Clock tree
      - 80 ps
 
 Insertion delay is measured from the ``clk_core`` port to every sink,
-macro clock pins included. Unit-enable clock gates are coarse, one per
-unit enable, near the root of their branch. SRAM clock pins are
-balanced with the registers that drive them.
+macro clock pins included. The block has no unit-enable clock gates:
+its only clock gates are the two divider gates at the roots of the
+divided trees. SRAM clock pins are balanced with the registers that
+drive them.
 
 Cells and threshold voltages
 ----------------------------

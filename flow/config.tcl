@@ -116,9 +116,11 @@ set clock_wire_layer M5
 set far_leaf_clocks {clk_core}
 # Sink groups that get a tree of their own, as clock and side of the SRAM field (none: one tree a domain)
 set clock_splits {}
-# A domain's mean arrival is balanced to within this of the latest domain's, taken again every round
-set balance_tolerance_ps 8.0
-set balance_fixed_target 0
+# A domain's mean arrival is balanced to within this below the latest domain's mean of the first round
+# A target taken again every round moved with each 23 ps root stage, so the domains passed one another for eight
+# rounds (run H1's first tree).
+set balance_tolerance_ps 10.0
+set balance_fixed_target 1
 
 # Hold repair cells
 # The HB delay cells, which the synthesis list bars with every *xp* cell, cut the tree-stage hold repair of run

@@ -180,13 +180,15 @@ $(FLOW)/shift_eco.odb: $(FLOW)/shift_eco.inputs $(FLOW)/func_hold.odb $(FLOW)/fu
 $(FLOW)/shift_eco.spef: $(FLOW)/shift_eco.odb
 
 $(FLOW)/final.inputs: FORCE
-	scripts/stamp.sh $@ flow/final.tcl flow/final_vt.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
+	scripts/stamp.sh $@ flow/final.tcl flow/final_vt.tcl flow/final_skew.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 # ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF; then the last
-# setup misses swapped to SLVT in place, which leaves the wires and the SPEF as they are
+# setup misses swapped to SLVT in place, and the clock leaf buffers of the crossing pairs over 57 ps as well, which
+# leaves the wires and the SPEF as they are
 $(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
 	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
 	$(OPENROAD) -log $(FLOW)/final_vt.log flow/final_vt.tcl
+	$(OPENROAD) -log $(FLOW)/final_skew.log flow/final_skew.tcl
 
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.sdc: $(FLOW)/final.odb
 

@@ -887,9 +887,11 @@ Cells and threshold voltages
 ----------------------------
 
 LVT is the base flavour for flops, clock buffers and logic. SLVT is
-used only by setup repair and by the flow's last stage, which swaps the
-logic cells of the paths still under 15 ps of setup slack at SS to SLVT
-in place, and it stays at or below 35 % of cells. RVT is used by hold
+used only by setup repair and by the flow's last two steps, which swap
+to SLVT in place the logic cells of the paths still under 15 ps of
+setup slack at SS, and the clock leaf buffer of the later register of
+each crossing pair more than 57 ps apart at SS. It stays at or below
+35 % of cells. RVT is used by hold
 and power recovery. The design has full scan in 16 chains,
 each within one functional clock domain and stitched by placement.
 

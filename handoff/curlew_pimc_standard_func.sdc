@@ -53,7 +53,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # of its clock at SS and FF on this layout. Mean arrival in ps at SS and FF:
 #   clk_core 263.2 and 160.7, reference u_expand.rotated[0][176]_reg/CLK
 #   clk_half 252.2 and 166.9, reference u_fir.weights[40]_reg/CLK
-#   clk_quarter 289.2 and 190.0, reference u_adapt.product_coef[2]_reg/CLK
+#   clk_quarter 288.9 and 189.9, reference u_adapt.sum_q[5]_reg/CLK
 #   hclk 118.9 and 69.3, reference u_ahb.image_win_start[19]_reg/CLK
 
 # Through-bus and alignment on clk_core
@@ -69,14 +69,14 @@ set_output_delay -clock clk_half -reference_pin [get_pins {u_fir.weights[40]_reg
 set_output_delay -clock clk_half -reference_pin [get_pins {u_fir.weights[40]_reg/CLK}] -min 0 [get_ports tx_tready]
 
 # Rx stream and decode return on clk_quarter
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -max 1500 [get_ports {rx_in_data[*] rx_in_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -min 0 [get_ports {rx_in_data[*] rx_in_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -max 1500 [get_ports {rx_out_data[*] rx_out_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -min 0 [get_ports {rx_out_data[*] rx_out_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -max 2000 [get_ports {dec_data[*] dec_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -min 0 [get_ports {dec_data[*] dec_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -max 1900 [get_ports dec_ready]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.product_coef[2]_reg/CLK}] -min 0 [get_ports dec_ready]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -max 1500 [get_ports {rx_in_data[*] rx_in_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -min 0 [get_ports {rx_in_data[*] rx_in_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -max 1500 [get_ports {rx_out_data[*] rx_out_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -min 0 [get_ports {rx_out_data[*] rx_out_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -max 2000 [get_ports {dec_data[*] dec_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -min 0 [get_ports {dec_data[*] dec_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -max 1900 [get_ports dec_ready]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.sum_q[5]_reg/CLK}] -min 0 [get_ports dec_ready]
 
 # AHB-Lite slave on hclk
 set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.image_win_start[19]_reg/CLK}] -max 2000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]

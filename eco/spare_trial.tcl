@@ -26,6 +26,29 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "eco: [llength $clusters] clusters with two inverters and the flop spare"
 
+proc fed_by_flop {net} {
+    for {set hop 0} {$hop < 8} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [$driver getMaster]
+        if {[$master isSequential]} {
+            return 1
+        }
+        if {![regexp {^(INV|BUF)} [$master getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Pick the hclk register nearest such a cluster whose data net has one load and 1 ns of setup slack
 # Two inverters add about 20 ps to a 4 ns path, and the flop shares that register's clock leaf.
 set best ""
@@ -36,6 +59,8 @@ foreach cell [all_registers -clock [get_clocks hclk] -cells -edge_triggered] {
     if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
     set net [$data getNet]
     if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    # A register fed by a flop through buffers or inverters alone may be a synchronizer stage, which keeps its hop
+    if {[fed_by_flop $net]} continue
     lassign [$inst getLocation] x y
     foreach cluster $clusters {
         lassign $cluster tag cx cy

@@ -7,14 +7,26 @@ of an 8T8R FDD radio unit, four instances per chip. Each is one flat
 ASAP7 block that takes a Tx tap, cancels the estimate from the Rx stream,
 exchanges windows with the uplink decoder and is programmed over
 AHB-Lite. The function is given in the Curlew-PIMC specification and
-the ports and registers in the Curlew-PIMC interface. This is release
-2.0, one layout sold in two speed grades: the standard grade with
-clk_core at 1.0625 GHz and the fast grade at 1.2288 GHz (Fast grade,
-below). Figures below are from run F1, in the standard grade unless
-the fast one is named; the release run R5 from a clean checkout rebuilt
-the same layout byte for byte and signed it off in both grades.
+the ports and registers in the Curlew-PIMC interface. One layout is
+sold in two speed grades: the standard grade with clk_core at
+1.0625 GHz and the fast grade at 1.2288 GHz (Fast grade, below). The
+layout is run H1's: release 2.0's design with the AHB image's reset rule
+repaired, laid out again in release 2.0's outline and pins and signed
+off in both grades. Figures below are from run H1, in the standard
+grade unless the fast one is named.
 
-Release 2.0 changes these things for you against 1.3:
+Run H1 changes these things for you against release 2.0:
+
+* A configuration written over AHB survives any sequence of ``rst_n``
+  alone and ``hresetn`` alone, whichever cycle of the other's resend or
+  reload they meet, and an ``hresetn`` counts with ``rst_n`` as both
+  resets only when the hclk side sees them together (Resets, below).
+* The layout is new, so the Liberty views, the constraints' reference
+  registers, the spare inventory and the scan chain order are new. The
+  abstract and the pin table are release 2.0's, byte for byte.
+* The hclk chain is 227 flops long (224 in release 2.0).
+
+Release 2.0 changed these things for you against 1.3:
 
 * The fast grade has its own functional Liberty views and SDC, and the
   standard grade's functional views are renamed
@@ -24,8 +36,9 @@ Release 2.0 changes these things for you against 1.3:
   of release 1.3, byte for byte.
 * The clip flag is part of the RTL, so its register is an ordinary flop
   on a chain, and the spares are all free.
-* The block draws more power: 47.7 mW against 47.6 mW at SS on the
-  bench workload in the standard grade, and 54.9 mW in the fast grade.
+* The block drew more power: 47.7 mW against 47.6 mW at SS on the
+  bench workload in the standard grade, and 54.9 mW in the fast grade
+  (47.8 and 55.0 mW on run H1's layout).
 
 Clocks and alignment
 --------------------
@@ -38,7 +51,7 @@ the roots of their trees, both fed by clk_core and enabled from a
 two-bit phase counter. Every divided edge is therefore a clk_core edge,
 and every clk_quarter edge is also a clk_half edge (the common edge).
 Measured from the ``clk_core`` port, the
-mean insertion delays at SS are 267.6 ps (clk_core), 266.4 ps (clk_half) and 300.3 ps (clk_quarter), and 118.2 ps from the
+mean insertion delays at SS are 263.2 ps (clk_core), 259.7 ps (clk_half) and 296.8 ps (clk_quarter), and 118.9 ps from the
 ``hclk`` port.
 
 The phase is set by ``align_pulse``. The common edge falls on the fifth
@@ -227,9 +240,9 @@ In the abstract these are 22 VDD and 22 VSS vertical M7 pins from
 y = 2.151 to 149.589 um. In the westmost pair the VSS strap starts at
 x = 3.904 um and the VDD strap at x = 4.672 um, and the pairs repeat
 every 10.8 um, snapped to the M7 grid. Your grid must connect to them from above. Under the bench
-workload at SS the block draws 47.7 mW, 23.6 mW of it in the macros,
-and 54.9 mW with 27.1 mW in the macros in the fast grade. The static IR
-drop at SS is 1.09 % (6.9 mV) and 1.26 % (7.9 mV) against a limit of
+workload at SS the block draws 47.8 mW, 23.6 mW of it in the macros,
+and 55.0 mW with 27.1 mW in the macros in the fast grade. The static IR
+drop at SS is 1.09 % (6.8 mV) and 1.25 % (7.9 mV) against a limit of
 3 % per rail. These figures are estimates.
 
 Test mode and scan
@@ -241,9 +254,9 @@ a clock mux puts clk_core on the hclk tree. Every flop then shifts on
 the ``clk_core`` pin, at 100 MHz, and ``scan_en`` selects the scan path.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each
 ``scan_out`` is held low while ``test_mode`` is low. The 16 chains hold
-5,578 flops, each chain within one functional clock domain; the 47
+5,581 flops, each chain within one functional clock domain; the 45
 spare flops are on no chain. The lengths
-below are from ``build/flow/reports/scan_chains.txt`` of the release
+below are from ``build/flow/reports/scan_chains.txt`` of run H1's
 layout, where ``make scan_shift`` shifted a pattern through every chain.
 The block has constraints for the functional and shift modes only.
 
@@ -253,7 +266,7 @@ Domain         Chains  Length         Flops
 clk_core       0-7     360, 361       2,886
 clk_half       8-10    321, 322       965
 clk_quarter    11-14   375, 376       1,503
-hclk           15      224            224
+hclk           15      227            227
 =============  ======  =============  =====
 
 The clip flag's register is an ordinary flop on a clk_quarter chain,
@@ -262,7 +275,7 @@ and a pattern needs 376 shift cycles.
 Spare cells and metal-only changes
 ----------------------------------
 
-The layout carries 47 clusters of 15 spare cells, placed where the
+The layout carries 45 clusters of 15 spare cells, placed where the
 logic is, so that a change after the base layers are fixed can be made
 in metal alone. The specification's floorplan part gives the mix, the
 tie-off and the rules by which they are placed and kept. No logic cell
@@ -322,7 +335,11 @@ to the synthesized one. On the release 2.0 layout (run F1) the same
 trial took cluster 19 into the data net of
 ``u_ahb.sequence_index[0]_reg``, rerouted 6 nets, 2 of them new, with
 new wiring on M1 to M4, and changed no cell; its sign-off in the fast
-grade passed with ``[frozen]`` reporting no change. A change that needs
+grade passed with ``[frozen]`` reporting no change. On run H1's layout
+it took cluster 19 into the data net of ``u_ahb.image_nco_word[3]_reg``
+(6 nets rerouted, 2 of them new, with new wiring on M1 to M4, no cell changed; its sign-off in the fast grade passed with ``[frozen]`` reporting no change). The trial passes over a register fed from another
+flop through buffers and inverters alone, since that may be a
+synchronizer's hop. A change that needs
 other wires moved, or a spare on a critical path, has not been tried.
 
 Release 1.3 adds the clip flag (Curlew-PIMC specification, Clip flag
@@ -380,14 +397,14 @@ you, the two grades differ in these things only:
      - ``curlew_pimc_standard_func.sdc``
      - ``curlew_pimc_fast_func.sdc``
    * - Power at SS on the bench workload (release goal)
-     - 47.7 mW (50.6 mW)
-     - 54.9 mW (58.1 mW)
+     - 47.8 mW (50.6 mW)
+     - 55.0 mW (58.1 mW)
    * - Leakage at SS
      - 2.1 mW
      - 2.1 mW
    * - Static IR drop at SS
      - 1.09 %
-     - 1.26 %
+     - 1.25 %
 
 The port budgets are the same figures in ps in both grades, so your
 logic gets the same time at each port. The abstract, the pin table,
@@ -486,7 +503,11 @@ section gives. It is not sold in the fast grade: its setup at SS in the
 fast grade's clocks is -228.2 ps (run L9), a figure and not a
 sign-off. Figures here are from run L9, the derivative's last complete
 run, which is not its closing layout: its spare clusters miss their
-reach above the SRAM row, and the closing run adds clusters there.
+reach above the SRAM row, and the closing run adds clusters there. L9
+lays out release 2.0's netlist, before the repair of the AHB image's
+reset rule, and the derivative has not been laid out from the repaired
+netlist, so its hand-off set in ``handoff_slim/`` has release 2.0's
+reset behaviour. The product's figures in the table are run H1's.
 
 .. list-table::
    :header-rows: 1
@@ -501,19 +522,19 @@ reach above the SRAM row, and the closing run adds clusters there.
      - ``handoff/``, ``curlew_pimc*``
      - ``handoff_slim/``, ``curlew_pimc_slim*``
    * - Mean insertion at SS: clk_core, clk_half, clk_quarter, hclk
-     - 267.6, 266.4, 300.3, 118.2 ps
+     - 263.2, 259.7, 296.8, 118.9 ps
      - 258.7, 272.4, 283.1, 122.3 ps
    * - Power at SS on the bench workload, leakage
-     - 47.7 mW, 2.1 mW
+     - 47.8 mW, 2.1 mW
      - 47.9 mW, 2.1 mW
    * - Static IR drop at SS
-     - 1.09 % (6.9 mV)
+     - 1.09 % (6.8 mV)
      - 1.06 % (6.7 mV)
    * - Scan chain lengths (clk_core, clk_half, clk_quarter, hclk)
-     - 360 and 361, 321 and 322, 375 and 376, 224
+     - 360 and 361, 321 and 322, 375 and 376, 227
      - 360 and 361, 321 and 322, 375 and 376, 224
    * - Spare clusters
-     - 47 (705 cells)
+     - 45 (675 cells)
      - 42 (630 cells)
 
 Both sets describe a cell ``curlew_pimc`` with the same pins at other

@@ -1171,4 +1171,6 @@ utilization targets stay as built: a 3:2 core of 223.452 x 147.420 um
 Release 2.0 freezes its RTL at commit b3ee8ee: release 1.3's function,
 with the clip flag change of that release now part of ``rtl/``. The
 fast grade was closed by the flow alone (run F1), so no logic was moved
-between register stages.
+between register stages. The RTL last changed at commit 18b1f43, which
+repairs the AHB image's reset rule (Resets, above), for a failing test
+of the locked testbench; run H1 lays that netlist out again.

@@ -575,3 +575,52 @@ at SS from the sign-off's power check.
      - -
      - -
      - ``l8-l10-slim-closure.rst``
+
+Reset-pair repair runs
+----------------------
+
+The RTL repair of the AHB image's reset rule (Curlew-PIMC
+specification, Resets) changes the netlist, so the product is laid out
+again with its own flow in release 2.0's outline and pins. Setup is at
+SS in the fast grade's clocks, in which the flow runs, hold at FF, and
+the sign-off figures in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Placed cells
+     - SLVT cells (share)
+     - Setup WNS, core and half (ps)
+     - Hold WNS, FF (ps)
+     - Overflow, DRC
+     - Record
+   * - H1, first tree
+     - 18b1f43
+     - tree: domain balance passed one 23 ps stage between domains for eight rounds and stopped
+     - -
+     - -
+     - -1.2, -28.1 (place)
+     - -
+     - not routed
+     - ``h1-reset-pair-repair.rst``
+   * - H1, first final layout
+     - 9bb8fdc
+     - final; standard grade SIGNOFF PASS (30), but clk_quarter to clk_half crossings 60.7 ps at SS over the 60 ps design target; fast grade sign-off stopped
+     - 66,199
+     - 836 (1.27 %)
+     - +15.0, +16.7 (flow)
+     - +7.3
+     - 0, 0
+     - ``h1-reset-pair-repair.rst``
+   * - H1
+     - 32ecdce, e866af2
+     - crossing skew trimmed by six SLVT leaf buffers; SIGNOFF PASS in both grades (30 each), spare trial SIGNOFF PASS (29, frozen 0 changes), own scripts passed
+     - 66,199
+     - 842 (1.28 %)
+     - +129.2 standard, +5.8 fast (sign-off)
+     - +7.3
+     - 0, 0
+     - ``h1-reset-pair-repair.rst``

@@ -12,15 +12,81 @@ clk_quarter divided from it on the block, an asynchronous 250 MHz AHB
 clock, ten SRAM macros and a 264-bit through-bus. A chip holds four
 instances.
 
-Release 2.1 adds the slim derivative, `curlew_pimc_slim`: release 2.0's
-synthesized netlist, byte for byte, laid out in a 2:1 outline of
-262.44 x 131.22 um for a chip that puts its four instances in a row,
-to be signed off in the standard grade with a hand-off set of its own
-in `handoff_slim/` (Curlew-PIMC specification, Slim derivative).
+The product's layout is that of run H1: release 2.0's design with the
+AHB image's reset rule repaired, laid out again by the product's flow
+in release 2.0's outline and pins and signed off in the standard and
+the fast grade. A configuration written over AHB now survives any
+sequence of `rst_n` alone and `hresetn` alone, whichever cycle of the
+other's resend or reload they meet (Curlew-PIMC specification, Resets).
+Run H1 is the flow of commit e866af2 on a working build, then `signoff
+run --record` in both grades' configurations and the spare trial's,
+and the own scripts (`runs/h1-reset-pair-repair.rst`). Both grades
+ended SIGNOFF PASS (30 passed each), the spare trial's sign-off
+passed in the fast grade (29 passed, `[frozen]` 0 changes), and every own script passed. The flow's tree stage
+was run again after a tree setting changed, with the stamps of the
+stages before it renewed by hand, since they read no such setting, and
+the final stage's last step (the crossing skew trim) was run alone on
+its database when it was added. No release run from a clean clone was
+made of this layout.
 
-The product (the 3:2 layout of release 2.0, signed off in the standard
-and the fast grade) stays as it is. The derivative is not signed off
-yet. Its last complete run, L9 on commit b203dc7 (the flow in the
+![Final layout](doc/layout.png)
+
+The picture shows the layout of run H1, drawn from its DEF without fill
+by `scripts/layout_picture.py`: cells coloured by unit, each spare
+cluster marked by a red square, the SRAM field in the east half, the
+delay register files between the half-band and the FIR, and the pins on
+their edges. Logic that synthesis left without a unit name takes the
+unit of the registers it feeds.
+
+| Figure (SS unless named) | H1, standard | H1, fast | 2.0 (F1), standard |
+|---|---|---|---|
+| Setup WNS, func, SS / TT / FF | +129.2 / +236.8 / +294.6 ps | +5.8 / +113.4 / +171.2 ps | +144.0 / +287.8 / +325.7 ps |
+| Hold WNS, func, SS / TT / FF | +26.2 / +13.7 / +7.3 ps | +26.2 / +13.7 / +7.3 ps | +26.1 / +14.4 / +8.0 ps |
+| Setup WNS, shift, SS / TT / FF | +4,866 / +5,138 / +5,275 ps | the same | +4,994 / +5,246 / +5,375 ps |
+| Hold WNS, shift, SS / TT / FF | +15.8 / +13.7 / +7.3 ps | the same | +26.1 / +14.4 / +8.0 ps |
+| SLVT share | 1.28 % (842 of 65,844 cells) | the same layout | 0.88 % (578 of 65,791 cells) |
+| Leakage, power on the workload (release goal) | 2.13, 47.84 mW (50.6) | 2.13, 55.03 mW (58.1) | 2.12, 47.69 mW (50.6) |
+| Placed cells (goal 66,500) | 66,199 | the same layout | 66,154 |
+| Insertion min / max, skew: clk_core | 253.0 / 285.9, 32.9 ps | one tree for both | 253.6 / 280.1, 26.6 ps |
+| clk_half | 244.8 / 288.6, 43.8 ps | | 259.8 / 293.5, 33.7 ps |
+| clk_quarter | 280.5 / 327.3, 46.8 ps | | 284.8 / 322.5, 37.7 ps |
+| hclk (from its port) | 117.4 / 120.7, 3.4 ps | | 115.0 / 120.7, 5.7 ps |
+| Crossings: core to half / half to quarter / core to quarter | -34.5..+33.9 / -39.7..-3.8 / -33.4..-24.0 ps | one tree for both | -28.3..+9.5 / -40.6..-20.1 / -45.2..-29.6 ps |
+| Crossings: half to core / quarter to half / quarter to core | -17.8..+21.2 / +13.3..+57.0 / +23.2..+45.1 ps | | -9.0..+12.4 / +13.7..+48.4 / +41.2..+47.7 ps |
+| Crossings FF, worst | +35.7 ps (quarter to half) | | -31.9 ps (core to quarter) |
+| Static IR drop | 1.09 % (6.8 mV) | 1.25 % (7.9 mV) | 1.09 % |
+| Wire length | 393,233 um | the same layout | 390,427 um |
+| Latency, Tx tap to subtractor | 30 clk_core cycles | 30 | 30 |
+| Tx tap, Rx per antenna | 531.35, 265.67 MS/s | 614.4, 307.2 MS/s | 531.35, 265.67 MS/s |
+
+The fast grade's setup at SS is met by 5.8 ps in sign-off, against
++15.0 ps in the flow's own extraction after the flavour swap (399 cells
+to SLVT): thinner than release 2.0's 15.7 ps. The crossing class from
+clk_quarter to clk_half reached 60.7 ps on the routed tree, over the
+60 ps design target, and the final stage's last step took it to 57.0 ps
+by giving six clk_quarter leaf buffers their SLVT twins in place
+(`flow/final_skew.tcl`).
+
+The hand-off set for chip integration is in `handoff/`, generated from
+run H1's layout (`make views`, copied by `make handoff`) and compared
+with the build by each grade's configuration (`[[rebuilt]]`, 9 of 9).
+The abstract and the pin table are release 2.0's byte for byte.
+`make product_def_check` compares the final DEF with run H1's committed
+digest (`runs/h1-final-def.sha256`).
+
+## Slim derivative (release 2.1, not signed off)
+
+Release 2.1 was to add the slim derivative, `curlew_pimc_slim`: the
+product's synthesized netlist laid out in a 2:1 outline of
+262.44 x 131.22 um for a chip that puts its four instances in a row,
+signed off in the standard grade with a hand-off set of its own in
+`handoff_slim/` (Curlew-PIMC specification, Slim derivative). Its runs
+L1 to L11 laid out release 2.0's netlist, before the reset-pair repair,
+and the derivative has not been laid out from the repaired netlist;
+`make LAYOUT=slim` now takes the repaired one, so none of its figures
+below holds for what it would build.
+
+The derivative is not signed off. Its last complete run, L9 on commit b203dc7 (the flow in the
 derivative's own build folder, then `signoff run --record` in
 `curlew_pimc_slim`, the clock report and the spare check on its
 layout), ended SIGNOFF PASS (30 passed) and met every clock design
@@ -37,12 +103,13 @@ again, routing every net within 2 um again and moving both drivers by
 two sites all left in place. So L10 has no final layout, and its
 sign-off, spare trial and own scripts, and the release runs of 2.1
 (`make release`, both layouts from a clean clone with `--release`),
-have not been run. The derivative's figures below are L9's. The product's
-figures are release 2.0's (run F1, release run R5 on ec91eed). The
+have not been run. The derivative's figures below are L9's, and the product's
+beside them are release 2.0's (run F1, release run R5 on ec91eed), from
+the same netlist. The
 shared scripts were changed for the derivative so that the product's
 path stays as it was: run V1, the product's flow and views on d750740,
-rebuilt release 2.0's final DEF byte for byte (its digest is committed,
-`make product_def_check`) and all twelve hand-off files of both grades,
+rebuilt release 2.0's final DEF byte for byte (its digest is committed
+in `runs/release-2.0-final-def.sha256`) and all twelve hand-off files of both grades,
 and run V2 on 5ba6b30 rebuilt V1's databases through the clock tree
 byte for byte.
 
@@ -90,9 +157,9 @@ with the data path in flow order, the Rx path in the north strip, the
 adaptation and the AHB slave in the south strip, and the through-bus
 stages at the west and east edges.
 
-## Release 2.0, the product
+## Release 2.0
 
-Release 2.0 adds a fast speed grade, clk_core at 1.2288 GHz, signed off
+Release 2.0 (commit ec91eed) added a fast speed grade, clk_core at 1.2288 GHz, signed off
 on the same layout as the standard grade at 1.0625 GHz (Curlew-PIMC
 specification, Speed grades). Its function is release 1.3's cycle for
 cycle: the clip flag change is now part of `rtl/`, `tb/` is release
@@ -143,25 +210,10 @@ Leakage grew by 0.05 mW, far inside the 3.0 mW SLVT budget, so no RVT
 recovery was needed. Every crossing class stays inside the 60 ps design
 target at SS and FF.
 
-![Final layout](doc/layout.png)
-
-The picture shows the layout of run F1, drawn from its DEF without fill
-by `scripts/layout_picture.py`: cells coloured by unit, each spare
-cluster marked by a red square, the SRAM field in the east half, the
-delay register files between the half-band and the FIR, and the pins on
-their edges. Logic that synthesis left without a unit name takes the
-unit of the registers it feeds.
-
-The hand-off set for chip integration is in `handoff/`: the abstract,
-the pin table, the shift views and constraints and the spare inventory,
-common to both grades, and each grade's functional Liberty views at SS
-and FF and functional constraints, named by grade. It is generated from
-the F1 layout (`make views`, copied by `make handoff`), and each
-configuration compares the common set and its own grade's views with
-the build (`[[rebuilt]]`, 9 of 9). The abstract and the pin table are
-release 1.3's byte for byte. `doc/integration.rst` says how to use them,
-what the fast grade changes, and how to make a metal-only change on the
-spares.
+Release 2.0 is built with `git checkout ec91eed && make signoff`; its
+hand-off set is in that commit's `handoff/`, and its final DEF's digest
+stays in `runs/release-2.0-final-def.sha256`. Its RTL has the reset-pair
+faults that run H1 repairs.
 
 Release 1.3 (commit 284997c, runs C2 and R4, `runs/release-1.3.rst`)
 added the clip flag to the release 1.2 layout in metal alone and stays
@@ -173,69 +225,72 @@ buildable from their commits too.
 
 ## Targets and results
 
-This table is the product's. The slim derivative's figures (run L9)
-are in the table at the top; its targets are the product's apart from
-the outline, and L9 misses the spare reach (28.4 um against 25 um).
+This table is the product's, on run H1's layout. The slim derivative's
+figures (run L9, from release 2.0's netlist) are in its section above;
+its targets are the product's apart from the outline, and L9 misses the
+spare reach (28.4 um against 25 um).
 
-Every figure below is from run F1 (the flow, `signoff run --record` in
+Every figure below is from run H1 (the flow, `signoff run --record` in
 both grades, and the own scripts on its layout) unless the last column
-names another run. Both configurations passed every check that applies:
-rebuilt 9 of 9, goals 8 of 8, faults 6 of 6 (the three that need the
-layout run with `--release` only), equivalence, the rtl check, the bench
-(12 runs), gate simulation, coverage and mutants; lock, frozen, antenna,
-levels and record are not applicable in a working build outside the
-project folder with the record being written. The own scripts: spares 4
-of 4, views read-back 28 of 28 and the three constraints checks (2 of 2
-each), scan shift through 16 chains and 5,578 flops, four-state in both
-orders, clock report at SS and FF with the crossing target, targets 25,
-27 and 27 of 27 on the floorplan, placed and final databases, and the
-grade check 20 of 20.
+names another run. Both configurations passed every check that applies
+(30 each): rebuilt 9 of 9, goals 8 of 8, faults 6 of 6 (the three that
+need the layout run with `--release` only), equivalence, the rtl check,
+the bench (12 runs), gate simulation, coverage and mutants; frozen,
+antenna, levels and record are not applicable in a working build with
+the record being written. The own scripts: spares 4 of 4, views
+read-back 28 of 28 and the three constraints checks (2 of 2 each), scan
+shift through 16 chains and 5,581 flops, four-state in both orders,
+clock report at SS and FF with the crossing target, targets 27, 29 and
+29 of 29 on the floorplan, placed and final databases, the final DEF
+against its digest, and the grade check.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Tx tap throughput | 531.2 MS/s; fast grade 614.3 MS/s | 531.35 MS/s; 614.4 MS/s | F1, bench `test=workload` in each grade |
-| Rx throughput per antenna | 265.6 MS/s; fast grade 307.1 MS/s | 265.67 MS/s; 307.2 MS/s | F1, bench `test=workload` in each grade |
-| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 in both grades | F1, bench `test=latency` |
-| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | F1, bench, all runs |
-| Setup WNS, func, SS / TT / FF | 0 | +144.0 / +287.8 / +325.7 ps; fast grade +15.7 / +164.4 / +202.3 ps | F1 |
-| Hold WNS, func, SS / TT / FF | 0 | +26.1 / +14.4 / +8.0 ps in both grades | F1 |
-| Setup and hold WNS, shift | 0 | setup +4,994 / +5,246 / +5,375 ps, hold +26.1 / +14.4 / +8.0 ps (SS / TT / FF) | F1 |
-| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 280.1 ps clk_core, 293.5 ps clk_half, 322.5 ps clk_quarter | F1, `make clock_report` |
-| Skew within domains, SS (design target) | 80 ps (60) | 26.6, 33.7, 37.7, 5.7 ps (core, half, quarter, hclk) | F1, `make clock_report` |
-| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -28.3 to +9.5, half to quarter -40.6 to -20.1, core to quarter -45.2 to -29.6, half to core -9.0 to +12.4, quarter to half +13.7 to +48.4, quarter to core +41.2 to +47.7 ps | F1, `make clock_report` |
-| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -16.6 to +8.0, half to quarter -29.1 to -9.9, core to quarter -31.9 to -20.3, half to core -1.6 to +11.4, quarter to half +11.3 to +34.2, quarter to core +27.0 to +31.6 ps | F1, `make clock_report` |
-| Clock-pin slew, TT | 60 ps | 23.4 ps | F1 |
-| Port register skew from the mean, clk_core, SS | 47.1 ps; fast grade 40.7 ps | 12.3 ps (`u_clkgen.phase[1]_reg`) | F1 |
-| Static IR drop, SS | 3 % | 1.09 % (6.9 mV); fast grade 1.26 % (7.9 mV), macros at Liberty power plus the specification's | F1 |
-| DRC, LVS, routing | no violation | 0 beyond 22,900 stock markers, LVS clean, 0 router violations | F1 |
-| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 (release 1.3's die) | F1 |
-| Starting utilization | 52 +- 2 % | 52.24 % with scan flops and taps (51.74 % of cells and macros alone) | F1, floorplan report |
-| Final utilization | none | 54.57 % | F1, `make targets_final` |
-| SLVT share | at most 35 % | 0.88 % (578 of 65,791 cells) | F1, `make targets_final` |
-| Placed cells | release goal 66,500 | 66,154 placed, 63,336 synthesized | F1 |
-| Power, workload, SS | release goals 50.6 mW; fast grade 58.1 mW | 47.69 mW; 54.86 mW, 23.56 and 27.12 mW of it in the macros (estimates) | F1 |
-| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 705 in 47 clusters, all free (1.07 %), farthest logic cell 19.0 um from a cluster | F1, `make spares` |
-| Metal-only ECO trial | `[frozen]` base layers, pins and outline; no cell changed | 0 cells changed, 6 nets rerouted (2 new), cluster 19 into `u_ahb.sequence_index[0]_reg` | F1, `make eco_trial` |
-| Coverage, lines and branches | 90 % | 99.06 %, 98.59 % | F1 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | F1 |
-| Planted faults | each caught | 6 of 6 without `--release` in each grade | F1 |
-| Scan shift through 16 chains | no mismatch | pass, 5,578 flops (47 spare flops stay out) | F1, `make scan_shift` |
-| Four-state reset run | no unknown control output | pass, both reset orders | F1, `make fourstate` |
-| Hand-off views read back | pins, directions, widths and arcs agree | 28 of 28 checks, constraints time every port as the flow's in both grades and shift | F1, `make views_check` |
+| Tx tap throughput | 531.2 MS/s; fast grade 614.3 MS/s | 531.35 MS/s; 614.4 MS/s | H1, bench `test=workload` in each grade |
+| Rx throughput per antenna | 265.6 MS/s; fast grade 307.1 MS/s | 265.67 MS/s; 307.2 MS/s | H1, bench `test=workload` in each grade |
+| Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 in both grades | H1, bench `test=latency` |
+| Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | H1, bench, all runs |
+| Configuration through one reset meeting the other's resend or reload | kept, in the image and the datapath | kept in every case of the AHB run's reset pairs | H1, bench `test=ahb` in each grade |
+| Setup WNS, func, SS / TT / FF | 0 | +129.2 / +236.8 / +294.6 ps; fast grade +5.8 / +113.4 / +171.2 ps | H1 |
+| Hold WNS, func, SS / TT / FF | 0 | +26.2 / +13.7 / +7.3 ps in both grades | H1 |
+| Setup and hold WNS, shift | 0 | setup +4,866 / +5,138 / +5,275 ps, hold +15.8 / +13.7 / +7.3 ps (SS / TT / FF) | H1 |
+| Insertion delay, SS (design target) | 350 ps clk_core (320), 420 ps divided (390) | 285.9 ps clk_core, 288.6 ps clk_half, 327.3 ps clk_quarter | H1, `make clock_report` |
+| Skew within domains, SS (design target) | 80 ps (60) | 32.9, 43.8, 46.8, 3.4 ps (core, half, quarter, hclk) | H1, `make clock_report` |
+| Skew at crossing register pairs, SS, launch minus capture (design target) | 80 ps (60) | core to half -34.5 to +33.9, half to quarter -39.7 to -3.8, core to quarter -33.4 to -24.0, half to core -17.8 to +21.2, quarter to half +13.3 to +57.0, quarter to core +23.2 to +45.1 ps | H1, `make clock_report` |
+| Skew at crossing register pairs, FF (design target) | 80 ps (60) | core to half -18.4 to +21.7, half to quarter -25.1 to +1.5, core to quarter -22.3 to -16.2, half to core -8.2 to +17.7, quarter to half +10.2 to +35.7, quarter to core +15.4 to +29.3 ps | H1, `make clock_report` |
+| Clock-pin slew, TT | 60 ps | 18.7 ps | H1 |
+| Port register skew from the mean, clk_core, SS | 47.1 ps; fast grade 40.7 ps | 12.5 ps (`u_clkgen.align_sample_reg`) | H1 |
+| Static IR drop, SS | 3 % | 1.09 % (6.8 mV); fast grade 1.25 % (7.9 mV), macros at Liberty power plus the specification's | H1 |
+| DRC, LVS, routing | no violation | 0 beyond 23,179 stock markers, LVS clean, 0 router violations | H1 |
+| Die area and aspect ratio | at most 34,563 um2, 1.49 to 1.51 | 34,562.1 um2, 1.5011 (release 2.0's die) | H1 |
+| Starting utilization | 52 +- 2 % | 52.25 % with scan flops and taps (51.75 % of cells and macros alone) | H1, floorplan report |
+| Final utilization | none | 54.60 % | H1, `make targets_final` |
+| SLVT share | at most 35 % | 1.28 % (842 of 65,844 cells) | H1, `make targets_final` |
+| Placed cells | release goal 66,500 | 66,199 placed, 63,364 synthesized | H1 |
+| Power, workload, SS | release goals 50.6 mW; fast grade 58.1 mW | 47.84 mW; 55.03 mW, 23.56 and 27.12 mW of it in the macros (estimates) | H1 |
+| Spare cells (design target) | about 1 %, every logic cell within 25 um of a cluster | 675 in 45 clusters, all free (1.02 %), farthest logic cell 18.8 um from a cluster | H1, `make spares` |
+| Metal-only ECO trial | `[frozen]` base layers, pins and outline; no cell changed | 0 cells changed, 6 nets rerouted (2 new), cluster 19 into `u_ahb.image_nco_word[3]_reg`; sign-off SIGNOFF PASS in the fast grade (29), `[frozen]` 0 changes | H1, `make eco_trial` |
+| Coverage, lines and branches | 90 % | 99.06 %, 98.58 % | H1 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | H1 |
+| Planted faults | each caught | 6 of 6 without `--release` in each grade | H1 |
+| Scan shift through 16 chains | no mismatch | pass, 5,581 flops (45 spare flops stay out) | H1, `make scan_shift` |
+| Four-state reset run | no unknown control output | pass, both reset orders | H1, `make fourstate` |
+| Hand-off views read back | pins, directions, widths and arcs agree | 28 of 28 checks, constraints time every port as the flow's in both grades and shift | H1, `make views_check` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the review table,
-the bit-exact reference model, the RTL (release 1.3's function, frozen
-for 2.0 at b3ee8ee with the clip flag in `rtl/`), the self-checking
-testbench (release 1.3's, locked), coverage and mutants above their
-bars, the functional constraints of both grades from one file and the
-shift constraints, the flow from RTL to GDS closed at the fast grade
-with spare cells, sign-off in both grades, the metal-only ECO procedure,
-the hand-off set of both grades with its read-back, and the integration
-notes. On the layout of run F1 every limit of both grades, every design
-target within and between domains, the spare-cell targets and both
-grades' release goals (placed cells, power) are met. Review rows G1 to
+the bit-exact reference model, the RTL (release 1.3's function with the
+clip flag, and the AHB image's reset rule repaired at 18b1f43), the
+self-checking testbench (locked, with the AHB run's reset pairs),
+coverage and mutants above their bars, the functional constraints of
+both grades from one file and the shift constraints, the flow from RTL
+to GDS closed at the fast grade with spare cells, sign-off in both
+grades, the metal-only ECO procedure, the hand-off set of both grades
+with its read-back, and the integration notes. On the layout of run H1
+every limit of both grades, every design target within and between
+domains, the spare-cell targets and both grades' release goals (placed
+cells, power) are met. Review rows G1 to
 G14 of the fast grade are taken in (G6 and G11 as text, G10 kept with
 its reason).
 
@@ -245,8 +300,22 @@ its own floorplan targets, its sign-off configuration with the
 product's design settings and faults, CI's steps for it, and review
 rows D1 to D15. The closing run of the derivative and its sign-off are open (below).
 
-Open for release 2.1, each also a row of its own in `signoff/pending`:
+Open, each also a row of its own in `signoff/pending`:
 
+- The locked AHB run does not reach the deferred `COEF` refusal: with
+  the refusal decided in the address phase from the kept image alone,
+  the run still passes. A probe outside the repository, with the reset
+  pairs replaced by a `CTRL` = 1 write cut by `hresetn` in each of its
+  first 14 cycles and a `COEF` write in the first cycle after
+  `hresetn`, ended OKAY with `ADAPT` at 1 in cycles 3 to 7 on that
+  variant and ERROR in each such cycle on this RTL. The locked bench
+  takes no new test.
+- No release run of run H1's layout: it is signed off by a working
+  build (flow stages resumed as said above), not by `make release` from
+  a clean clone.
+- The slim derivative has not been laid out from the repaired netlist.
+  Its runs L1 to L11 and the figures in its section are release 2.0's
+  netlist's.
 - The derivative's closing layout. Run L10 stops in the shift-mode ECO
   on one M2 spacing violation between `delay0[2]` and `net17197`, the
   net of a hold buffer that the ECO routes anew (four markers at
@@ -267,13 +336,11 @@ Open for release 2.1, each also a row of its own in `signoff/pending`:
 - The release runs. Release 2.1 needs `make release` from a clean clone
   of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
   `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
-  and the own scripts on both layouts, and the product's final DEF
-  equal to release 2.0's. They were not made: the derivative's closing
-  layout came too late for both layouts' runs, about three and a
-  quarter hours one after the other. Until then the
-  derivative is signed off by a working run only, and the product's
-  rebuild is shown on d750740 (run V1) and its databases through the clock tree on 5ba6b30 (run V2),
-byte-equal to V1's.
+  and the own scripts on both layouts. They were not made: the
+  derivative has no closing layout. Release 2.0's product rebuild was
+  shown on d750740 (run V1, final DEF byte-equal to R5's) and its
+  databases through the clock tree on 5ba6b30 (run V2), before the
+  reset-pair repair changed the netlist.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -296,6 +363,22 @@ Open, in `signoff/pending` as the project's own row with its figures:
 
 Known weaknesses:
 
+- The fast grade's setup at SS is met by 5.8 ps in sign-off on run
+  H1's layout (release 2.0: 15.7 ps). The flavour swap's 15 ps margin
+  over the flow's own extraction (+15.0 ps after 399 cells) left less
+  than that at sign-off.
+- The routed clk_half tree came out 32 ps earlier than its placement
+  estimate, so the clk_quarter to clk_half crossings reached 60.7 ps and
+  were trimmed to 57.0 ps by six SLVT leaf buffers; the tree stage's
+  balance still rests on placement estimates.
+- Run H1's tree stage and its final stage's last step were run on a
+  working build with earlier stamps renewed by hand where the changed
+  settings or the added step could not alter those stages' outputs;
+  a clean build runs every stage.
+- The hclk side sees `rst_n` through its own synchronizer, so an
+  `hresetn` within four hclk cycles after `rst_n` falls or three after
+  it rises may count either as alone or as both resets (Curlew-PIMC
+  specification, Resets).
 - The derivative's setup at SS in the standard grade is met by 18.6 ps
   (run L9), after the flow's last stage swapped 76 cells to SLVT; the
   derivative is closed at the standard grade, so in the fast grade's
@@ -396,7 +479,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make cts_hold` | functional hold repair in a session with the FF corner alone |
 | `make cts_shift` | shift-mode hold repair on the built tree, then the functional mode timed again |
 | `make route` | global route with setup repair, and detailed route |
-| `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, slew and capacitance repair with a 5 % margin, fill, the final database, DEF, netlist, SDC and SPEF, and then the flavour swap of the paths still under 15 ps of setup slack (`flow/final_vt.tcl`) |
+| `make final` | functional setup ECO, a functional hold ECO with the FF corner alone, then a shift-mode ECO (a second or third round only while misses remain) on the extracted routes, slew and capacitance repair with a 5 % margin, fill, the final database, DEF, netlist, SDC and SPEF, then the flavour swap of the paths still under 15 ps of setup slack (`flow/final_vt.tcl`), and the swap of the clock leaf buffers of crossing pairs over 57 ps at SS (`flow/final_skew.tcl`) |
 | `make gds` | KLayout merge of the cell layouts into `build/flow/final.gds` |
 | `make views` | GDS, abstract LEF, Liberty per mode, grade and corner, self-contained SDC per mode and grade with its port timing, pin table, netlist and SPEF in `build/flow/views` |
 | `make handoff` | copies the hand-off set (abstract, six Liberty views, three SDC files, pin table and spare inventory) from the views into `handoff/`, to be committed |
@@ -407,7 +490,7 @@ sign-off and is required. The ASAP7 platform is read from `$FLOW_HOME`
 | `make LAYOUT=slim TARGET`, `make slim_TARGET` | any target below on the slim derivative's layout, in `build/slim/flow` (synthesis is the product's, copied when its content changes) |
 | `make signoff` | every result of both layouts rebuilt (the two flows side by side), then `signoff run` in the standard and the fast grade on the product and in `curlew_pimc_slim` on the derivative, one after the other, each compared with its rows of the committed record `runs/signoff.csv`, each layout's spare-cell trial and its sign-off, and each layout's own checks (`make own_checks`), with at most one of these beside a sign-off; then four-state and the grade check; fails if any step fails. `LAYOUTS=product` or `LAYOUTS=slim` signs off one layout |
 | `make own_checks` | spares, views read-back, scan shift, clock report, targets on the floorplan, placed and final databases, and `make product_def_check` (product) or `make grade_timing` (derivative) |
-| `make product_def_check` | compares the product's final DEF with release 2.0's digest in `runs/release-2.0-final-def.sha256` |
+| `make product_def_check` | compares the product's final DEF with run H1's digest in `runs/h1-final-def.sha256` |
 | `make slim_grade_timing` | the derivative's final layout timed at SS in the fast grade's clocks, a figure (`scripts/grade_timing.tcl`) |
 | `make slim_region_report` | region densities against the placement density, global route overflow, the congestion map, repair buffers by class and the layout picture of the placed database |
 | `make slim_clock_report_cts` | the clock report on the tree database, on placement estimates |

@@ -1009,13 +1009,12 @@ Slim derivative
 
 From release 2.1 the block is also delivered as the slim derivative,
 for a chip that places four instances in a row along the DFE in slots
-twice as wide as they are high. It is release 2.0's synthesized
+twice as wide as they are high. It is the product's synthesized
 netlist, byte for byte, laid out in a 2:1 outline and signed off in the
 standard grade. The function, the ports, the software settings and the
 constraints are the product's. The derivative's outline replaces the
 3:2 rectangle for the derivative alone; every other target of this
-specification holds as written. The product's layout stays release
-2.0's.
+specification holds as written. The product keeps its own layout.
 
 .. list-table::
    :header-rows: 1

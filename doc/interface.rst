@@ -225,7 +225,8 @@ and the beat sampled at *r* + 1 is the first that is ignored. Because
 
 Numbered in the same way from its rise, a pulse first sampled high at
 edge 6 or later opens the ports at its common edge. An earlier one may
-count as inside the reset.
+count as inside the reset, for the Tx port and for the Rx stream, the
+decode return and ``STATUS.ALIGNED``, each side on its own.
 
 Decode return
 ~~~~~~~~~~~~~
@@ -248,10 +249,11 @@ AHB-Lite
 The slave takes 32-bit word accesses (``hsize`` = 2) to aligned
 addresses. Any other size, an unaligned or unmapped address, or a write
 to a read-only register ends with a two-cycle ERROR response and
-changes nothing. An ERROR response has no wait state before it. The
-exception is an access during the reload after ``hresetn``, which may
-first wait for the reload. ``hburst`` and ``hprot`` are ignored, and bursts are
-taken as a sequence of single transfers.
+changes nothing. An ERROR response has no wait state before it, except
+for an access that ``rst_n`` meets while it waits or is in flight, and one
+during the reload after ``hresetn``, which may first wait for the reload.
+``hburst`` and ``hprot`` are ignored, and bursts are taken as a sequence
+of single transfers.
 
 Configuration registers (the AHB image) are read from the hclk side
 with no wait state, except during the reload after ``hresetn``, when a

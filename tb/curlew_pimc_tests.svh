@@ -393,6 +393,34 @@ task automatic pair_check(string what);
   end
 endtask
 
+// A configuration write cut by hresetn a number of cycles after its address phase, then a write in the first
+// cycle after hresetn
+task automatic write_cut_then(logic [11:0] address, logic [31:0] value, int cycle, logic [11:0] next_address,
+                              logic [31:0] next_value, output int errors);
+  logic [31:0] data;
+  bit error;
+  ahb_acquire();
+  @(negedge hclk);
+  hsel = 1;
+  htrans = 2'b10;
+  haddr = address;
+  hwrite = 1;
+  hsize = 3'd2;
+  @(negedge hclk);
+  hsel = 0;
+  htrans = 2'b00;
+  hwdata = value;
+  repeat (cycle)
+    @(negedge hclk);
+  hresetn = 0;
+  repeat (8)
+    @(negedge hclk);
+  hresetn = 1;
+  ahb_raw_now(1, next_address, next_value, 3'd2, data, error);
+  ahb_release();
+  errors = error;
+endtask
+
 // One reset that meets the resend or the reload that follows the other
 task automatic reset_pairs();
   logic [31:0] data;
@@ -407,6 +435,22 @@ task automatic reset_pairs();
   end
   reg_write(REG_CTRL, 0);
   check_coefficients("after preloads refused after hresetn");
+
+  // Refuse a preload after an hresetn that cut a CTRL = 1 write, from the ADAPT that the reload restores
+  for (int cycle = 0; cycle < 14; cycle++) begin
+    write_cut_then(REG_CTRL, 1, cycle, REG_COEF + 12'(4 * (cycle % 4)), 32'(2000 + cycle), errors);
+    reg_read(REG_CTRL, data);
+    if (data[0] && errors == 0)
+      fail($sformatf("COEF write after hresetn in cycle %0d of a CTRL = 1 write ended OKAY, and CTRL reads 1", cycle));
+    if (!data[0] && errors != 0)
+      fail($sformatf("COEF write after hresetn in cycle %0d of a CTRL = 1 write ended with ERROR, and CTRL reads 0",
+                     cycle));
+    if (!data[0])
+      note_register_write(REG_COEF + 12'(4 * (cycle % 4)), 32'(2000 + cycle));
+    adapt_reg = data[0];
+    reg_write(REG_CTRL, 0);
+  end
+  check_coefficients("after preloads that follow a CTRL write cut by hresetn");
 
   // Write values that differ from the reset values and from 0
   for (int r = 0; r < 6; r++) begin

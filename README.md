@@ -251,6 +251,7 @@ against its digest, and the grade check.
 | Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 in both grades | H1, bench `test=latency` |
 | Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | H1, bench, all runs |
 | Configuration through one reset meeting the other's resend or reload | kept, in the image and the datapath | kept in every case of the AHB run's reset pairs | H1, bench `test=ahb` in each grade |
+| `COEF` write in the first hclk cycle after an `hresetn` that cut a `CTRL` = 1 write | ERROR where `CTRL` then reads 1; OKAY, coefficient written, where it reads 0 | as required, `hresetn` in each of the write's first 14 hclk cycles | function checks of both grades on H1's netlists with the bench copied after a1ea10b, bench `test=ahb` |
 | Setup WNS, func, SS / TT / FF | 0 | +129.2 / +236.8 / +294.6 ps; fast grade +5.8 / +113.4 / +171.2 ps | H1 |
 | Hold WNS, func, SS / TT / FF | 0 | +26.2 / +13.7 / +7.3 ps in both grades | H1 |
 | Setup and hold WNS, shift | 0 | setup +4,866 / +5,138 / +5,275 ps, hold +15.8 / +13.7 / +7.3 ps (SS / TT / FF) | H1 |
@@ -282,7 +283,8 @@ against its digest, and the grade check.
 Closed: the specification and interface description, the review table,
 the bit-exact reference model, the RTL (release 1.3's function with the
 clip flag, and the AHB image's reset rule repaired at 18b1f43), the
-self-checking testbench (locked, with the AHB run's reset pairs),
+self-checking testbench (locked, with the AHB run's reset pairs and
+the `COEF` write refused after an `hresetn` that cut a `CTRL` = 1 write),
 coverage and mutants above their bars, the functional constraints of
 both grades from one file and the shift constraints, the flow from RTL
 to GDS closed at the fast grade with spare cells, sign-off in both
@@ -302,14 +304,6 @@ rows D1 to D15. The closing run of the derivative and its sign-off are open (bel
 
 Open, each also a row of its own in `signoff/pending`:
 
-- The locked AHB run does not reach the deferred `COEF` refusal: with
-  the refusal decided in the address phase from the kept image alone,
-  the run still passes. A probe outside the repository, with the reset
-  pairs replaced by a `CTRL` = 1 write cut by `hresetn` in each of its
-  first 14 cycles and a `COEF` write in the first cycle after
-  `hresetn`, ended OKAY with `ADAPT` at 1 in cycles 3 to 7 on that
-  variant and ERROR in each such cycle on this RTL. The locked bench
-  takes no new test.
 - No release run of run H1's layout: it is signed off by a working
   build (flow stages resumed as said above), not by `make release` from
   a clean clone.

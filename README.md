@@ -387,10 +387,11 @@ Known weaknesses:
 - Run V2 showed the product unchanged only through the clock tree; the
   later shared changes are off or do nothing on the product's path by
   reading, and the release run shows the whole.
-- CI in a fresh clone of 93ec9db with an empty HOME passed 9 of 9,
-  its steps adding to about 1,190 s, close to its 20 minutes (1,088 s on
-  dbc8a03); the derivative's steps run beside the product's placement
-  and add to its load.
+- CI in a fresh clone of 149e9f9 with an empty HOME passed 9 of 9 in
+  1,087 s from its first step to its last, beside a release run's
+  synthesis and placement at eight threads, against its 20 minutes;
+  synthesis runs beside the function checks, and the derivative's steps
+  beside the product's placement, adding to its load.
 - The fast grade is met by 15.7 ps at SS (run F1), and only after the
   flow's last stage swapped 137 logic cells to SLVT: the routed
   `repair_timing` rounds left three FIR product endpoints 12.5 ps short,

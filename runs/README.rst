@@ -624,3 +624,12 @@ the sign-off figures in both grades.
      - +7.3
      - 0, 0
      - ``h1-reset-pair-repair.rst``
+   * - R6
+     - dc39d32
+     - clean clone, ``make release LAYOUTS=product``: SIGNOFF PASS with ``--release`` in both grades (30 passed each, nothing open), the spare trial's SIGNOFF PASS (29), own scripts passed, 10,647 s; final DEF byte-equal to H1's
+     - 66,199
+     - 842 (1.28 %)
+     - equal to H1
+     - +7.3
+     - 0, 0
+     - ``r6-h1-release-run.rst``

@@ -26,8 +26,12 @@ passed in the fast grade (29 passed, `[frozen]` 0 changes), and every own script
 was run again after a tree setting changed, with the stamps of the
 stages before it renewed by hand, since they read no such setting, and
 the final stage's last step (the crossing skew trim) was run alone on
-its database when it was added. No release run from a clean clone was
-made of this layout.
+its database when it was added. Release run R6, `make release` from a
+clean clone of dc39d32, rebuilt the layout byte for byte (final DEF
+equal to H1's) and every other result in 10,647 s: SIGNOFF PASS with
+`--release` in both grades (30 passed each, nothing open), the spare
+trial's sign-off passed, and every own script passed
+(`runs/r6-h1-release-run.rst`).
 
 ![Final layout](doc/layout.png)
 
@@ -304,9 +308,6 @@ rows D1 to D15. The closing run of the derivative and its sign-off are open (bel
 
 Open, each also a row of its own in `signoff/pending`:
 
-- No release run of run H1's layout: it is signed off by a working
-  build (flow stages resumed as said above), not by `make release` from
-  a clean clone.
 - The slim derivative has not been laid out from the repaired netlist.
   Its runs L1 to L11 and the figures in its section are release 2.0's
   netlist's.
@@ -368,7 +369,11 @@ Known weaknesses:
 - Run H1's tree stage and its final stage's last step were run on a
   working build with earlier stamps renewed by hand where the changed
   settings or the added step could not alter those stages' outputs;
-  a clean build runs every stage.
+  release run R6 then ran every stage from a clean clone and gave the
+  same final DEF.
+- Release run R6's sign-offs found no lock folder beside the clone
+  (lock not applicable); the lock check run again in the clone with it
+  in reach passed 3 of 3 in both grades.
 - The hclk side sees `rst_n` through its own synchronizer, so an
   `hresetn` within four hclk cycles after `rst_n` falls or three after
   it rises may count either as alone or as both resets (Curlew-PIMC

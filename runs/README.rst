@@ -557,6 +557,15 @@ at SS from the sign-off's power check.
      - 268.5 to 300.7, 268.8 to 316.9, 272.5 to 323.5 (tree)
      - 51.0, -39.6 (tree)
      - ``l8-l10-slim-closure.rst``
+   * - L12
+     - b8ca27f
+     - the repaired netlist (18b1f43): final layout routed clean, the shift ECO too; sign-off SIGNOFF FAIL (29 passed): clk_core port register skew 63.4 ps at SS against 47.05 ps, at the through-bus stage 2 registers east of the SRAM row (314.3 ps against a mean of 250.9 ps); no closing layout
+     - 66,013
+     - 273 (0.42 %, flow)
+     - +16.2, +19.7 (final, after the swap)
+     - 233.4 to 314.3, 257.7 to 287.0, 279.0 to 339.5 (final)
+     - 80.9, +56.5 and -55.1 (final)
+     - ``l12-slim-repaired-netlist.rst``
    * - V1
      - d750740
      - the product's flow and views: final DEF byte-equal to R5's, 12 of 12 hand-off files byte-equal

@@ -57,10 +57,22 @@ ps (core to quarter and quarter to core). The latest clk_core sinks are
 the through-bus stage 2 registers east of the SRAM row, which the
 tree's own branch (``clk_core_east``, 264 sinks) drives: at 314.3 ps
 against a mean of 250.9 ps on the extracted wires, while the tree stage
-estimated every clk_core sink within 280.3 ps. Why the branch came out
-34 ps later once routed was not read in this run (its routed wires and
-layers were not examined); run L9, on release 2.0's netlist, met every
-clock design target on the same tree settings.
+estimated every clk_core sink within 280.3 ps. The branch hangs on
+clk_core's port net through a chain of one stage: the tree stage's
+chain sizing stopped at one stage, with the 264 registers estimated at
+279.1 ps against 273.1 ps for the rest. That one BUFx12
+(``clk_core_east_chain_0``, at x = 95.4, y = 3.5 um beside the root)
+drives the whole link to the branch's driver at x = 254.9, y = 66.2 um,
+about 223 um. Read with ``report_checks -format
+full_clock_expanded`` to ``u_thru.stage2[148]_reg`` at SS, the stage
+into the branch's driver takes 111.5 ps on the tree database's estimate
+(link wire 38.0 fF) and 149.0 ps on the extracted final database (link
+net 42.5 fF, 4.2 kohm), so this one wire holds the 37.5 ps by which the
+branch moved, while the main tree came about 20 ps earlier. A chain
+that spreads its stages by distance, so that no stage drives the whole
+link, is the change that this points to; it was not made or run. Run
+L9, on release 2.0's netlist, met every clock design target on the same
+tree settings.
 
 Sign-off and own scripts
 ------------------------

@@ -320,7 +320,10 @@ Open, each also a row of its own in `signoff/pending`:
   skew (63.4 ps against 47.05 ps at SS) and its record (712 excepted
   endpoints against L9's 710): the tree's branch to the through-bus
   stage 2 registers east of the SRAM row came out 34 ps later once
-  routed than the tree stage estimated, which was not read further.
+  routed than the tree stage estimated. One chain stage beside clk_core's
+  root drives the whole 223 um link to that branch, and that stage alone
+  went from 111.5 ps estimated to 149.0 ps extracted; a chain spread by
+  distance was not made or run.
   Runs L1 to L11 and the figures in the derivative's section are
   release 2.0's netlist's.
 - The derivative's closing layout. Run L10 stops in the shift-mode ECO

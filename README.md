@@ -246,14 +246,17 @@ both grades, and the own scripts on its layout) unless the last column
 names another run. Both configurations passed every check that applies
 (30 each): rebuilt 9 of 9, goals 8 of 8, faults 6 of 6 (the three that
 need the layout run with `--release` only), equivalence, the rtl check,
-the bench (12 runs), gate simulation, coverage and mutants; frozen,
+the bench (16 runs), gate simulation, coverage and mutants; frozen,
 antenna, levels and record are not applicable in a working build with
 the record being written. The own scripts: spares 4 of 4, views
 read-back 28 of 28 and the three constraints checks (2 of 2 each), scan
 shift through 16 chains and 5,581 flops, four-state in both orders,
 clock report at SS and FF with the crossing target, targets 27, 29 and
 29 of 29 on the floorplan, placed and final databases, the final DEF
-against its digest, and the grade check.
+against its digest, and the grade check. Release run R6 (`make release`
+from a clean clone of dc39d32) rebuilt this layout byte for byte and
+passed every check with `--release` in both grades: faults 10 of 10 and
+record 20 of 20 against H1's rows (`runs/r6-h1-release-run.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -262,7 +265,7 @@ against its digest, and the grade check.
 | Tx tap to estimate at the subtractor | 40 clk_core cycles | 30 in both grades | H1, bench `test=latency` |
 | Through-bus latency | exactly 2 cycles | 2, every cycle, also in reset | H1, bench, all runs |
 | Configuration through one reset meeting the other's resend or reload | kept, in the image and the datapath | kept in every case of the AHB run's reset pairs | H1, bench `test=ahb` in each grade |
-| `COEF` write in the first hclk cycle after an `hresetn` that cut a `CTRL` = 1 write | ERROR where `CTRL` then reads 1; OKAY, coefficient written, where it reads 0 | as required, `hresetn` in each of the write's first 14 hclk cycles | function checks of both grades on H1's netlists with the bench copied after a1ea10b, bench `test=ahb` |
+| `COEF` write in the first hclk cycle after an `hresetn` that cut a `CTRL` = 1 write | ERROR where `CTRL` then reads 1; OKAY, coefficient written, where it reads 0 | as required, `hresetn` in each of the write's first 14 hclk cycles | R6 (dc39d32), bench `test=ahb` in each grade |
 | Setup WNS, func, SS / TT / FF | 0 | +129.2 / +236.8 / +294.6 ps; fast grade +5.8 / +113.4 / +171.2 ps | H1 |
 | Hold WNS, func, SS / TT / FF | 0 | +26.2 / +13.7 / +7.3 ps in both grades | H1 |
 | Setup and hold WNS, shift | 0 | setup +4,866 / +5,138 / +5,275 ps, hold +15.8 / +13.7 / +7.3 ps (SS / TT / FF) | H1 |

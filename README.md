@@ -410,10 +410,11 @@ Known weaknesses:
 - Run V2 showed the product unchanged only through the clock tree; the
   later shared changes are off or do nothing on the product's path by
   reading, and the release run shows the whole.
-- CI in a fresh clone of 149e9f9 with an empty HOME passed 9 of 9 in
-  1,087 s from its first step to its last, beside a release run's
-  synthesis and placement at eight threads, against its 20 minutes;
-  synthesis runs beside the function checks, and the derivative's steps
+- CI in a fresh clone with an empty HOME passed 9 of 9 in 1,087 s on
+  149e9f9 (beside a release run's synthesis and placement at eight
+  threads) and in 1,214 s on 8b4dbd6 (alone; its steps 220 s, 789 s for
+  the flow to placement, 95, 85 and 25 s), against its 20 minutes.
+  Synthesis runs beside the function checks, and the derivative's steps
   beside the product's placement, adding to its load.
 - The fast grade is met by 15.7 ps at SS (run F1), and only after the
   flow's last stage swapped 137 logic cells to SLVT: the routed

@@ -87,15 +87,10 @@ signed off in the standard grade with a hand-off set of its own in
 `handoff_slim/` (Curlew-PIMC specification, Slim derivative). Its runs
 L1 to L11 laid out release 2.0's netlist, before the reset-pair repair.
 Run L12 (b8ca27f, `runs/l12-slim-repaired-netlist.rst`) laid the
-repaired netlist out and routed it clean, its shift-mode ECO too, but
-its sign-off in `curlew_pimc_slim` failed (29 passed): the through-bus
-stage 2 registers east of the SRAM row are clocked at 314.3 ps at SS
-against clk_core's mean of 250.9 ps, so the port register skew is 63.4
-ps against 47.05 ps and clk_core's skew 80.9 ps against 80 ps, although
-the tree stage estimated every clk_core sink within 280.3 ps (setup
-+16.2 ps, hold +7.3 ps, 47.98 mW, spare reach 19.6 um passed). So the
-figures below are L9's, on release 2.0's netlist, and `handoff_slim/`
-is L9's.
+repaired netlist out and routed it clean, but its sign-off in
+`curlew_pimc_slim` failed on clk_core's port register skew (open list
+below). So the figures below are L9's, on release 2.0's netlist, and
+`handoff_slim/` is L9's.
 
 The derivative is not signed off. Its last complete run, L9 on commit b203dc7 (the flow in the
 derivative's own build folder, then `signoff run --record` in
@@ -319,8 +314,10 @@ rows D1 to D15. The closing run of the derivative and its sign-off are open (bel
 Open, each also a row of its own in `signoff/pending`:
 
 - The slim derivative from the repaired netlist. Run L12 laid it out
-  and routed it clean, but its sign-off fails clk_core's port register
-  skew (63.4 ps against 47.05 ps at SS) and its record (712 excepted
+  and routed it clean, its shift-mode ECO too (setup +16.2 ps, hold
+  +7.3 ps, 47.98 mW, spare reach 19.6 um), but its sign-off fails
+  clk_core's port register skew (63.4 ps against 47.05 ps at SS;
+  clk_core's skew 80.9 ps against 80 ps) and its record (712 excepted
   endpoints against L9's 710): the tree's branch to the through-bus
   stage 2 registers east of the SRAM row came out 34 ps later once
   routed than the tree stage estimated. One chain stage beside clk_core's

@@ -409,8 +409,9 @@ Known weaknesses:
   reading, and the release run shows the whole.
 - CI in a fresh clone with an empty HOME passed 9 of 9 in 1,087 s on
   149e9f9 (beside a release run's synthesis and placement at eight
-  threads) and in 1,214 s on 8b4dbd6 (alone; its steps 220 s, 789 s for
-  the flow to placement, 95, 85 and 25 s), against its 20 minutes.
+  threads), in 1,214 s on 8b4dbd6 (alone; its steps 220 s, 789 s for
+  the flow to placement, 95, 85 and 25 s) and in 1,068 s on fe5f4ce
+  (alone), against its 20 minutes.
   Synthesis runs beside the function checks, and the derivative's steps
   beside the product's placement, adding to its load.
 - The fast grade is met by 15.7 ps at SS (run F1), and only after the

@@ -183,8 +183,9 @@ $(FLOW)/final.inputs: FORCE
 	scripts/stamp.sh $@ flow/final.tcl flow/final_vt.tcl flow/final_skew.tcl flow/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) $(GRADE_SDCS)
 
 # ECO repairs on extracted parasitics, fill, and the final database, DEF, netlist, SDC and SPEF; then the last
-# setup misses swapped to SLVT in place, and the clock leaf buffers of the crossing pairs over 57 ps as well, which
-# leaves the wires and the SPEF as they are
+# setup misses swapped to SLVT in place, and clock buffers as well: on a split branch whose registers come late of
+# their domain's mean, at the latest sink of a domain whose skew is over 57 ps and at the crossing pairs over 57 ps.
+# A swap leaves the wires and the SPEF as they are
 $(FLOW)/final.odb: $(FLOW)/final.inputs $(FLOW)/shift_eco.odb $(FLOW)/shift_eco.spef
 	$(OPENROAD) -log $(FLOW)/final.log flow/final.tcl
 	$(OPENROAD) -log $(FLOW)/final_vt.log flow/final_vt.tcl

@@ -424,12 +424,50 @@ if {$round == $balance_limit} {
 }
 
 # Size the chains of the split trees
-# Stages are added while a group comes more than 10 ps before the rest of its domain. They are spread evenly from the
-# start towards the group's driver, so that no stage drives the whole distance and the start's net stays short.
+# A chain has at least one stage per split_link_um of the Manhattan distance from its start to the group's driver, and
+# stages are added while its group comes more than 10 ps before the rest of its domain. The stages are spread evenly
+# from the start towards the driver, so that no stage drives more than its share of the distance. A link's own wire
+# delay grows with the square of its length, and on a long link the placement estimate falls well short of the
+# extracted delay; on links of at most 80 um it stays near 10 ps and the estimate holds.
+set split_link_um 80.0
+proc add_chain_stage {clock side drive stages} {
+    global block db cell_suffix
+    set last [lindex $stages end]
+    set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_${side}_chain_[llength $stages]]
+    set stage_net [odb::dbNet_create $block ${clock}_${side}_link_[llength $stages]]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect [[$last findITerm Y] getNet]
+    [$stage findITerm Y] connect $stage_net
+    [$drive findITerm A] disconnect
+    [$drive findITerm A] connect $stage_net
+    return [concat $stages [list $stage]]
+}
+proc spread_chain {stages source_x source_y group_x group_y} {
+    set count [llength $stages]
+    set step 0
+    foreach link $stages {
+        $link setPlacementStatus PLACED
+        $link setLocation [expr {$source_x + 540 + ($group_x - $source_x) * $step / $count}] \
+            [expr {$source_y + 540 + ($group_y - $source_y) * $step / $count}]
+        incr step
+    }
+    detailed_placement
+}
 foreach {clock side drive group_net stages source_x source_y} $split_chains {
     progress "$side branch of $clock"
     lassign [$drive getLocation] group_x group_y
     set group_nets [concat [list ${clock}_$side] [lmap leaf [leaf_buffers $group_net] {[[$leaf findITerm Y] getNet] getName}]]
+    set link_um [expr {double(abs($group_x - $source_x) + abs($group_y - $source_y)) / $dbu}]
+    set least [expr {max(1, int(ceil($link_um / $split_link_um)))}]
+    if {$least > 8} {
+        error "$side branch of $clock: [format %.1f $link_um] um from its start needs $least stages, more than 8"
+    }
+    while {[llength $stages] < $least} {
+        set stages [add_chain_stage $clock $side $drive $stages]
+    }
+    spread_chain $stages $source_x $source_y $group_x $group_y
+    puts [format "%s %s chain: %.1f um from the start to the branch's driver, at least %d stages" $clock $side \
+              $link_um $least]
     while 1 {
         estimate_parasitics -placement
         set group_times {}
@@ -451,22 +489,8 @@ foreach {clock side drive group_net stages source_x source_y} $split_chains {
         if {[llength $stages] >= 8} {
             error "$side branch of $clock: still [format %.1f [expr {$other_mean - $group_mean}]] ps early after 8 stages"
         }
-        set last [lindex $stages end]
-        set stage [odb::dbInst_create $block [$db findMaster BUFx12$cell_suffix] ${clock}_${side}_chain_[llength $stages]]
-        set stage_net [odb::dbNet_create $block ${clock}_${side}_link_[llength $stages]]
-        $stage_net setSigType CLOCK
-        [$stage findITerm A] connect [[$last findITerm Y] getNet]
-        [$stage findITerm Y] connect $stage_net
-        [$drive findITerm A] disconnect
-        [$drive findITerm A] connect $stage_net
-        lappend stages $stage
-        set count [llength $stages]
-        foreach link $stages step [lrange {0 1 2 3 4 5 6 7} 0 [expr {$count - 1}]] {
-            $link setPlacementStatus PLACED
-            $link setLocation [expr {$source_x + 540 + ($group_x - $source_x) * $step / $count}] \
-                [expr {$source_y + 540 + ($group_y - $source_y) * $step / $count}]
-        }
-        detailed_placement
+        set stages [add_chain_stage $clock $side $drive $stages]
+        spread_chain $stages $source_x $source_y $group_x $group_y
     }
 }
 

@@ -1,13 +1,17 @@
-# Curlew-PIMC crossing skew trim
+# Curlew-PIMC clock skew trim: split branches, domain skew and crossing pairs
 source flow/common.tcl
 source flow/eco.tcl
 
 # Trim settings
-# A pair is trimmed 3 ps inside the 60 ps design target, which covers the spare trial's reroute and sign-off's
-# extraction.
+# A domain's skew and a crossing pair are trimmed 3 ps inside the 60 ps design target, which covers the spare trial's
+# reroute and sign-off's extraction. A split branch's latest register is brought within 4 % of its clock's period of
+# the domain's mean register arrival, 1 % inside sign-off's bound on the registers at ports, which also covers the
+# typical and fast corners.
 set trim_limit_ps 57.0
 set trim_rounds 3
 set crossing_target_ps 60.0
+set branch_trim_fraction 0.04
+set branch_trim_rounds 8
 
 # Time the final layout on its own extraction at SS alone
 # With both corners loaded, a divided clock's arrival mixes them, as in the clock report. A flavour swap keeps each
@@ -55,10 +59,169 @@ proc leaf_driver {clock_pin} {
     return ""
 }
 
+proc is_slvt {inst} {
+    return [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+}
+
+proc to_slvt {inst} {
+    if {![regexp {^(.+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
+        return 0
+    }
+    replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+    return 1
+}
+
+# Clock arrival at SS of each sink of a clock, by instance name: {name {arrival iterm}}
+# Registers always; with macros, the macros' clock pins too, as in the clock report.
+proc sink_arrivals {clock with_macros} {
+    set found {}
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {[dict exists $all $clock]} {
+        dict for {pin by_corner} [dict get $all $clock] {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set found [[$iterm getInst] getName] [list [sink_arrival $pin $clock] $iterm]
+        }
+    }
+    if {$with_macros} {
+        foreach inst [block_instances] {
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+                if {![get_property $pin is_clock]} continue
+                set time [sink_arrival $pin $clock]
+                if {$time ne ""} {
+                    dict set found [$inst getName] [list $time [sta::sta_to_db_pin $pin]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_of {arrivals} {
+    set sum 0.0
+    dict for {name entry} $arrivals {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+
+# The instances that a clock buffer drives through other buffers
+proc clock_subtree_sinks {buffer} {
+    set sinks {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[clock_subtree_sinks $inst]
+        } else {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+# The buffers on a sink's clock path, from the tree's start down to the sink's leaf
+proc clock_path_buffers {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set path [linsert $path 0 $inst]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $path
+}
+
+set swapped {}
+
+# Bring each split branch towards its domain's mean on the extracted wires
+# The tree stage sizes a branch's chain on placement estimates, which put a main tree's registers later than its
+# extracted wires do, by about 25 ps for clk_core in the slim derivative, while a chain of short links comes out about
+# as estimated. While the branch's latest register is
+# later than the trim bound from the domain's mean register arrival, the highest buffer on its clock path that feeds
+# only registers later than the mean takes its SLVT twin, so that no register of the domain moves away from the mean.
+foreach {clock side} $clock_splits {
+    set drive [$block findInst ${clock}_${side}_drive]
+    if {$drive eq "NULL"} {
+        error "final_skew: no driver of the $side branch of $clock"
+    }
+    set bound [expr {$branch_trim_fraction * [get_property [get_clocks $clock] period]}]
+    set branch [clock_subtree_sinks $drive]
+    for {set round 1} {$round <= $branch_trim_rounds} {incr round} {
+        set arrivals [sink_arrivals $clock 0]
+        set mean [mean_of $arrivals]
+        set latest ""
+        set latest_time -1e9
+        foreach name $branch {
+            if {![dict exists $arrivals $name]} continue
+            set time [lindex [dict get $arrivals $name] 0]
+            if {$time > $latest_time} {
+                set latest $name
+                set latest_time $time
+            }
+        }
+        if {$latest eq ""} {
+            error "final_skew: the $side branch of $clock reaches no register of $clock"
+        }
+        puts [format "final_skew: %s %s branch, latest %s at %.1f ps, %.1f ps from the mean of %.1f ps (bound %.1f)" \
+                  $clock $side $latest $latest_time [expr {$latest_time - $mean}] $mean $bound]
+        if {$latest_time - $mean <= $bound} break
+        set chosen ""
+        foreach buffer [clock_path_buffers [lindex [dict get $arrivals $latest] 1]] {
+            if {[is_slvt $buffer]} continue
+            set all_late 1
+            foreach name [clock_subtree_sinks $buffer] {
+                if {[dict exists $arrivals $name] && [lindex [dict get $arrivals $name] 0] <= $mean} {
+                    set all_late 0
+                    break
+                }
+            }
+            if {$all_late} {
+                set chosen $buffer
+                break
+            }
+        }
+        if {$chosen eq "" || ![to_slvt $chosen]} {
+            puts "final_skew: no buffer left to speed up on the clock path of $latest"
+            break
+        }
+        lappend swapped [$chosen getName]
+        puts "final_skew: $clock $side branch, [$chosen getName] to SLVT"
+    }
+}
+
+# Speed up the latest sink of each domain whose skew is over the limit
+# The latest sink's leaf buffer takes its SLVT twin, as for the crossing pairs below.
+foreach clock {clk_core clk_half clk_quarter} {
+    for {set round 1} {$round <= $trim_rounds} {incr round} {
+        set arrivals [sink_arrivals $clock 1]
+        set times [lmap {name entry} $arrivals {lindex $entry 0}]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest_time [tcl::mathfunc::max {*}$times]
+        if {$latest_time - $earliest <= $trim_limit_ps} break
+        dict for {name entry} $arrivals {
+            if {[lindex $entry 0] == $latest_time} {
+                set latest $name
+                set latest_iterm [lindex $entry 1]
+            }
+        }
+        set leaf [lindex [clock_path_buffers $latest_iterm] end]
+        if {$leaf eq "" || [is_slvt $leaf] || ![to_slvt $leaf]} {
+            puts [format "final_skew: %s skew %.1f ps, no leaf buffer left to speed up at %s" $clock \
+                      [expr {$latest_time - $earliest}] $latest]
+            break
+        }
+        lappend swapped [$leaf getName]
+        puts [format "final_skew: %s skew %.1f ps, %s (leaf of %s) to SLVT" $clock [expr {$latest_time - $earliest}] \
+                  [$leaf getName] $latest]
+    }
+}
+
 # Speed up the later leaf of each pair over the limit
 # The leaf buffer of the later register takes its SLVT twin, which brings that leaf's registers a few ps earlier.
 set classes {clk_core clk_half clk_half clk_quarter clk_core clk_quarter clk_half clk_core clk_quarter clk_half clk_quarter clk_core}
-set swapped {}
 for {set round 1} {$round <= $trim_rounds} {incr round} {
     set count 0
     set over 0
@@ -97,7 +260,7 @@ foreach {launch capture} $classes {
 set handle [open $report_dir/final_skew_swapped.txt w]
 puts $handle [join $swapped \n]
 close $handle
-puts "final_skew: [llength $swapped] leaf buffers swapped to SLVT, worst crossing pair [format %.1f $worst] ps"
+puts "final_skew: [llength $swapped] clock buffers swapped to SLVT, worst crossing pair [format %.1f $worst] ps"
 foreach clock $scan_domains {
     puts [format "final_skew: %-12s setup %8.1f ps at SS" $clock [lindex [clock_slack $clock $slow_corner max] 0]]
 }

@@ -59,7 +59,7 @@ PREFIXES = {
 # Names the flow gives to the cells it adds
 CLOCK_TREE_NAMES = re.compile(r"^clkbuf_\w+$|^clk_core_root_\w$|^clk_(core|half|quarter)_(far|east|north)_\w+$|_clock_buffer$|"
                               r"^clk_(core|half|quarter)_(drive|balance_\d+)$")
-FLOW_NAMES = re.compile(r"^(hold|load_slew|wire|rebuffer|split|clone|input|output|"
+FLOW_NAMES = re.compile(r"^(hold|load_slew|max_length|wire|rebuffer|split|clone|input|output|"
                         r"scan_en_buffer|scan_out_buffer_|scan_out_gate_|test_mode_buffer)\d*$")
 SYNTH_NAMES = re.compile(r"^_\d+_$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")

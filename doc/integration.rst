@@ -494,20 +494,15 @@ Slim derivative
 
 The slim derivative is the same block in a 2:1 outline, for a floorplan
 that gives each instance a slot twice as wide as it is high, the four
-in a row along the DFE. It is release 2.0's netlist laid out again and
+in a row along the DFE. It is the product's netlist (the one of run
+H1, with the repaired reset rule of the AHB image) laid out again and
 signed off in the standard grade (clk_core at 1.0625 GHz). The function,
 the ports and their order along each edge, the registers, the software
 settings, the latency, the port budgets and the constraints are the
 product's, so everything in this guide holds for it except what this
-section gives. It is not sold in the fast grade: its setup at SS in the
-fast grade's clocks is -228.2 ps (run L9), a figure and not a
-sign-off. Figures here are from run L9, the derivative's last complete
-run, which is not its closing layout: its spare clusters miss their
-reach above the SRAM row, and the closing run adds clusters there. L9
-lays out release 2.0's netlist, before the repair of the AHB image's
-reset rule, and the derivative has not been laid out from the repaired
-netlist, so its hand-off set in ``handoff_slim/`` has release 2.0's
-reset behaviour. The product's figures in the table are run H1's.
+section gives. It is not sold in the fast grade, in which it was not
+signed off. Figures here are from run L13, the derivative's layout, and
+the product's in the table are run H1's.
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +518,7 @@ reset behaviour. The product's figures in the table are run H1's.
      - ``handoff_slim/``, ``curlew_pimc_slim*``
    * - Mean insertion at SS: clk_core, clk_half, clk_quarter, hclk
      - 263.2, 259.7, 296.8, 118.9 ps
-     - 258.7, 272.4, 283.1, 122.3 ps
+     - 246.7, 267.2, 293.3, 117.4 ps
    * - Power at SS on the bench workload, leakage
      - 47.8 mW, 2.1 mW
      - 47.9 mW, 2.1 mW
@@ -532,10 +527,10 @@ reset behaviour. The product's figures in the table are run H1's.
      - 1.06 % (6.7 mV)
    * - Scan chain lengths (clk_core, clk_half, clk_quarter, hclk)
      - 360 and 361, 321 and 322, 375 and 376, 227
-     - 360 and 361, 321 and 322, 375 and 376, 224
+     - 360 and 361, 321 and 322, 375 and 376, 227
    * - Spare clusters
      - 45 (675 cells)
-     - 42 (630 cells)
+     - 47 (705 cells)
 
 Both sets describe a cell ``curlew_pimc`` with the same pins at other
 places, so read one set or the other, never both, and keep the folders

@@ -889,8 +889,13 @@ Cells and threshold voltages
 LVT is the base flavour for flops, clock buffers and logic. SLVT is
 used only by setup repair and by the flow's last two steps, which swap
 to SLVT in place the logic cells of the paths still under 15 ps of
-setup slack at SS, and the clock leaf buffer of the later register of
-each crossing pair more than 57 ps apart at SS. It stays at or below
+setup slack at SS, and clock buffers: the clock leaf buffer of the
+later register of each crossing pair more than 57 ps apart at SS, the
+leaf buffer of a domain's latest sink while the domain's skew is over
+57 ps, and, in a split tree (Slim derivative) whose registers come late
+of their domain's mean register arrival, the highest buffer that feeds
+only late registers, until the latest is within 4 % of the period of
+the mean. It stays at or below
 35 % of cells. RVT is used by hold
 and power recovery. The design has full scan in 16 chains,
 each within one functional clock domain and stitched by placement.
@@ -1131,10 +1136,14 @@ the clk_quarter registers north of it get trees of their own, so that
 the main clk_core tree covers the west region and the main clk_quarter
 tree the south strip and the west. Each split tree starts where its
 domain's main tree starts (the ``clk_core`` port net, or the divider
-gate's output) through a chain of BUFx12 stages spread towards it,
-sized after the domains are balanced so that the group arrives within
-10 ps of the rest of its domain. The far-leaf step, which moves leaves
-more than 80 um from their parent onto a branch of their own, serves
+gate's output) through a chain of BUFx12 stages spread evenly towards
+it, at least one stage per 80 um of the distance, so that no stage
+drives more than 80 um of wire; the chain is sized after the domains
+are balanced so that the group arrives no more than 10 ps before the
+rest of its domain. Since the tree stage balances on placement
+estimates, the final stage speeds up a branch whose registers come late
+on the extracted wires (Cells and threshold voltages). The far-leaf
+step, which moves leaves more than 80 um from their parent onto a branch of their own, serves
 every domain. The domain balance brings each mean to within 10 ps of
 the first round's latest mean. Insertion, skew within each domain and
 skew at the six crossing classes are judged on the tree database at SS

@@ -33,9 +33,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port budgets, from the mean clock arrival at the registers
 # Each budget counts from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock at SS and FF on this layout. Mean arrival in ps at SS and FF:
-#   clk_core 262.9 and 160.1, reference u_halfband.outer[1][15]_reg/CLK
-set_input_delay -clock clk_core -reference_pin [get_pins {u_halfband.outer[1][15]_reg/CLK}] -max 3000 [all_inputs -no_clocks]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_halfband.outer[1][15]_reg/CLK}] -min 0 [all_inputs -no_clocks]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_halfband.outer[1][15]_reg/CLK}] -max 3000 [all_outputs]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_halfband.outer[1][15]_reg/CLK}] -min 0 [all_outputs]
+#   clk_core 258.8 and 156.1, reference u_expand.rotated[0][177]_reg/CLK
+set_input_delay -clock clk_core -reference_pin [get_pins {u_expand.rotated[0][177]_reg/CLK}] -max 3000 [all_inputs -no_clocks]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_expand.rotated[0][177]_reg/CLK}] -min 0 [all_inputs -no_clocks]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_expand.rotated[0][177]_reg/CLK}] -max 3000 [all_outputs]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_expand.rotated[0][177]_reg/CLK}] -min 0 [all_outputs]
 

@@ -51,48 +51,48 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Port budgets, from the mean clock arrival at the registers
 # Each budget counts from the clock arrival at a reference register, the one nearest the mean arrival
 # of its clock at SS and FF on this layout. Mean arrival in ps at SS and FF:
-#   clk_core 258.7 and 157.9, reference u_nco.rotated_sample[13]_reg/CLK
-#   clk_half 263.7 and 173.4, reference u_delay.chain[1][44]_reg/CLK
-#   clk_quarter 273.9 and 186.6, reference u_adapt.coef_next[38]_reg/CLK
-#   hclk 122.3 and 71.1, reference u_ahb.image_win_period[12]_reg/CLK
+#   clk_core 246.7 and 150.2, reference u_rstgen.u_rst_sync.stage_reg/CLK
+#   clk_half 256.9 and 171.0, reference u_fir.shadow[123]_reg/CLK
+#   clk_quarter 282.4 and 189.9, reference u_rx.received[18]_reg/CLK
+#   hclk 117.4 and 68.3, reference u_ahb.hrdata[27]_reg/CLK
 
 # Through-bus and alignment on clk_core
-set_input_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] -max 470 [get_ports {dl_in[*] align_pulse}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] -min 0 [get_ports {dl_in[*] align_pulse}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] -max 470 [get_ports {dl_out[*] clk_phase[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] -min 0 [get_ports {dl_out[*] clk_phase[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] -max 470 [get_ports {dl_in[*] align_pulse}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] -min 0 [get_ports {dl_in[*] align_pulse}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] -max 470 [get_ports {dl_out[*] clk_phase[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] -min 0 [get_ports {dl_out[*] clk_phase[*]}]
 
 # Tx tap on clk_half
-set_input_delay -clock clk_half -reference_pin [get_pins {u_delay.chain[1][44]_reg/CLK}] -max 850 [get_ports {tx_tdata[*] tx_tvalid}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_delay.chain[1][44]_reg/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tvalid}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_delay.chain[1][44]_reg/CLK}] -max 850 [get_ports tx_tready]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_delay.chain[1][44]_reg/CLK}] -min 0 [get_ports tx_tready]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_fir.shadow[123]_reg/CLK}] -max 850 [get_ports {tx_tdata[*] tx_tvalid}]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_fir.shadow[123]_reg/CLK}] -min 0 [get_ports {tx_tdata[*] tx_tvalid}]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_fir.shadow[123]_reg/CLK}] -max 850 [get_ports tx_tready]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_fir.shadow[123]_reg/CLK}] -min 0 [get_ports tx_tready]
 
 # Rx stream and decode return on clk_quarter
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -max 1500 [get_ports {rx_in_data[*] rx_in_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -min 0 [get_ports {rx_in_data[*] rx_in_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -max 1500 [get_ports {rx_out_data[*] rx_out_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -min 0 [get_ports {rx_out_data[*] rx_out_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -max 2000 [get_ports {dec_data[*] dec_valid}]
-set_input_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -min 0 [get_ports {dec_data[*] dec_valid}]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -max 1900 [get_ports dec_ready]
-set_output_delay -clock clk_quarter -reference_pin [get_pins {u_adapt.coef_next[38]_reg/CLK}] -min 0 [get_ports dec_ready]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -max 1500 [get_ports {rx_in_data[*] rx_in_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -min 0 [get_ports {rx_in_data[*] rx_in_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -max 1500 [get_ports {rx_out_data[*] rx_out_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -min 0 [get_ports {rx_out_data[*] rx_out_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -max 2000 [get_ports {dec_data[*] dec_valid}]
+set_input_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -min 0 [get_ports {dec_data[*] dec_valid}]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -max 1900 [get_ports dec_ready]
+set_output_delay -clock clk_quarter -reference_pin [get_pins {u_rx.received[18]_reg/CLK}] -min 0 [get_ports dec_ready]
 
 # AHB-Lite slave on hclk
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.image_win_period[12]_reg/CLK}] -max 2000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.image_win_period[12]_reg/CLK}] -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.image_win_period[12]_reg/CLK}] -max 1800 [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.image_win_period[12]_reg/CLK}] -min 0 [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.hrdata[27]_reg/CLK}] -max 2000 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb.hrdata[27]_reg/CLK}] -min 0 [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready hresetn}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.hrdata[27]_reg/CLK}] -max 1800 [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb.hrdata[27]_reg/CLK}] -min 0 [get_ports {hrdata[*] hreadyout hresp}]
 
 # Asynchronous reset
-set_input_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] 0 [get_ports rst_n]
-# rst_n only enters its two-flop synchronizer on clk_core, so one clk_core period bounds it.
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] 0 [get_ports rst_n]
+# rst_n only enters its two-flop synchronizers on clk_core and hclk, so one clk_core period bounds it.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
-# rst_n is asynchronous, so its hold check against clk_core means nothing.
+# rst_n is asynchronous, so its hold checks mean nothing.
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_nco.rotated_sample[13]_reg/CLK}] 0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rstgen.u_rst_sync.stage_reg/CLK}] 0 [get_ports {scan_in[*]}]
 # scan_in only reaches the scan data pins, unused while scan_en is low, so one clk_core period bounds each chain head.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {scan_in[*]}]
 # scan_in is static in this mode, and chain heads sit in every domain, so it has no hold check here.

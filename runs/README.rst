@@ -566,6 +566,15 @@ at SS from the sign-off's power check.
      - 233.4 to 314.3, 257.7 to 287.0, 279.0 to 339.5 (final)
      - 80.9, +56.5 and -55.1 (final)
      - ``l12-slim-repaired-netlist.rst``
+   * - L13
+     - 29fb2f6
+     - the repaired netlist with chains of one stage per 80 um and the final stage's branch trim (``clk_core_east_chain_0`` to SLVT): final layout routed clean; sign-off SIGNOFF PASS (30 passed), clk_core port register skew 36.8 ps at SS
+     - 65,882
+     - 248 (0.38 %)
+     - +17.8, +15.7 (final, after the swap)
+     - 232.2 to 283.5, 256.1 to 286.1, 278.9 to 327.9 (final)
+     - 51.2, +55.0 and -55.8 (final)
+     - ``l13-slim-spread-chains.rst``
    * - V1
      - d750740
      - the product's flow and views: final DEF byte-equal to R5's, 12 of 12 hand-off files byte-equal

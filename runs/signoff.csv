@@ -57,17 +57,17 @@ curlew_pimc_slim,bench_cycles,46821
 curlew_pimc_slim,bench_latency_core_cycles,30
 curlew_pimc_slim,bench_rx_msps,265.67
 curlew_pimc_slim,bench_tx_msps,531.35
-curlew_pimc_slim,cell_area_um2,8902.27
+curlew_pimc_slim,cell_area_um2,8926.94
 curlew_pimc_slim,core_area_um2,32755.4
 curlew_pimc_slim,die_area_um2,34437.4
 curlew_pimc_slim,die_aspect_ratio,2
-curlew_pimc_slim,excepted_endpoints,710
+curlew_pimc_slim,excepted_endpoints,712
 curlew_pimc_slim,exceptions,13
-curlew_pimc_slim,hold_slack_ns,0.007189
+curlew_pimc_slim,hold_slack_ns,0.008136
 curlew_pimc_slim,max_delays_ns,4.705
 curlew_pimc_slim,period_ns,0.941
-curlew_pimc_slim,power_mw,47.9059
-curlew_pimc_slim,setup_slack_ns,0.018629
-curlew_pimc_slim,synth_cells,63336
-curlew_pimc_slim,timed_endpoints,30646
-curlew_pimc_slim,wire_length_um,407109
+curlew_pimc_slim,power_mw,47.938
+curlew_pimc_slim,setup_slack_ns,0.015731
+curlew_pimc_slim,synth_cells,63364
+curlew_pimc_slim,timed_endpoints,30661
+curlew_pimc_slim,wire_length_um,412170

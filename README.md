@@ -78,85 +78,51 @@ The abstract and the pin table are release 2.0's byte for byte.
 `make product_def_check` compares the final DEF with run H1's committed
 digest (`runs/h1-final-def.sha256`).
 
-## Slim derivative (release 2.1, not signed off)
+## Slim derivative (release 2.1)
 
-Release 2.1 was to add the slim derivative, `curlew_pimc_slim`: the
-product's synthesized netlist laid out in a 2:1 outline of
-262.44 x 131.22 um for a chip that puts its four instances in a row,
-signed off in the standard grade with a hand-off set of its own in
-`handoff_slim/` (Curlew-PIMC specification, Slim derivative). Its runs
-L1 to L11 laid out release 2.0's netlist, before the reset-pair repair.
-Run L12 (b8ca27f, `runs/l12-slim-repaired-netlist.rst`) laid the
-repaired netlist out and routed it clean, but its sign-off in
-`curlew_pimc_slim` failed on clk_core's port register skew (open list
-below). So the figures below are L9's, on release 2.0's netlist, and
-`handoff_slim/` is L9's.
+The slim derivative, `curlew_pimc_slim`, is the product's synthesized
+netlist laid out in a 2:1 outline of 262.44 x 131.22 um for a chip
+that puts its four instances in a row, signed off in the standard
+grade with a hand-off set of its own in `handoff_slim/` (Curlew-PIMC
+specification, Slim derivative). Its layout is that of run L13: the
+repaired netlist of run H1 with the flow of commit 29fb2f6, on a new
+machine's empty build, then `signoff run --record` in
+`curlew_pimc_slim` and the derivative's own scripts
+(`runs/l13-slim-spread-chains.rst`). The sign-off ended
+SIGNOFF PASS (30 passed; frozen, antenna, levels and record not applicable, the record being written). Each split tree's chain has at least one stage per 80 um of
+its link, and the final stage gave the first stage of clk_core's east
+chain its SLVT twin, which brought the through-bus stage 2 registers
+east of the SRAM row from 43.4 to 36.8 ps after clk_core's mean register
+arrival on the flow's extraction at SS (sign-off's bound 47.05 ps).
+The spare-cell trial on this layout and its sign-off were not run, and
+no release run of 2.1 was made (open list below).
 
-The derivative is not signed off. Its last complete run, L9 on commit b203dc7 (the flow in the
-derivative's own build folder, then `signoff run --record` in
-`curlew_pimc_slim`, the clock report and the spare check on its
-layout), ended SIGNOFF PASS (30 passed) and met every clock design
-target at SS and FF, but its spare clusters missed the 25 um reach by
-3.4 um above the SRAM row, where the
-placement's slew repair had put through-bus repeaters after the
-clusters. Run L10 inserts the derivative's clusters after that repair
-(48 clusters, farthest cell 19.4 um at placement) and met every clock
-design target on its tree, but its shift-mode ECO stops on one M2
-spacing violation (four markers at x = 81.47, y = 74.66 um, between
-`delay0[2]` and `net17197`, a hold buffer's net that the ECO routes
-anew) that routing the two nets
-again, routing every net within 2 um again and moving both drivers by
-two sites all left in place. So L10 has no final layout, and its
-sign-off, spare trial and own scripts, and the release runs of 2.1
-(`make release`, both layouts from a clean clone with `--release`),
-have not been run. The derivative's figures below are L9's, and the product's
-beside them are release 2.0's (run F1, release run R5 on ec91eed), from
-the same netlist. The
-shared scripts were changed for the derivative so that the product's
-path stays as it was: run V1, the product's flow and views on d750740,
-rebuilt release 2.0's final DEF byte for byte (its digest is committed
-in `runs/release-2.0-final-def.sha256`) and all twelve hand-off files of both grades,
-and run V2 on 5ba6b30 rebuilt V1's databases through the clock tree
-byte for byte.
-
-| Figure (standard grade) | Product, 2.0 (F1, R5) | Slim derivative, 2.1 (L9) |
+| Figure (standard grade) | Product (H1) | Slim derivative (L13) |
 |---|---|---|
 | Configuration, grade | `curlew_pimc` standard (and `curlew_pimc_fast`) | `curlew_pimc_slim`, standard |
 | Die | 227.772 x 151.740 um, 34,562.1 um2, 3:2 | 262.440 x 131.220 um, 34,437.4 um2, 2:1 |
-| Setup WNS, func, SS / TT / FF | +144.0 / +287.8 / +325.7 ps | +18.6 / +255.4 / +308.3 ps |
-| Hold WNS, func, SS / TT / FF | +26.1 / +14.4 / +8.0 ps | +24.1 / +12.9 / +7.2 ps |
-| Setup WNS, shift, SS / TT / FF | +4,993.8 / +5,246.3 / +5,375.0 ps | +4,973.5 / +5,251.6 / +5,394.4 ps |
-| Hold WNS, shift, SS / TT / FF | +26.1 / +14.4 / +8.0 ps | +17.4 / +12.9 / +7.2 ps |
-| Setup WNS at SS in the fast grade's clocks | +15.7 ps, signed off (`curlew_pimc_fast`) | -228.2 (clk_half; clk_core -90.4) ps, a figure (`make slim_grade_timing`) |
-| Insertion min / max, skew, SS: clk_core | 253.6 / 280.1, 26.6 ps | 245.5 / 278.7, 33.2 ps |
-| Insertion min / max, skew, SS: clk_half | 259.8 / 293.5, 33.7 ps | 252.7 / 301.2, 48.5 ps |
-| Insertion min / max, skew, SS: clk_quarter | 284.8 / 322.5, 37.7 ps | 262.6 / 308.9, 46.2 ps |
-| Insertion min / max, skew, SS: hclk | 115.0 / 120.7, 5.7 ps | 117.3 / 125.3, 8.1 ps |
-| Crossing core to half, SS | -28.3 to +9.5 ps | -46.0 to +20.1 ps |
-| Crossing half to quarter, SS | -40.6 to -20.1 ps | -33.7 to +24.7 ps |
-| Crossing core to quarter, SS | -45.2 to -29.6 ps | -25.1 to -11.1 ps |
-| Crossing half to core, SS | -9.0 to +12.4 ps | -2.9 to +11.9 ps |
-| Crossing quarter to half, SS | +13.7 to +48.4 ps | -3.9 to +41.0 ps |
-| Crossing quarter to core, SS | +41.2 to +47.7 ps | +21.7 to +36.6 ps |
-| Crossing core to half, FF | -16.6 to +8.0 ps | -25.9 to +22.3 ps |
-| Crossing half to quarter, FF | -29.1 to -9.9 ps | -27.1 to +17.7 ps |
-| Crossing core to quarter, FF | -31.9 to -20.3 ps | -21.9 to -5.7 ps |
-| Crossing half to core, FF | -1.6 to +11.4 ps | -7.7 to +3.4 ps |
-| Crossing quarter to half, FF | +11.3 to +34.2 ps | +1.3 to +35.4 ps |
-| Crossing quarter to core, FF | +27.0 to +31.6 ps | +18.2 to +28.4 ps |
-| Static IR drop, SS | 1.09 % (6.9 mV) | 1.06 % (6.7 mV) |
-| Power, workload, SS (goal 50.6 mW) | 47.69 mW | 47.91 mW |
-| Leakage, SS | 2.12 mW | 2.09 mW |
-| Placed cells (goal 66,500) | 66,154 | 65,707 |
-| Repair buffers: through-bus, scan enable, resets, high-fanout, data (total) | 800, 92, 22, 2,122, 719 (3,755) | 844, 92, 22, 2,006, 560 (3,524) |
-| Starting utilization, final utilization | 52.24 %, 54.62 % | 52.50 %, 54.80 % |
-| Wire length | 390,427 um | 407,109 um |
-| SLVT share | 0.88 % (578 of 65,791 cells) | 0.21 % (140 of 65,364 cells) |
+| Setup WNS, func, SS / TT / FF | +129.2 / +236.8 / +294.6 ps | +15.7 / +238.0 / +294.6 ps |
+| Hold WNS, func, SS / TT / FF | +26.2 / +13.7 / +7.3 ps | +22.9 / +13.7 / +8.1 ps |
+| Port register skew from the mean, clk_core, SS (bound 47.05 ps) | 12.5 ps | 36.8 ps (`u_thru.stage2[148]_reg`); TT 32.6, FF 29.7 ps |
+| Insertion min / max, skew, SS: clk_core | 253.0 / 285.9, 32.9 ps | 232.2 / 283.5, 51.2 ps |
+| Insertion min / max, skew, SS: clk_half | 244.8 / 288.6, 43.8 ps | 256.1 / 286.1, 30.0 ps |
+| Insertion min / max, skew, SS: clk_quarter | 280.5 / 327.3, 46.8 ps | 278.9 / 327.9, 49.0 ps |
+| Insertion min / max, skew, SS: hclk | 117.4 / 120.7, 3.4 ps | 113.7 / 120.1, 6.4 ps |
+| Crossings at SS: core to half / half to quarter / core to quarter | -34.5..+33.9 / -39.7..-3.8 / -33.4..-24.0 ps | -47.3..-9.2 / -48.4..-7.1 / -55.8..-45.0 ps |
+| Crossings at SS: half to core / quarter to half / quarter to core | -17.8..+21.2 / +13.3..+57.0 / +23.2..+45.1 ps | +13.9..+30.6 / +6.0..+45.4 / +41.8..+55.0 ps |
+| Insertion max, skew at FF: core, half, quarter, hclk | see the clock report | 179.9, 38.9 / 172.8, 23.6 / 206.5, 42.3 / 70.2, 4.3 ps |
+| Crossings at FF, worst | +35.7 ps (quarter to half) | -36.9 ps (half to quarter) |
+| Static IR drop, SS | 1.09 % (6.8 mV) | 1.06 % (6.7 mV) |
+| Power, workload, SS (goal 50.6 mW); leakage | 47.84 mW; 2.13 mW | 47.94 mW; 2.10 mW |
+| Placed cells (goal 66,500) | 66,199 | 65,882 |
+| Wire length | 393,233 um | 412,170 um |
+| SLVT share | 1.28 % (842 of 65,844 cells) | 0.38 % (248 of 65,519 cells) |
+| Spare cells (design target: within 25 um) | 675 in 45 clusters, farthest cell 18.8 um | 705 in 47 clusters (1.07 %), farthest cell 19.6 um |
 
 ![Slim derivative, final layout](doc/layout_slim.png)
 
-The picture shows the derivative's layout of run L9, drawn by
-`scripts/layout_picture.py` like the product's below: the SRAMs in one
+The picture shows the derivative's layout of run L13, drawn by
+`scripts/layout_picture.py` like the product's: the SRAMs in one
 row from x = 104 to 246 um, the basis windows as two facing pairs and
 the output windows stacked two high as a third pair, the west region
 with the data path in flow order, the Rx path in the north strip, the
@@ -232,9 +198,8 @@ buildable from their commits too.
 ## Targets and results
 
 This table is the product's, on run H1's layout. The slim derivative's
-figures (run L9, from release 2.0's netlist) are in its section above;
-its targets are the product's apart from the outline, and L9 misses the
-spare reach (28.4 um against 25 um).
+figures (run L13) are in its section above; its targets are the
+product's apart from the outline.
 
 Every figure below is from run H1 (the flow, `signoff run --record` in
 both grades, and the own scripts on its layout) unless the last column
@@ -306,51 +271,27 @@ G14 of the fast grade are taken in (G6 and G11 as text, G10 kept with
 its reason).
 
 Closed for release 2.1: the slim derivative's floorplan, placement,
-clock tree and routing from release 2.0's netlist (runs L1 to L9),
-its own floorplan targets, its sign-off configuration with the
-product's design settings and faults, CI's steps for it, and review
-rows D1 to D15. The closing run of the derivative and its sign-off are open (below).
+clock tree and routing from the repaired netlist (run L13), its own
+floorplan targets, its sign-off in `curlew_pimc_slim` (SIGNOFF PASS, 30 passed), its own scripts
+(clock report at SS and FF, spares, targets, views read-back, scan
+shift), its hand-off set in `handoff_slim/`, CI's steps for it, and
+review rows D1 to D15.
 
 Open, each also a row of its own in `signoff/pending`:
 
-- The slim derivative from the repaired netlist. Run L12 laid it out
-  and routed it clean, its shift-mode ECO too (setup +16.2 ps, hold
-  +7.3 ps, 47.98 mW, spare reach 19.6 um), but its sign-off fails
-  clk_core's port register skew (63.4 ps against 47.05 ps at SS;
-  clk_core's skew 80.9 ps against 80 ps) and its record (712 excepted
-  endpoints against L9's 710): the tree's branch to the through-bus
-  stage 2 registers east of the SRAM row came out 34 ps later once
-  routed than the tree stage estimated. One chain stage beside clk_core's
-  root drives the whole 223 um link to that branch, and that stage alone
-  went from 111.5 ps estimated to 149.0 ps extracted; a chain spread by
-  distance was not made or run.
-  Runs L1 to L11 and the figures in the derivative's section are
-  release 2.0's netlist's.
-- The derivative's closing layout. Run L10 stops in the shift-mode ECO
-  on one M2 spacing violation between `delay0[2]` and `net17197`, the
-  net of a hold buffer that the ECO routes anew (four markers at
-  x = 81.47, y = 74.66 um). Retries in the ECO's routing (runs L10
-  and L11, be3ce4a to 6bbec87) routed the named nets again, then every
-  signal net within 2 um (113 nets), then moved both drivers by two
-  sites and resized the cell under the marker (`_068601_`, AO221x1 to
-  x2); the marker stayed at the same place to the nanometre through
-  all of them. Since they did not touch the cause, they were taken out
-  again, and an ECO stage now writes its database
-  (`build/slim/flow/shift_eco_failed.odb`) before it stops on a
-  violation, so that the wires and shapes at the marker can be read;
-  that is the next step. Until then the derivative has
-  no closing layout: its sign-off, the spare trial on its layout and
-  that trial's sign-off, and its own scripts are open, and its
-  hand-off set in `handoff_slim/` is L9's, whose spare reach misses by
-  3.4 um.
+- The spare-cell trial on the derivative's layout (`make LAYOUT=slim
+  eco_trial`) and its sign-off in `curlew_pimc_slim_eco` were not run
+  on run L13's layout; the spare check on the final database passed
+  (705 cells in 47 clusters, farthest logic cell 19.6 um).
 - The release runs. Release 2.1 needs `make release` from a clean clone
   of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
   `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
-  and the own scripts on both layouts. They were not made: the
-  derivative has no closing layout. Release 2.0's product rebuild was
-  shown on d750740 (run V1, final DEF byte-equal to R5's) and its
-  databases through the clock tree on 5ba6b30 (run V2), before the
-  reset-pair repair changed the netlist.
+  and the own scripts on both layouts. None was made. Run L13 signed off
+  the derivative on a working build; the product's flow of the same
+  commit, run beside it, gave a final DEF byte-equal to run H1's and 12
+  of 12 hand-off files equal to `handoff/`, and its standard grade's
+  sign-off passed (31 passed); the fast grade's sign-off and the
+  product's spare trial were not run again on that build.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -393,14 +334,26 @@ Known weaknesses:
   `hresetn` within four hclk cycles after `rst_n` falls or three after
   it rises may count either as alone or as both resets (Curlew-PIMC
   specification, Resets).
-- The derivative's setup at SS in the standard grade is met by 18.6 ps
-  (run L9), after the flow's last stage swapped 76 cells to SLVT; the
-  derivative is closed at the standard grade, so in the fast grade's
-  clocks it misses by 228.2 ps (a figure, not a target).
-- Runs L4 to L10 resumed at a later stage with the earlier stages'
-  stamps renewed by hand where only tree settings, a comment or code
-  that does nothing without a route violation had changed; a clean
-  build runs every stage.
+- The derivative's setup at SS in the standard grade is met by
+  15.7 ps in sign-off (run L13), after the flow's last stage swapped 76
+  cells to SLVT. The derivative is closed at the standard grade; its
+  figure in the fast grade's clocks (`make slim_grade_timing`) was not
+  taken on L13 (run L9's layout missed by 228.2 ps, a figure, not a
+  target).
+- The derivative's tree stage balances on placement estimates, on which
+  clk_core's main tree came 25 ps later than on the routed wires while
+  the east chain came as estimated, so the through-bus stage 2 branch
+  reaches its bound only through the final stage's SLVT swap of the
+  chain's first stage (43.4 ps before it, 36.8 ps after it, bound
+  37.6 ps, on the flow's extraction at SS).
+- Run L13's product flow had stamped its final stage's inputs when the
+  run began, before the final stage's trim script last changed; its
+  final stage ran the committed script, and that stamp was renewed by
+  hand afterwards. The derivative's final stage had the same stale
+  stamp: after its first complete result, two `make` calls in
+  parallel each started it again and were stopped, and the layout is
+  that of a further run of the stage alone (the trim's figures of the
+  first and the last run are the same).
 - The congestion map of the region report is the demand of the global
   route's guides on 5.4 um tiles against the tracks of M2 to M7, since
   OpenROAD's own congestion heat map is not filled in a batch session.

@@ -364,7 +364,8 @@ Known weaknesses:
   149e9f9 (beside a release run's synthesis and placement at eight
   threads), in 1,214 s on 8b4dbd6 (alone; its steps 220 s, 789 s for
   the flow to placement, 95, 85 and 25 s) and in 1,068 s on fe5f4ce
-  (alone), against its 20 minutes.
+  (alone), against its 20 minutes; on fa343c7 it passed 9 of 9 in
+  1,436 s, alone on a new machine, over those 20 minutes.
   Synthesis runs beside the function checks, and the derivative's steps
   beside the product's placement, adding to its load.
 - The fast grade is met by 15.7 ps at SS (run F1), and only after the

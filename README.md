@@ -110,7 +110,7 @@ no release run of 2.1 was made (open list below).
 | Insertion min / max, skew, SS: hclk | 117.4 / 120.7, 3.4 ps | 113.7 / 120.1, 6.4 ps |
 | Crossings at SS: core to half / half to quarter / core to quarter | -34.5..+33.9 / -39.7..-3.8 / -33.4..-24.0 ps | -47.3..-9.2 / -48.4..-7.1 / -55.8..-45.0 ps |
 | Crossings at SS: half to core / quarter to half / quarter to core | -17.8..+21.2 / +13.3..+57.0 / +23.2..+45.1 ps | +13.9..+30.6 / +6.0..+45.4 / +41.8..+55.0 ps |
-| Insertion max, skew at FF: core, half, quarter, hclk | see the clock report | 179.9, 38.9 / 172.8, 23.6 / 206.5, 42.3 / 70.2, 4.3 ps |
+| Insertion max, skew at FF: core, half, quarter, hclk | not listed here | 179.9, 38.9 / 172.8, 23.6 / 206.5, 42.3 / 70.2, 4.3 ps |
 | Crossings at FF, worst | +35.7 ps (quarter to half) | -36.9 ps (half to quarter) |
 | Static IR drop, SS | 1.09 % (6.8 mV) | 1.06 % (6.7 mV) |
 | Power, workload, SS (goal 50.6 mW); leakage | 47.84 mW; 2.13 mW | 47.94 mW; 2.10 mW |

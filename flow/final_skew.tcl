@@ -235,8 +235,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
             set name [$driver getName]
             if {$name in $swapped} continue
-            if {![regexp {^(.+)_ASAP7_75t_[LR]$} [[$driver getMaster] getName] -> base]} continue
-            replace_cell $name ${base}_ASAP7_75t_SL
+            if {![to_slvt $driver]} continue
             lappend swapped $name
             incr count
             puts [format "final_skew: %s->%s %.1f ps from %s to %s, %s to SLVT" $launch $capture $skew \

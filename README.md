@@ -346,14 +346,13 @@ Known weaknesses:
   reaches its bound only through the final stage's SLVT swap of the
   chain's first stage (43.4 ps before it, 36.8 ps after it, bound
   37.6 ps, on the flow's extraction at SS).
-- Run L13's product flow had stamped its final stage's inputs when the
-  run began, before the final stage's trim script last changed; its
-  final stage ran the committed script, and that stamp was renewed by
-  hand afterwards. The derivative's final stage had the same stale
-  stamp: after its first complete result, two `make` calls in
-  parallel each started it again and were stopped, and the layout is
-  that of a further run of the stage alone (the trim's figures of the
-  first and the last run are the same).
+- Run L13's layouts and signed-off views come from the final stages
+  run with the flow of 29fb2f6. The final stage of both layouts was run
+  again with the flow of the commit that follows fa343c7 (the
+  crossing-pair trim calling the shared SLVT swap): the derivative's
+  final DEF and netlist and the product's final DEF (its committed
+  digest) and netlist are byte-equal to the signed-off ones; sign-off was
+  not run again.
 - The congestion map of the region report is the demand of the global
   route's guides on 5.4 um tiles against the tracks of M2 to M7, since
   OpenROAD's own congestion heat map is not filled in a batch session.

@@ -348,7 +348,7 @@ Known weaknesses:
   37.6 ps, on the flow's extraction at SS).
 - Run L13's layouts and signed-off views come from the final stages
   run with the flow of 29fb2f6. The final stage of both layouts was run
-  again with the flow of the commit that follows fa343c7 (the
+  again with the flow of commit c136ee7 (the
   crossing-pair trim calling the shared SLVT swap): the derivative's
   final DEF and netlist and the product's final DEF (its committed
   digest) and netlist are byte-equal to the signed-off ones; sign-off was

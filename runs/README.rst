@@ -575,6 +575,15 @@ at SS from the sign-off's power check.
      - 232.2 to 283.5, 256.1 to 286.1, 278.9 to 327.9 (final)
      - 51.2, +55.0 and -55.8 (final)
      - ``l13-slim-spread-chains.rst``
+   * - L14
+     - ce24145
+     - L13's layout rebuilt on an empty build (9 of 9 hand-off files byte-equal); fast-grade figure -231.1 ps (clk_half), -105.6 ps (clk_core) at SS; spare trial (cluster 11, 6 nets, 0 cells changed) SIGNOFF PASS in ``curlew_pimc_slim_eco`` (29), its record rows written
+     - 65,882
+     - 248 (0.38 %)
+     - as L13
+     - as L13
+     - as L13
+     - ``l14-slim-spare-trial.rst``
    * - V1
      - d750740
      - the product's flow and views: final DEF byte-equal to R5's, 12 of 12 hand-off files byte-equal

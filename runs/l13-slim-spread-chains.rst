@@ -99,9 +99,14 @@ same scripts with the same settings):
 - Views read-back (``make LAYOUT=slim views_check``): 20 of 20 and both
   constraints files 2 of 2.
 - Scan shift (``make LAYOUT=slim scan_shift``): 16 chains, 5,581 flops.
-- Not run on this layout: the fast-grade figure (``make
-  LAYOUT=slim grade_timing``), the spare-cell trial (``make LAYOUT=slim
-  eco_trial``) and its sign-off.
+- Taken on this layout as rebuilt from ce24145 (run L14, whose nine
+  derivative hand-off files came out byte-equal to this run's), not on
+  this run's build: the fast-grade figure (``make LAYOUT=slim
+  grade_timing``), setup WNS at SS -231.1 ps in clk_half and -105.6 ps
+  in clk_core (TNS -4,509.9 and -5,180.5 ps), a figure of a grade the
+  derivative is not sold in; and the spare-cell trial (``make
+  LAYOUT=slim eco_trial``) with its sign-off, SIGNOFF PASS in
+  ``curlew_pimc_slim_eco`` (``l14-slim-spare-trial.rst``).
 
 The hand-off set in ``handoff_slim/`` was copied from this run's views
 (``make LAYOUT=slim handoff``); the abstract and the pin table are

@@ -71,3 +71,21 @@ curlew_pimc_slim,setup_slack_ns,0.015731
 curlew_pimc_slim,synth_cells,63364
 curlew_pimc_slim,timed_endpoints,30661
 curlew_pimc_slim,wire_length_um,412170
+curlew_pimc_slim_eco,bench_cycles,46821
+curlew_pimc_slim_eco,bench_latency_core_cycles,30
+curlew_pimc_slim_eco,bench_rx_msps,265.67
+curlew_pimc_slim_eco,bench_tx_msps,531.35
+curlew_pimc_slim_eco,cell_area_um2,8926.94
+curlew_pimc_slim_eco,core_area_um2,32755.4
+curlew_pimc_slim_eco,die_area_um2,34437.4
+curlew_pimc_slim_eco,die_aspect_ratio,2
+curlew_pimc_slim_eco,excepted_endpoints,712
+curlew_pimc_slim_eco,exceptions,13
+curlew_pimc_slim_eco,hold_slack_ns,0.008136
+curlew_pimc_slim_eco,max_delays_ns,4.705
+curlew_pimc_slim_eco,period_ns,0.941
+curlew_pimc_slim_eco,power_mw,47.9383
+curlew_pimc_slim_eco,setup_slack_ns,0.015731
+curlew_pimc_slim_eco,synth_cells,63364
+curlew_pimc_slim_eco,timed_endpoints,30661
+curlew_pimc_slim_eco,wire_length_um,412178

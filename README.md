@@ -94,14 +94,17 @@ its link, and the final stage gave the first stage of clk_core's east
 chain its SLVT twin, which brought the through-bus stage 2 registers
 east of the SRAM row from 43.4 to 36.8 ps after clk_core's mean register
 arrival on the flow's extraction at SS (sign-off's bound 47.05 ps).
-The spare-cell trial on this layout and its sign-off were not run, and
-no release run of 2.1 was made (open list below).
+The spare-cell trial on the same layout, rebuilt from commit ce24145
+(run L14, `runs/l14-slim-spare-trial.rst`), signed off in
+`curlew_pimc_slim_eco` with SIGNOFF PASS (29 passed, `[frozen]` 0
+changes). No release run of 2.1 was made (open list below).
 
 | Figure (standard grade) | Product (H1) | Slim derivative (L13) |
 |---|---|---|
 | Configuration, grade | `curlew_pimc` standard (and `curlew_pimc_fast`) | `curlew_pimc_slim`, standard |
 | Die | 227.772 x 151.740 um, 34,562.1 um2, 3:2 | 262.440 x 131.220 um, 34,437.4 um2, 2:1 |
 | Setup WNS, func, SS / TT / FF | +129.2 / +236.8 / +294.6 ps | +15.7 / +238.0 / +294.6 ps |
+| Setup WNS at SS in the fast grade's clocks | +5.8 ps, signed off in `curlew_pimc_fast` | -231.1 ps (clk_half; clk_core -105.6 ps), a figure of a grade that the derivative is not sold in (`make slim_grade_timing`) |
 | Hold WNS, func, SS / TT / FF | +26.2 / +13.7 / +7.3 ps | +22.9 / +13.7 / +8.1 ps |
 | Port register skew from the mean, clk_core, SS (bound 47.05 ps) | 12.5 ps | 36.8 ps (`u_thru.stage2[148]_reg`); TT 32.6, FF 29.7 ps |
 | Insertion min / max, skew, SS: clk_core | 253.0 / 285.9, 32.9 ps | 232.2 / 283.5, 51.2 ps |
@@ -118,6 +121,7 @@ no release run of 2.1 was made (open list below).
 | Wire length | 393,233 um | 412,170 um |
 | SLVT share | 1.28 % (842 of 65,844 cells) | 0.38 % (248 of 65,519 cells) |
 | Spare cells (design target: within 25 um) | 675 in 45 clusters, farthest cell 18.8 um | 705 in 47 clusters (1.07 %), farthest cell 19.6 um |
+| Metal-only ECO trial (`make eco_trial`) | cluster 19 into `u_ahb.image_nco_word[3]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_eco`, fast grade (29) | cluster 11 into `u_ahb.image_timeout[6]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_slim_eco`, standard grade (29), `[frozen]` 0 changes (run L14) |
 
 ![Slim derivative, final layout](doc/layout_slim.png)
 
@@ -274,15 +278,12 @@ Closed for release 2.1: the slim derivative's floorplan, placement,
 clock tree and routing from the repaired netlist (run L13), its own
 floorplan targets, its sign-off in `curlew_pimc_slim` (SIGNOFF PASS, 30 passed), its own scripts
 (clock report at SS and FF, spares, targets, views read-back, scan
-shift), its hand-off set in `handoff_slim/`, CI's steps for it, and
-review rows D1 to D15.
+shift), its spare-cell trial and the trial's sign-off in
+`curlew_pimc_slim_eco` (run L14, on L13's layout), its hand-off set in
+`handoff_slim/`, CI's steps for it, and review rows D1 to D15.
 
 Open, each also a row of its own in `signoff/pending`:
 
-- The spare-cell trial on the derivative's layout (`make LAYOUT=slim
-  eco_trial`) and its sign-off in `curlew_pimc_slim_eco` were not run
-  on run L13's layout; the spare check on the final database passed
-  (705 cells in 47 clusters, farthest logic cell 19.6 um).
 - The release runs. Release 2.1 needs `make release` from a clean clone
   of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
   `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
@@ -337,9 +338,9 @@ Known weaknesses:
 - The derivative's setup at SS in the standard grade is met by
   15.7 ps in sign-off (run L13), after the flow's last stage swapped 76
   cells to SLVT. The derivative is closed at the standard grade; its
-  figure in the fast grade's clocks (`make slim_grade_timing`) was not
-  taken on L13 (run L9's layout missed by 228.2 ps, a figure, not a
-  target).
+  figure in the fast grade's clocks is in the row "Setup WNS at SS in
+  the fast grade's clocks" of the table that compares it with the
+  product.
 - The derivative's tree stage balances on placement estimates, on which
   clk_core's main tree came 25 ps later than on the routed wires while
   the east chain came as estimated, so the through-bus stage 2 branch
@@ -381,7 +382,7 @@ Known weaknesses:
 - Software must compute the delay, NCO word, window and timeout settings
   from the grade's clock; no model test derives both grades' settings
   (review G6).
-- The spare trial is signed off in the fast grade only; the standard
+- The product's spare trial is signed off in the fast grade only; the standard
   grade's timing is looser on every path, but it is not run.
 - `scripts/path_classes.tcl`'s sizing what-if (`repair_timing` in a
   report session) crashed OpenROAD and was removed, so run F0 has an

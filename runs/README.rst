@@ -577,7 +577,7 @@ at SS from the sign-off's power check.
      - ``l13-slim-spread-chains.rst``
    * - L14
      - ce24145
-     - L13's layout rebuilt on an empty build (9 of 9 hand-off files byte-equal); fast-grade figure -231.1 ps (clk_half), -105.6 ps (clk_core) at SS; spare trial (cluster 11, 6 nets, 0 cells changed) SIGNOFF PASS in ``curlew_pimc_slim_eco`` (29), its record rows written
+     - L13's layout rebuilt on an empty build (9 of 9 hand-off files byte-equal); fast-grade figure -231.1 ps (clk_half), -105.6 ps (clk_core) at SS; spare trial (cluster 11, 6 nets, 0 cells changed) SIGNOFF PASS in ``curlew_pimc_slim_eco`` (29), its record rows written; then ``make signoff`` on 324059b: exit 0, five configurations SIGNOFF PASS, record 20 of 20 each
      - 65,882
      - 248 (0.38 %)
      - as L13

@@ -95,3 +95,31 @@ this run's. With them every configuration that ``make signoff`` runs
 The product's spare trial ran on the same build (``make eco_trial``):
 cluster 19 into ``u_ahb.image_nco_word[3]_reg``, 2 new nets and 4 with
 other pins, as in H1.
+
+make signoff
+------------
+
+``make signoff`` as one command on commit 324059b, which holds the
+rows above, on the same build (its synthesis, both layouts' views and
+both spare trials were current, so it rebuilt none of them), in 58
+minutes, exit 0:
+
+::
+
+    SIGNOFF PASS curlew_pimc: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS curlew_pimc_fast: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS curlew_pimc_slim: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS curlew_pimc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS curlew_pimc_slim_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make own_checks (product): exit 0
+    make own_checks (slim): exit 0
+    fourstate: PASS (3395 clk_core cycles checked)   [reset order 0]
+    fourstate: PASS (3359 clk_core cycles checked)   [reset order 1]
+    PASS check_grades: 33 passed, 0 failed
+    make signoff (product slim): exit 0
+
+The record check passed 20 of 20 in each of the five configurations.
+Setup WNS at SS: +129.2 ps (``curlew_pimc``), +5.8 ps (fast grade and
+the product's trial), +15.7 ps (derivative and its trial); hold at FF
++7.3 ps (product) and +8.1 ps (derivative); power 47.84, 55.03 and
+47.94 mW. Not run: ``make release`` (no clean clone, no ``--release``).

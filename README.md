@@ -282,17 +282,24 @@ shift), its spare-cell trial and the trial's sign-off in
 `curlew_pimc_slim_eco` (run L14, on L13's layout), its hand-off set in
 `handoff_slim/`, CI's steps for it, and review rows D1 to D15.
 
+`make signoff`, as one command on commit 324059b (run L14: both
+layouts built from an empty build with the flow of ce24145, which is
+324059b's, before the command, so that it rebuilt none of them), exited
+0 in about 60 minutes: SIGNOFF PASS in `curlew_pimc` (31 passed),
+`curlew_pimc_fast` (31), `curlew_pimc_slim` (31), `curlew_pimc_eco` (30)
+and `curlew_pimc_slim_eco` (30), each with its record 20 of 20 against
+`runs/signoff.csv`; both layouts' own checks, both spare trials' own
+checks, four-state in both orders and the grade check (33 of 33)
+passed. Its sign-off figures equal those of runs H1 and L13 above (the
+derivative's trial: wire 412,178 um).
+
 Open, each also a row of its own in `signoff/pending`:
 
-- The release runs. Release 2.1 needs `make release` from a clean clone
-  of one commit, with SIGNOFF PASS under `--release` in `curlew_pimc`,
-  `curlew_pimc_fast` and `curlew_pimc_slim`, the spare trials' sign-offs
-  and the own scripts on both layouts. None was made. Run L13 signed off
-  the derivative on a working build; the product's flow of the same
-  commit, run beside it, gave a final DEF byte-equal to run H1's and 12
-  of 12 hand-off files equal to `handoff/`, and its standard grade's
-  sign-off passed (31 passed); the fast grade's sign-off and the
-  product's spare trial were not run again on that build.
+- The release run. Release 2.1 needs `make release` from a clean clone
+  of one commit, with SIGNOFF PASS under `--release` in every
+  configuration. None was made. `make signoff` as one command passed on
+  a working build of 324059b (run L14, below), not from a clean clone
+  and without `--release`.
 
 Open, in `signoff/pending` as the project's own row with its figures:
 
@@ -347,13 +354,6 @@ Known weaknesses:
   reaches its bound only through the final stage's SLVT swap of the
   chain's first stage (43.4 ps before it, 36.8 ps after it, bound
   37.6 ps, on the flow's extraction at SS).
-- Run L13's layouts and signed-off views come from the final stages
-  run with the flow of 29fb2f6. The final stage of both layouts was run
-  again with the flow of commit c136ee7 (the
-  crossing-pair trim calling the shared SLVT swap): the derivative's
-  final DEF and netlist and the product's final DEF (its committed
-  digest) and netlist are byte-equal to the signed-off ones; sign-off was
-  not run again.
 - The congestion map of the region report is the demand of the global
   route's guides on 5.4 um tiles against the tracks of M2 to M7, since
   OpenROAD's own congestion heat map is not filled in a batch session.

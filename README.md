@@ -94,10 +94,8 @@ its link, and the final stage gave the first stage of clk_core's east
 chain its SLVT twin, which brought the through-bus stage 2 registers
 east of the SRAM row from 43.4 to 36.8 ps after clk_core's mean register
 arrival on the flow's extraction at SS (sign-off's bound 47.05 ps).
-The spare-cell trial on the same layout, rebuilt from commit ce24145
-(run L14, `runs/l14-slim-spare-trial.rst`), signed off in
-`curlew_pimc_slim_eco` with SIGNOFF PASS (29 passed, `[frozen]` 0
-changes). No release run of 2.1 was made (open list below).
+The spare-cell trial on the same layout is a row of the table below.
+No release run of 2.1 was made (open list below).
 
 | Figure (standard grade) | Product (H1) | Slim derivative (L13) |
 |---|---|---|
@@ -121,7 +119,7 @@ changes). No release run of 2.1 was made (open list below).
 | Wire length | 393,233 um | 412,170 um |
 | SLVT share | 1.28 % (842 of 65,844 cells) | 0.38 % (248 of 65,519 cells) |
 | Spare cells (design target: within 25 um) | 675 in 45 clusters, farthest cell 18.8 um | 705 in 47 clusters (1.07 %), farthest cell 19.6 um |
-| Metal-only ECO trial (`make eco_trial`) | cluster 19 into `u_ahb.image_nco_word[3]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_eco`, fast grade (29) | cluster 11 into `u_ahb.image_timeout[6]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_slim_eco`, standard grade (29), `[frozen]` 0 changes (run L14) |
+| Metal-only ECO trial (`make eco_trial`) | cluster 19 into `u_ahb.image_nco_word[3]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_eco`, fast grade (29) | cluster 11 into `u_ahb.image_timeout[6]_reg`, 6 nets rerouted (2 new), 0 cells changed; SIGNOFF PASS in `curlew_pimc_slim_eco`, standard grade (29), `[frozen]` 0 changes (run L14: L13's layout rebuilt from ce24145, `runs/l14-slim-spare-trial.rst`) |
 
 ![Slim derivative, final layout](doc/layout_slim.png)
 
@@ -285,7 +283,7 @@ shift), its spare-cell trial and the trial's sign-off in
 `make signoff`, as one command on commit 324059b (run L14: both
 layouts built from an empty build with the flow of ce24145, which is
 324059b's, before the command, so that it rebuilt none of them), exited
-0 in about 60 minutes: SIGNOFF PASS in `curlew_pimc` (31 passed),
+0 in 58 minutes: SIGNOFF PASS in `curlew_pimc` (31 passed),
 `curlew_pimc_fast` (31), `curlew_pimc_slim` (31), `curlew_pimc_eco` (30)
 and `curlew_pimc_slim_eco` (30), each with its record 20 of 20 against
 `runs/signoff.csv`; both layouts' own checks, both spare trials' own
@@ -298,7 +296,7 @@ Open, each also a row of its own in `signoff/pending`:
 - The release run. Release 2.1 needs `make release` from a clean clone
   of one commit, with SIGNOFF PASS under `--release` in every
   configuration. None was made. `make signoff` as one command passed on
-  a working build of 324059b (run L14, below), not from a clean clone
+  a working build of 324059b (run L14, above), not from a clean clone
   and without `--release`.
 
 Open, in `signoff/pending` as the project's own row with its figures:
